@@ -1,0 +1,463 @@
+Rainwater-EGS specification
+===========================
+
+Rainwater-EGS is the echo synthesizer of an automotive radar target
+simulator. It receives the digitized chirp of a 77 GHz FMCW radar at one
+complex sample per clock, measures the chirp's frequency ramp, and returns the
+chirp mixed with up to sixteen synthetic targets. Over a linear segment of
+slope S, a chirp delayed by the round-trip time tau is the chirp shifted down
+in frequency by S times tau, so each target is a numerically controlled
+oscillator whose increment is the segment slope times the delay, plus Doppler.
+The sum of the sixteen oscillators, each scaled by its RCS, multiplies the
+incoming sample.
+
+The block is built in ASAP7 and closed at 960 MHz (SS, 0.63 V, 100 C). A
+second revision reaches 1.0 GHz by timing ECO on the routed databases.
+
+Ports, registers and every collision between requests are specified in
+``doc/interface.rst``. This document gives the structure, the arithmetic and
+the timing.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - cells (estimate)
+     - macros
+   * - top
+     - ``egs_top``
+     - 1
+     - 15,000
+     - 2 x ``fakeram7_256x32`` (ramp profile)
+   * - partition
+     - ``egs_partition``
+     - 4 (``u_partition0`` to ``u_partition3``)
+     - 26,000
+     - 4 x ``fakeram_256x64`` (trajectories)
+
+``TARGETS_PER_PARTITION`` in ``egs_pkg`` sets the number of targets in one
+partition. It is 4, the value whose first synthesis lies nearest the partition
+estimate (see `Cell counts`_). Target ``t`` (0 to 15) sits in partition
+``t / 4`` as its local target ``t % 4``.
+
+Top units, in data-flow order: ``rx_capture``, ``frequency_estimator``,
+``ramp_detector``, ``slope_fitter``, ``ramp_tracker`` with two
+``profile_ram``, ``segment_sequencer``, ``sum_combiner``, ``echo_mixer``,
+and on the bus side ``ahb_slave``, ``access_handshake`` and
+``register_file``. Partition units: four ``target_channel`` (each with its
+``trajectory_ram``, increment unit, accumulators, ``sine_cosine`` and
+``rcs_scaler``) and ``partition_adder``. Memories, clock gates and
+synchronizers sit behind the wrappers ``trajectory_ram``, ``profile_ram``,
+``clock_gate``, ``synchronizer`` and ``reset_synchronizer``.
+
+Sample time
+-----------
+
+Every clk_core cycle is one sample, whether ``rx_valid`` is high or not. We
+number samples by the cycle ``n`` in which they stand at the rx pins. All
+counters (dwell, segment position, accumulators) advance once per cycle. A
+cycle with ``rx_valid`` low carries a zero sample. The frequency estimates that
+use it are discarded, and the segments that contain such an estimate are not
+fitted.
+
+The oscillators run in the same time base. The accumulator value of sample
+``s`` is the tone that multiplies the rx sample of cycle ``s``. The sample
+path is delayed to meet the tone at the mixer, so the latency from the ramp
+start at the pins to the first sample with the new increment is the same
+number whether it is counted at the rx pins or at the tx pins.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. "Round" means add half
+an LSB of the result and shift right arithmetically, so halves round up.
+Sums that the text calls modular wrap at their width.
+
+Frequency estimate
+~~~~~~~~~~~~~~~~~~
+
+The received sample ``x[n] = i[n] + j q[n]`` has 12-bit parts. The estimator
+forms the product with the previous cycle's sample:
+
+- ``re[n] = i[n] i[n-1] + q[n] q[n-1]`` and
+  ``im[n] = q[n] i[n-1] - i[n] q[n-1]`` (25 bits, exact);
+- the estimate is valid, ``ev[n] = v[n] and v[n-1]``, where ``v`` is the
+  captured ``rx_valid``.
+
+The angle of ``(re, im)`` comes from a CORDIC in vectoring mode with a 20-bit
+angle ``z`` whose LSB is 2^-20 cycle:
+
+- pre-rotation: if ``re < 0`` the vector is negated and ``z0 = 2^19`` (half a
+  cycle), else ``z0 = 0``; ``x`` and ``y`` are 26 bits wide;
+- iterations ``i = 0`` to ``13``: if ``y >= 0`` then
+  ``x += y >>> i``, ``y -= x >>> i``, ``z += A[i]``; otherwise
+  ``x -= y >>> i``, ``y += x >>> i``, ``z -= A[i]``, all from the values
+  before the iteration, with ``z`` modular;
+- ``A[i] = round(atan(2^-i) / 2 pi x 2^20)``: 131072, 77376, 40884, 20753,
+  10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20;
+- the fine frequency ``f[n]`` is ``z`` after all fourteen iterations, bits
+  19:4 (16 bits, LSB 2^-16 cycle per sample);
+- the coarse frequency ``fc[n]`` is ``z`` after iterations 0 to 3, bits 19:12
+  (8 bits, LSB 2^-8 cycle per sample).
+
+Ramp detection
+~~~~~~~~~~~~~~
+
+A ramp start is declared at sample ``n`` when all of these hold:
+
+- ``ev[n]`` and ``ev[n-1]``;
+- ``fc[n-1] - fc[n]``, formed in 9 bits, is greater than the unsigned 8-bit
+  ``DETECT.threshold``;
+- the dwell count is at least ``MIN_DWELL.samples``.
+
+The dwell count is the number of samples since the last declared start,
+saturating at 2^20 - 1. Reset sets it to that saturated value, so the first
+fall after reset is accepted. The sample at which a start is declared is
+sample 0 of the new ramp, and its count is 0.
+
+Segments and slope fitting
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SEGMENT.shift`` (k, 5 to 10) and ``SEGMENT.smooth`` (a, 0 to 7) are taken
+at each ramp start and hold for that ramp. A segment is ``N = 2^k`` samples.
+Segment ``j`` of a ramp holds samples ``jN`` to ``(j+1)N - 1`` counted from
+the start. It is complete when its last sample arrives before the next start.
+Only complete segments with ``j < 256`` are fitted, and a segment is fitted
+only if ``ev`` is high on every one of its samples. The rest of a ramp after
+its last complete segment is the tail.
+
+The fit is the least-squares slope of ``f`` over the segment. With
+``f_0 .. f_(N-1)`` the segment's estimates:
+
+- ``S0 = sum f_i`` and ``S1 = sum i f_i`` (exact);
+- ``num = 2 S1 - (N - 1) S0`` (38 bits);
+- ``slope = round(num x R[k] / 2^(3k - 10))``, saturated to 32 bits, with
+  ``R[k] = round(6 x 2^(3k+14) / (N (N^2 - 1)))``: 98400, 98328, 98310,
+  98306, 98304, 98304 for k = 5 to 10.
+
+The slope's LSB is 2^-40 cycle per sample squared, which spans about
++/-0.002 cycle per sample squared. That is a full-band sweep in about 460
+samples, far steeper than any radar ramp.
+
+Ramp profile and tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The profile is two buffers of 256 slopes, each in one ``fakeram7_256x32``.
+Each buffer has 256 valid bits in flops and a count of complete segments
+(0 to 256). Reset clears the valid bits and the counts. The SRAM contents are
+not reset and are never used while invalid.
+
+During ramp ``c`` the sequencer reads the front buffer F, filled during ramp
+``c-1``, and the tracker writes the back buffer B. At each ramp start the
+buffers swap, the new back buffer's valid bits are cleared, and the new front
+buffer's count is set to the number of complete segments of the ramp that
+has just ended, at most 256.
+
+For each complete segment ``j < 256`` of ramp ``c``, with ``old = F[j]`` and
+``F`` usable when ``j < count(F)`` and ``valid_F[j]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - F[j] usable
+     - written to B[j]
+   * - fitted
+     - yes
+     - ``old + round((slope - old) / 2^a)`` (``old + (slope - old)`` for a = 0)
+   * - fitted
+     - no
+     - ``slope``
+   * - not fitted (gap)
+     - yes
+     - ``old``
+   * - not fitted (gap)
+     - no
+     - nothing, ``valid_B[j]`` stays low
+
+A written entry sets ``valid_B[j]``. The smoothing difference is formed in 33
+bits. Each profile write carries the buffer select of its ramp, so the fit of
+a ramp's last segment, which finishes after the next start, still lands in
+that ramp's buffer. The tracker also measures the ramp period (samples between
+the last two starts, shown in ``RAMP_PERIOD``).
+
+Sequencing and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a ramp start the sequencer raises ``chirp_start`` with the new
+``chirp_index`` (reset value 255, so the first ramp after reset is chirp 0,
+counting modulo 256). Each target then plays trajectory entry
+``chirp_index`` for that chirp.
+
+The first segment of a chirp uses the first-segment slope, which each target
+holds. A chirp start sets it to 0. Once the tracker has written a valid
+``B[0]`` during the chirp, the sequencer broadcasts that value with
+``seg_first``, for the next chirp. A chirp whose ramp left ``B[0]`` invalid
+therefore starts the next chirp on Doppler alone, as does the first chirp
+after reset.
+
+For boundaries ``j = 1`` to ``min(count(F), 256) - 1`` the sequencer reads
+``F[j]`` ahead of the boundary, broadcasts it (0 if ``valid_F[j]`` is low)
+at least 16 cycles before the boundary, and raises ``seg_boundary`` at sample
+``jN`` of the ramp. Beyond the last complete segment of the previous ramp, in
+the tail, and past entry 255 there is no boundary, so every target holds the
+last slope it received. A ramp that follows one with no complete segment runs
+on Doppler alone throughout.
+
+Trajectory entries
+~~~~~~~~~~~~~~~~~~
+
+Each target has 256 entries of 64 bits in its ``fakeram_256x64``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 31:0
+     - ``doppler``
+     - signed, cycles per sample x 2^32, added to the phase every sample
+   * - 47:32
+     - ``delay``
+     - unsigned, round-trip delay in samples x 16 (0 to 4095.94)
+   * - 63:48
+     - ``rcs``
+     - unsigned amplitude x 2^16 (0 to 0.99998)
+
+The mixer multiplies by the conjugate of the tone, so a positive ``doppler``
+lowers the echo's frequency (a receding target). An approaching target with
+Doppler frequency ``fd`` is loaded with ``doppler = -fd / fs x 2^32``.
+
+Increments
+~~~~~~~~~~
+
+For a slope ``S`` and the chirp's entry:
+
+- ``inc = round(S x delay / 2^12) + doppler``, modular in 32 bits;
+- ``S x delay`` is exact (48 bits); its LSB of 2^-44 cycle per sample becomes
+  the phase LSB of 2^-32 after the shift.
+
+Each target keeps two precomputed increments. ``inc_next_segment`` is the
+latest boundary slope with this chirp's entry. ``inc_next_chirp`` is the
+first-segment slope with the next chirp's entry. Both are formed by one
+multiplier that the target shares in time. A boundary only selects
+``inc_next_segment`` and a chirp start only selects ``inc_next_chirp``.
+
+The next chirp's entry is fetched from memory after each chirp start
+(entry ``chirp_index + 1``) and after the partition's reset (entry 0). A
+committed table write to a target's fetched next entry also updates the
+fetched copy, and ``inc_next_chirp`` is formed again. The next chirp
+therefore plays the entry as it stands in memory when the chirp starts, for
+every write that commits at least 16 cycles before ``chirp_start`` reaches
+the partition. For a later write the order is free.
+
+Accumulators
+~~~~~~~~~~~~
+
+Each target has a 32-bit phase accumulator ``phase`` and a 32-bit Doppler
+accumulator ``dphase``, both modular. A target is active in chirp ``c`` if its
+bit in ``TARGET_ENABLE`` was set when ``chirp_start`` of chirp ``c`` reached
+its partition. For an active target, with ``s0`` the chirp's first sample and
+``b_j`` the sample at which boundary ``j`` takes effect:
+
+- ``phase[s0] = dphase[s0]``, because the delay term restarts from zero phase
+  every chirp;
+- ``phase[s+1] = phase[s] + inc[s]``, where ``inc[s]`` is ``inc_next_chirp``
+  from ``s0`` and ``inc_next_segment`` from each ``b_j``;
+- ``dphase[s+1] = dphase[s] + doppler`` of the chirp's entry.
+
+A target that was inactive in the chirp before starts with
+``dphase[s0] = phase[s0] = 0``. An inactive target's accumulators stop, its
+channel clock is gated, and it adds zero to the sum. Targets are inactive
+after reset and until the first chirp start.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The table ``T[i] = round(A sin(pi/2 x (i + 0.5) / 256))``, ``i = 0`` to 255,
+holds 15-bit unsigned values. The amplitude ``A`` lies between 32766.5 and
+32767 and is tuned within that half LSB for the best spur level, as in
+"Magnitude Scaling for Increased SFDR in DDFS" (section II, Proposed
+Scaling Algorithm). The reference model chooses ``A`` and
+generates ``rtl/quarter_wave_table.sv``. For a phase ``p``:
+
+- quadrant ``q = p[31:30]``, address ``a = p[29:22]``, residue
+  ``r = p[21:12]``; bits 11:0 are dropped;
+- ``e = 2r + 1 - 1024`` (odd, 11 bits), the residue from the middle of the
+  table step;
+- ``m = (e x 6434) >>> 8``, where 6434 is pi/2 x 2^12 rounded;
+- ``sa = T[a]`` and ``ca = T[255 - a]``, one lookup in each table copy;
+- ``s1 = sa + round(ca x m / 2^23)`` and ``c1 = ca - round(sa x m / 2^23)``,
+  the first-order correction;
+- by quadrant, ``(sin, cos)`` is ``(s1, c1)``, ``(c1, -s1)``, ``(-s1, -c1)``
+  or ``(-c1, s1)`` for q = 0 to 3 (17 bits each).
+
+Quarter-wave symmetry is exact because the table is sampled at the middle of
+each step ("A Survey of DDS Implementations for RIMFAX", section 3.3.1,
+Quarter Sine Symmetry). The truncated address leaves phase-truncation spurs
+(same work, section 4.2.1), which the first-order correction suppresses.
+
+RCS scaling and sums
+~~~~~~~~~~~~~~~~~~~~
+
+- ``cos_scaled = round(cos x rcs / 2^12)`` and likewise for sine (20 bits);
+- ``partition_adder`` sums its active targets into ``sum_i`` (cosine) and
+  ``sum_q`` (sine), 22 bits;
+- ``sum_combiner`` adds the four partitions into ``C`` and ``S`` (24 bits).
+
+Mixer
+~~~~~
+
+With the delayed rx sample ``(i, q)`` (zero where not valid):
+
+- ``tx_i = sat14(round((i C + q S) / 2^17))``;
+- ``tx_q = sat14(round((q C - i S) / 2^17))``;
+- ``sat14`` clamps to -8192 .. 8191, and ``tx_valid`` is the delayed
+  ``rx_valid``.
+
+One target at full RCS on a full-scale sample gives nearly full-scale output.
+Sixteen targets in phase saturate, and software is expected to share the RCS
+budget between live targets.
+
+Spur level
+~~~~~~~~~~
+
+The reference model shows every target's spurs at least 80 dBc below its tone
+at the partition sum, for ``rcs`` from 2048 to 65535 (-30.1 dB to 0 dB) and
+any frequency. ``model/test_spurs.py`` prints the worst case.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - limit
+     - design
+   * - rx pin to tx pin, fixed
+     - at most 20 cycles
+     - ``RX_TO_TX_LATENCY``
+   * - first sample of a new ramp to every target on its new increment
+     - at most 32 cycles
+     - ``SWITCH_LATENCY``
+   * - phase accumulator with increment load
+     - 1 cycle
+     - 1
+
+The constants live in ``rtl/egs_pkg.sv`` and the reference model reads them
+from there. ``SWITCH_LATENCY`` is the top's part (rx pin to ``chirp_start``
+at the partition pins, ``TOP_SWITCH_LATENCY``) plus the partition's part
+(pin to first accumulator sample, ``PARTITION_SWITCH_LATENCY``). The same
+latency applies to segment boundaries, so ``s0 = n0 + SWITCH_LATENCY`` and
+``b_j = s0 + jN``.
+
+The ramp figure is counted in tx samples: the number of tx samples, from the
+one that carries the first rx sample of the new ramp, before the first that
+carries every target's new increment. Because the sample path is delayed to
+meet the tone, it equals ``SWITCH_LATENCY``.
+
+``RX_TO_TX_LATENCY`` is ``PARTITION_TONE_LATENCY`` (accumulator to the
+partition's sum pins) plus ``TOP_TONE_LATENCY`` (partition pins to tx pins).
+
+The profile read, the trajectory read and the increment multiply all happen
+between boundaries. A segment of at least 32 samples and a ramp of at least
+``2^k + 64`` samples leave each precomputation finished before its boundary.
+``MIN_DWELL`` must be set to at least that ramp length.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - clk_core
+     - 1041.6 ps (base), 1000 ps (ECO revision)
+     - data path, register file, partitions
+   * - hclk
+     - 4.0 ns, asynchronous to clk_core
+     - AHB-Lite slave
+   * - both, scan_shift mode
+     - 10 ns
+     - scan shift
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
+constraints set 5% derates, early and late, on cells and nets, and 10% on the
+SRAMs, whose views are typical-only. The design assumes a clk_core period
+shorter than the hclk period.
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage
+reset synchronizer. Every other flop has a synchronous reset or none, because
+ASAP7's scan flop has no asynchronous reset. The top registers the
+synchronized reset once more for the partitions (``rst_n``), which register it
+again at their pins, so the partitions leave reset two cycles after the top.
+
+``hresetn`` is released synchronously to hclk by the AHB system, so the hclk
+logic uses it directly as a synchronous reset, timed as an AHB input. A
+synchronizer would lose the first transfer after reset.
+
+The request and acknowledge handshake between the domains has a reset of its
+own in each domain, asserted by either reset. In the domain that keeps
+running, the other domain's reset is synchronized on assertion as well as on
+release (an asynchronously cleared two-stage synchronizer followed by two
+plain stages), so every handshake flop of that domain sees it on the same
+edge. The request and acknowledge toggles pass through three stages, one more
+than the reset, so the reset always arrives first.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clk_core logic
+     - hclk logic
+   * - ``rst_core_n`` alone
+     - all state resets (registers to reset values, valid bits and counts
+       clear, chirp index 255, targets inactive). rx samples are ignored, tx
+       is 0 with ``tx_valid`` low. SRAM contents are kept.
+     - keeps running. An access in flight ends with ERROR. Accesses end with
+       ERROR until the synchronized reset releases, four hclk cycles after
+       ``rst_core_n`` rises.
+   * - ``hresetn`` alone
+     - keeps running, and rx to tx is undisturbed. The clk_core side of the
+       handshake resets. An access in flight takes effect or not, never
+       twice.
+     - resets. The first transfer after ``hresetn`` rises is accepted.
+
+Test
+----
+
+Modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``scan_shift``
+(both at 1, both clocks at 10 ns). Scan is mux-D, inserted after synthesis by
+swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
+partition has four chains. The top has four clk_core chains, each through its
+own top segment and then the matching chain of partitions 0 to 3 in series,
+and one hclk chain. No chain mixes clocks or ends on a synchronizer's first
+stage. Reset synchronizers stay out of the chains, and ``scan_mode`` bypasses
+them.
+
+Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
+its test enable on ``scan_en``. We gate each target's oscillator (inactive
+target), the table write path, the slope fitter and the register file. The
+wrapper ORs its domain's synchronized reset into the enable, because the gated
+flops would otherwise see no edge during reset and keep their old state.
+
+Open items
+----------
+
+- The ramp is asynchronous to clk_core, and the phase restarts on a whole
+  sample. With a ramp period that is not a whole number of samples, the delay
+  term's phase at the true start differs between chirps by up to
+  ``S x tau`` times one sample, which the radar reads as a weak second target
+  at half the chirp rate. Using the tracker's fractional start prediction is
+  not built yet, and ``model/test_fractional_start.py`` shows the effect.
