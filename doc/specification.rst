@@ -115,6 +115,10 @@ A ramp start is declared at sample ``n`` when all of these hold:
   ``DETECT.threshold``;
 - the dwell count is at least ``MIN_DWELL.samples``.
 
+The coarse estimate steps by up to about 0.04 cycle within one ramp, so
+``DETECT.threshold`` must be at least 16 (1/16 cycle per sample) for the fall
+test alone to reject those steps.
+
 The dwell count is the number of samples since the last declared start,
 saturating at 2^20 - 1. Reset sets it to that saturated value, so the first
 fall after reset is accepted. The sample at which a start is declared is
@@ -181,7 +185,13 @@ For each complete segment ``j < 256`` of ramp ``c``, with ``old = F[j]`` and
      - nothing, ``valid_B[j]`` stays low
 
 A written entry sets ``valid_B[j]``. The smoothing difference is formed in 33
-bits. Each profile write carries the buffer select of its ramp, so the fit of
+bits. Whether ``F[j]`` is usable is decided as F stood during ramp ``c``, so
+the fit of a last segment that finishes after the next start still uses the
+valid bit that the swap has since cleared.
+
+``STATUS.front_select`` is 0 after reset and toggles at every ramp start, so
+the first ramp after reset reads buffer 1, which is empty, and writes
+buffer 0. Each profile write carries the buffer select of its ramp, so the fit of
 a ramp's last segment, which finishes after the next start, still lands in
 that ramp's buffer. The tracker also measures the ramp period (samples between
 the last two starts, shown in ``RAMP_PERIOD``).
@@ -263,7 +273,8 @@ Accumulators
 Each target has a 32-bit phase accumulator ``phase`` and a 32-bit Doppler
 accumulator ``dphase``, both modular. A target is active in chirp ``c`` if its
 bit in ``TARGET_ENABLE`` was set when ``chirp_start`` of chirp ``c`` reached
-its partition. For an active target, with ``s0`` the chirp's first sample and
+its partition, that is at cycle ``n0 + TOP_SWITCH_LATENCY``. For an enable
+write that reaches clk_core within 16 cycles of that point the order is free. For an active target, with ``s0`` the chirp's first sample and
 ``b_j`` the sample at which boundary ``j`` takes effect:
 
 - ``phase[s0] = dphase[s0]``, because the delay term restarts from zero phase
@@ -433,6 +444,45 @@ What a reset of one domain alone does:
        handshake resets. An access in flight takes effect or not, never
        twice.
      - resets. The first transfer after ``hresetn`` rises is accepted.
+
+Partition port budgets
+----------------------
+
+The partition is closed on its own before the top, so each of its ports
+carries a delay against clk_core. The delays count from the mean clock
+arrival at the partition's registers. Every partition port is registered at
+the pins, so the partition's side of a port path is only a buffer and a short
+wire between the pin and its flop. The top's side is longer: a broadcast
+leaves a register in the spine and reaches four pin groups, and the four sums
+pass through the sum combiner's adder. The top therefore gets two thirds of
+the period on each side of the pins, and the partition one third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay at the partition pins, max
+     - min
+     - left to the partition
+   * - inputs (``rst_n``, ``seg_*``, ``chirp_*``, ``table_*``, ``scan_*``)
+     - 2/3 of the period
+     - 0
+     - pin to the port flop's D, within 1/3 of the period
+   * - outputs (``sum_i``, ``sum_q``, ``table_*``, ``scan_out``)
+     - 2/3 of the period
+     - 0
+     - port flop's clock to the pin, within 1/3 of the period
+
+The figures follow the clock. They are 694 ps at 1041.6 ps, 667 ps at
+1000 ps (ECO revision) and 6.67 ns in scan shift. At the slow corner an RVT
+``DFFHQNx1_ASAP7_75t_R`` with a ``BUFx4_ASAP7_75t_R`` into 10 fF takes about
+125 ps from clock to pin, against the 317 ps that remain of 1/3 of
+1041.6 ps after the setup uncertainty. A minimum delay of 0 makes the port
+flops hold against data that changes right at the mean clock edge, and the
+top's own clock to output adds margin to that. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top's ports. The
+partition's sign-off configuration holds its constraints to at least 66.6%
+of the period on both sides.
 
 Test
 ----

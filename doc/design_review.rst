@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was shown with
+a failing case. A second review of the plan added DR-13 to DR-18. The
+"covered by" column names the test or run that shows the fix. Where that test
+does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The phase accumulator only ever adds increments, so over a ramp of span
+       B the delay term leaves B x tau cycles of phase for the next chirp. A
+       stationary target at 30.25 m and B = 300 MHz flips sign every chirp.
+     - serious
+     - A Doppler-only accumulator per target. At chirp start the phase takes
+       its value, so the delay term restarts from zero.
+     - bench run ``stationary`` (chirp-to-chirp phase at tx against the model)
+   * - DR-02
+     - Read literally, "slope 0" runs the first segment of every chirp on
+       Doppler alone. Read as segment 0's slope, the value is in the back
+       buffer and the read lands on the boundary.
+     - serious
+     - The tracker keeps the newest entry 0 and the sequencer broadcasts it
+       with ``seg_first``. Each target precomputes ``inc_next_chirp``.
+     - bench run ``workload`` (first-segment tone and the ramp figure)
+   * - DR-03
+     - The trajectory SRAM has no write mask. A low-word write clears the high
+       word, and a fetch between the two halves plays a mixed entry.
+     - serious
+     - The low word is staged and the whole entry is written with the high
+       word.
+     - bench run ``tables`` (update straddling the fetch)
+   * - DR-04
+     - Gated flops see no clock edge in reset and keep random state. A
+       disabled target keeps adding its last output.
+     - serious
+     - The clock gate wrapper ORs the synchronized reset into the enable. An
+       inactive target adds zero.
+     - bench run ``enables``; gate-level runs from random and all-ones starts
+       (not run yet)
+   * - DR-05
+     - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
+       index, and a fit that ends after the swap lands in the wrong buffer.
+     - serious
+     - Only complete segments below 256 are fitted, the last slope is held
+       through the tail, and each write carries its buffer select.
+     - bench run ``ramps``
+   * - DR-06
+     - Counted at the accumulator the switch looks short, but the tone path is
+       longer than the sample path, so the radar sees more old samples.
+     - minor
+     - The figure is defined in tx samples, and the sample path is delayed to
+       match the tone path.
+     - bench run ``workload`` (FIGURE ramp_to_increment_cycles at the ports)
+   * - DR-07
+     - With the handshake halves reset apart, a reset of one domain repeats
+       the last access or invents one.
+     - serious
+     - One handshake reset from either domain's reset, synchronized in each
+       domain. An outstanding access ends with ERROR.
+     - bench runs ``reset_core`` and ``reset_bus``
+   * - DR-08
+     - A synchronizer on ``hresetn`` loses the first transfer after reset.
+     - serious
+     - The hclk logic uses ``hresetn`` directly as a synchronous reset.
+     - bench run ``reset_bus`` (write and read in the first cycle)
+   * - DR-09
+     - The profile SRAMs have no reset, so the first chirp plays arbitrary
+       slopes, and truncating smoothing keeps a residual forever.
+     - serious
+     - Valid bits and counts per buffer, slope 0 for an invalid entry,
+       smoothing rounds to nearest.
+     - bench run ``first_chirps``; gate-level runs (not run yet)
+   * - DR-10
+     - Partition M6 straps of 0.064 um break the width, spacing and grid rules.
+     - serious
+     - Single-track 0.032 um straps on the free tracks of a group.
+     - partition routing and drc checks (not run yet), floorplan check
+   * - DR-11
+     - The drop along the thin M6 straps is counted at neither level.
+     - serious
+     - The partition's IR check is fed at the top's M7 crossings.
+     - partition ir check and the two-level drop sum (not run yet)
+   * - DR-12
+     - The locked cell count was read as the estimate.
+     - none
+     - No change. The locked value is twice the estimate, and
+       ``TARGETS_PER_PARTITION`` is still set from the first synthesis.
+     - cell counts in the specification
+   * - DR-13
+     - The ramp starts between samples, but the phase restarts on a whole
+       sample. With a ramp period of 90,000.5 samples the delay term's phase
+       alternates by S x tau x 0.5 sample between chirps, a false target at
+       half the chirp rate.
+     - serious
+     - Open. The fractional start from the tracker is not used yet.
+     - ``model/test_fractional_start.py`` (expected to fail, listed in
+       ``signoff/pending``)
+   * - DR-14
+     - Valid bits alone cannot mark a ramp's tail. After long ramps, a shorter
+       ramp reads a stale valid slope from an older ramp in its tail.
+     - serious
+     - Each buffer keeps its count of complete segments. Boundaries stop at
+       that count and the last slope is held.
+     - bench run ``ramps`` (long ramp, then a shorter one)
+   * - DR-15
+     - A one-cycle gap in ``rx_valid`` compares two samples two periods apart,
+       which can declare a false ramp start. Units that count valid samples
+       disagree with units that count clocks.
+     - serious
+     - Every clock is a sample. Estimates spanning a gap are discarded and
+       the segments holding them are not fitted.
+     - bench run ``ramps`` (gaps in mid-ramp)
+   * - DR-16
+     - The handshake reset asserts asynchronously into synchronously reset
+       flops of the running domain, so they can leave reset on different
+       edges and fake a request.
+     - serious
+     - The other domain's reset is synchronized on assertion too, and the
+       request and acknowledge toggles have one more stage than the reset.
+     - bench runs ``reset_core`` and ``reset_bus``; the crossings check
+   * - DR-17
+     - A target enabled in mid-chirp plays stale entries, and the first chirp
+       after reset has no fetched entry.
+     - serious
+     - The fetch and the increments run whatever the enable. Enables apply
+       at chirp start, and a write to the fetched entry updates the copy.
+     - bench run ``enables``
+   * - DR-18
+     - A lone high-word write joins the stale staged low word of another
+       entry.
+     - serious
+     - The stage holds its target, entry and a valid bit. A high word without
+       a match ends with ERROR.
+     - bench run ``tables``
