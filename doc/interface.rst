@@ -86,16 +86,20 @@ high. IDLE and BUSY transfers get a zero-wait OKAY. Only 32-bit accesses are
 legal. These end with a two-cycle ERROR and change nothing:
 
 - ``hsize`` other than 2 (word), or ``haddr[1:0]`` not zero;
-- an address outside the map, a write to a read-only register or to the
-  profile, a ``SEGMENT.shift`` outside 5 to 10;
+- an address outside the map (register offsets not listed below included),
+  a write to a read-only register or to the profile, a ``SEGMENT.shift``
+  outside 5 to 10;
 - a trajectory high-word write without a matching staged low word (see
   `Trajectory tables`_);
 - any access while the clk_core logic is in reset, as seen from hclk, and an
-  access in flight when a reset asserts.
+  access in flight when a reset asserts. Such an access takes effect once or
+  not at all, since a table write that has reached its partition can still
+  commit.
 
 Every legal access crosses to clk_core by one request and acknowledge
 handshake, so it takes wait states (``hreadyout`` low). A register access
-takes about three hclk cycles. A table or profile access takes longer when the
+takes five to nine wait states, because each direction passes three
+synchronizer stages. A table or profile access takes longer when the
 memory is busy with the data path. The number of wait states is not fixed, and
 a master must wait for ``hreadyout``.
 
@@ -240,7 +244,11 @@ Collisions
      - used from the next sample
    * - ``rst_core_n`` during an access
      - the access ends with ERROR, and later ones too until the reset is
-       released and synchronized to hclk (four hclk cycles)
+       released and synchronized to hclk (four hclk cycles). The clk_core
+       side of the handshake stays in reset for 31 cycles after its own
+       release, so that a short ``rst_core_n`` pulse cannot replay the last
+       access before hclk has cleared its request. This holds for hclk
+       periods up to about 7 ns
    * - ``hresetn`` during an access
      - the bus is reset. A write in flight to clk_core takes effect once or
        not at all, and nothing is repeated. The first transfer after
