@@ -488,7 +488,9 @@ Test
 ----
 
 Modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``scan_shift``
-(both at 1, both clocks at 10 ns). Scan is mux-D, inserted after synthesis by
+(both at 1, both clocks at 10 ns). In scan_shift the tester drives both
+clocks in phase from one source, so that mode times hclk and clk_core
+together. Scan is mux-D, inserted after synthesis by
 swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
 partition has four chains. The top has four clk_core chains, each through its
 own top segment and then the matching chain of partitions 0 to 3 in series,

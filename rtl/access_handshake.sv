@@ -74,7 +74,15 @@ module access_handshake (
   assign response_error = access_error;
 
   // HANDSHAKE RESET, CLK_CORE SIDE
+  // The copy of hresetn for clk_core starts at an hclk flop, so that the crossing is bounded from a
+  // register rather than from the pin, whose AHB input delay alone fills the crossing bound.
+  logic bus_reset_request_n;
   logic bus_reset_early;
+
+  always_ff @(posedge hclk) begin
+    bus_reset_request_n <= hresetn;
+  end
+
   logic bus_reset;
   logic [4:0] release_count;
   logic released;
@@ -82,7 +90,7 @@ module access_handshake (
 
   reset_synchronizer u_bus_reset_release (
     .clk       (clk),
-    .reset_n   (hresetn),
+    .reset_n   (bus_reset_request_n),
     .scan_mode (scan_mode),
     .reset     (bus_reset_early)
   );
