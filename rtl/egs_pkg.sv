@@ -34,8 +34,8 @@ package egs_pkg;
 
   // FIXED LATENCIES, IN CYCLES
   localparam int PARTITION_SWITCH_LATENCY = 3;  // strobe at partition pins to accumulator sample
-  localparam int PARTITION_TONE_LATENCY = 10;   // accumulator sample to sum_i, sum_q
-  localparam int TOP_SWITCH_LATENCY = 12;       // ramp start at rx pins to chirp_start at partition pins
+  localparam int PARTITION_TONE_LATENCY = 8;    // accumulator sample to sum_i, sum_q
+  localparam int TOP_SWITCH_LATENCY = 11;       // ramp start at rx pins to chirp_start at partition pins
   localparam int TOP_TONE_LATENCY = 4;          // partition sum pins to tx pins
   localparam int SWITCH_LATENCY = TOP_SWITCH_LATENCY + PARTITION_SWITCH_LATENCY;
   localparam int RX_TO_TX_LATENCY = PARTITION_TONE_LATENCY + TOP_TONE_LATENCY;

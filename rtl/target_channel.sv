@@ -1,0 +1,246 @@
+// One target: trajectory memory and prefetch, increment multiplier, accumulators and tone.
+module target_channel
+  import egs_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic signed [SLOPE_WIDTH-1:0] segment_slope,
+  input  logic                          segment_slope_update,
+  input  logic signed [SLOPE_WIDTH-1:0] first_slope,
+  input  logic                          first_slope_update,
+  input  logic                          chirp_start,
+  input  logic                          chirp_enable,
+  input  logic                          segment_boundary,
+  input  logic                          fetch_issue,
+  input  logic [7:0]                    fetch_address,
+  input  logic                          fetch_land,
+  input  logic                          table_issue,
+  input  logic                          table_issue_write,
+  input  logic [7:0]                    table_entry,
+  input  logic [ENTRY_WIDTH-1:0]        table_write_data,
+  input  logic                          write_through,
+  output logic [ENTRY_WIDTH-1:0]        read_data,
+  output logic                          tone_valid,
+  output logic [SCALED_WIDTH-1:0]       cosine_scaled,
+  output logic [SCALED_WIDTH-1:0]       sine_scaled
+);
+
+  localparam int SINE_COSINE_STAGES = 4;
+  localparam int RCS_STAGES = 2;
+  localparam int TONE_STAGES = SINE_COSINE_STAGES + RCS_STAGES;
+
+  // STROBES TO THE ACCUMULATORS
+  logic chirp_load;
+  logic chirp_load_enable;
+  logic segment_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chirp_load <= 1'b0;
+      segment_load <= 1'b0;
+    end else begin
+      chirp_load <= chirp_start;
+      segment_load <= segment_boundary;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chirp_load_enable <= chirp_enable;
+  end
+
+  // TRAJECTORY MEMORY
+  logic                   memory_enable;
+  logic                   memory_write;
+  logic [7:0]             memory_address;
+  logic [ENTRY_WIDTH-1:0] memory_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_enable <= fetch_issue | table_issue;
+      memory_write <= table_issue & table_issue_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue)
+      memory_address <= fetch_address;
+    else if (table_issue)
+      memory_address <= table_entry;
+  end
+
+  trajectory_ram u_trajectory_ram (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (table_write_data),
+    .read_data  (memory_data)
+  );
+
+  // The memory holds its output between reads, so the read register needs no enable
+  always_ff @(posedge clk) begin
+    read_data <= memory_data;
+  end
+
+  // NEXT AND CURRENT ENTRY
+  logic [ENTRY_WIDTH-1:0] next_entry;
+  logic [ENTRY_WIDTH-1:0] current_entry;
+
+  always_ff @(posedge clk) begin
+    if (fetch_land)
+      next_entry <= read_data;
+    else if (write_through)
+      next_entry <= table_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (chirp_load)
+      current_entry <= next_entry;
+  end
+
+  // INCREMENT JOBS
+  // A job is due whenever one of its operands changes, and the segment job goes first.
+  // Operands are read when the job launches, so the last job launched sees the latest values.
+  logic                          segment_due;
+  logic                          chirp_due;
+  logic                          launch_chirp;
+  logic signed [SLOPE_WIDTH-1:0] job_slope;
+  logic [DELAY_WIDTH-1:0]        job_delay;
+  logic [PHASE_WIDTH-1:0]        job_doppler;
+  logic                          result_valid;
+  logic                          result_chirp;
+  logic [PHASE_WIDTH-1:0]        result;
+  logic [PHASE_WIDTH-1:0]        increment_next_segment;
+  logic [PHASE_WIDTH-1:0]        increment_next_chirp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_due <= 1'b0;
+      chirp_due <= 1'b0;
+    end else begin
+      segment_due <= segment_slope_update | chirp_load;
+      chirp_due <= first_slope_update | fetch_land | write_through | (chirp_due & segment_due);
+    end
+  end
+
+  assign launch_chirp = chirp_due & ~segment_due;
+  assign job_slope = launch_chirp ? first_slope : segment_slope;
+  assign job_delay = launch_chirp ? next_entry[47:32] : current_entry[47:32];
+  assign job_doppler = launch_chirp ? next_entry[31:0] : current_entry[31:0];
+
+  increment_multiplier u_increment_multiplier (
+    .clk          (clk),
+    .rst          (rst),
+    .launch       (segment_due | chirp_due),
+    .launch_chirp (launch_chirp),
+    .slope        (job_slope),
+    .delay        (job_delay),
+    .doppler      (job_doppler),
+    .result_valid (result_valid),
+    .result_chirp (result_chirp),
+    .result       (result)
+  );
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_chirp)
+      increment_next_chirp <= result;
+    if (result_valid && !result_chirp)
+      increment_next_segment <= result;
+  end
+
+  // OSCILLATOR CLOCK
+  // The gate stays open until the last active sample has left the tone pipeline
+  logic                   oscillator_clk;
+  logic                   active;
+  logic [TONE_STAGES-1:0] valid_pipe;
+  logic                   oscillator_enable;
+
+  assign oscillator_enable = active | (chirp_load & chirp_load_enable) | (|valid_pipe);
+
+  clock_gate u_oscillator_gate (
+    .clk       (clk),
+    .enable    (oscillator_enable),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (oscillator_clk)
+  );
+
+  // ACCUMULATORS
+  logic [PHASE_WIDTH-1:0] phase;
+  logic [PHASE_WIDTH-1:0] doppler_phase;
+  logic [PHASE_WIDTH-1:0] increment;
+  logic [PHASE_WIDTH-1:0] doppler_sum;
+  logic [PHASE_WIDTH-1:0] start_phase;
+
+  assign doppler_sum = doppler_phase + current_entry[31:0];
+
+  // A target that was inactive in the last chirp starts from zero phase
+  assign start_phase = active ? doppler_sum : '0;
+
+  always_ff @(posedge oscillator_clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      phase <= '0;
+      doppler_phase <= '0;
+    end else if (chirp_load) begin
+      active <= chirp_load_enable;
+      phase <= start_phase;
+      doppler_phase <= start_phase;
+    end else begin
+      phase <= phase + increment;
+      doppler_phase <= doppler_sum;
+    end
+  end
+
+  always_ff @(posedge oscillator_clk) begin
+    if (chirp_load)
+      increment <= increment_next_chirp;
+    else if (segment_load)
+      increment <= increment_next_segment;
+  end
+
+  // TONE
+  logic [SINE_COSINE_STAGES-1:0] rcs_load_pipe;
+  logic [RCS_WIDTH-1:0]          rcs;
+  logic signed [SINE_WIDTH-1:0]  sine;
+  logic signed [SINE_WIDTH-1:0]  cosine;
+
+  always_ff @(posedge oscillator_clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      rcs_load_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[TONE_STAGES-2:0], active};
+      rcs_load_pipe <= {rcs_load_pipe[SINE_COSINE_STAGES-2:0], chirp_load};
+    end
+  end
+
+  // The new RCS is taken when the chirp's first sample leaves sine_cosine
+  always_ff @(posedge oscillator_clk) begin
+    if (rcs_load_pipe[SINE_COSINE_STAGES-1])
+      rcs <= current_entry[63:48];
+  end
+
+  sine_cosine u_sine_cosine (
+    .clk    (oscillator_clk),
+    .phase  (phase),
+    .sine   (sine),
+    .cosine (cosine)
+  );
+
+  rcs_scaler u_rcs_scaler (
+    .clk           (oscillator_clk),
+    .sine          (sine),
+    .cosine        (cosine),
+    .rcs           (rcs),
+    .sine_scaled   (sine_scaled),
+    .cosine_scaled (cosine_scaled)
+  );
+
+  assign tone_valid = valid_pipe[TONE_STAGES-1];
+
+endmodule
