@@ -1,8 +1,3 @@
-"""Builds the bench's cases in tests/cases/ from chirp trains, bus scripts and the reference model.
-
-Run from anywhere: python3 model/generate_cases.py [RUN ...]. Every file it writes says so.
-"""
-
 import argparse
 import math
 import pathlib
@@ -24,7 +19,6 @@ RX_TO_TX = PACKAGE["RX_TO_TX_LATENCY"]
 SWITCH = PACKAGE["SWITCH_LATENCY"]
 ARRIVAL = PACKAGE["TOP_SWITCH_LATENCY"]
 TARGETS = PACKAGE["TARGETS"]
-PER_PARTITION = PACKAGE["TARGETS_PER_PARTITION"]
 
 # REGISTER MAP
 ID = 0x00
@@ -69,6 +63,8 @@ TONE_FREQUENCY = 2
 
 # A timed write completes within this many samples of its start, so its effect is known.
 COMMIT = 60
+# Timed transfers are started at least this far apart, since one takes about seven hclk cycles.
+SPACING = 40
 # Samples kept clear of a chirp start on either side of a write's commit window.
 GUARD = 24
 NO_DEADLINE = 0x7FFFFFFF
@@ -173,6 +169,7 @@ class Case:
         self.true_starts = None
         self.takings = []
         self.guarded = []
+        self.status_margin = 64
 
     # STIMULUS
 
@@ -271,7 +268,7 @@ class Case:
     def read_entry(self, start, target, entry, note=""):
         low, high = self.entry_words(target, entry, start)
         self.read(start, trajectory_address(target, entry), low, note=f"target {target} entry {entry} low {note}")
-        self.read(start + 1, trajectory_address(target, entry, True), high, note=f"target {target} entry {entry} high {note}")
+        self.read(start + SPACING, trajectory_address(target, entry, True), high, note=f"target {target} entry {entry} high {note}")
 
     # CHECKS
 
@@ -340,9 +337,9 @@ class Case:
         }
         return status
 
-    def read_status(self, start, address, note=""):
+    def read_status(self, start, address, note="", deadline=None):
         self.read(start, address, lambda case, index=start, address=address: case.status_at(index)[address],
-                  note=f"{REGISTER_NAMES[address]} {note}")
+                  deadline=deadline, note=f"{REGISTER_NAMES[address]} {note}")
 
     def read_profile(self, start, ramp_back, segment, epoch=0):
         """Reads a valid entry of the buffer filled during ramp ramp_back, while it is the front buffer."""
@@ -358,8 +355,33 @@ class Case:
 
     # CHECKS ON THE SCHEDULE
 
+    def order(self):
+        """Sorts the script by start, keeping pipelined and first-after-release transfers behind the one before."""
+        groups = []
+        for item in self.operations:
+            if groups and item.flags & (PIPELINED | AFTER_RESET):
+                groups[-1].append(item)
+            else:
+                groups.append([item])
+        groups.sort(key=lambda group: -1 if group[0].flags & SETUP else group[0].start)
+        self.operations = [item for group in groups for item in group]
+        previous = None
+        for group in groups:
+            head = group[0]
+            if head.flags & SETUP:
+                continue
+            if previous is not None and head.start < previous[0].start + SPACING * len(previous) \
+                    and head.code not in (CORE_RELEASE, BUS_RELEASE):
+                raise ValueError(f"{self.name}: {head.note} at {head.start} follows {previous[0].note} "
+                                 f"at {previous[0].start} too closely")
+            for item in group:
+                if item.deadline != NO_DEADLINE and item.deadline >= self.samples - 8:
+                    raise ValueError(f"{self.name}: {item.note} ends after the stream")
+            previous = group
+
     def validate(self):
         """Every timed write that the model sees commits away from the cycles that take it."""
+        self.order()
         for epoch in self.epochs:
             for plan in epoch.result["chirps"]:
                 taken = epoch.first + plan["start"] + ARRIVAL
@@ -390,8 +412,8 @@ class Case:
                     item.data = item.expect(self)
                 else:
                     item.data = item.expect(self)
-                    early = self.status_at(item.start - 64, self.epoch_at(item.start))
-                    late = self.status_at(item.deadline + 64, self.epoch_at(item.start))
+                    early = self.status_at(item.start - self.status_margin, self.epoch_at(item.start))
+                    late = self.status_at(item.deadline + self.status_margin, self.epoch_at(item.start))
                     if early != late:
                         raise ValueError(f"{self.name}: {item.note} at {item.start} reads a register that changes nearby")
 
@@ -414,10 +436,11 @@ class Case:
         expected = self.expected_words()
         alternate = self.window[1] if self.window else []
         info = [self.samples, len(self.operations), len(self.tones), self.window[0] if self.window else 0xFFFFFFFF,
-                len(alternate), 1 if self.figures else 0]
+                len(alternate), 1 if self.figures else 0, SWITCH, RX_TO_TX, ARRIVAL]
         info += [0] * (16 - len(info))
         write_words(folder / "info.hex", info, 8, [f"// case {self.name}: {self.text}",
-                                                  "// samples, operations, tone checks, window start, window length, figures"])
+                                                  "// samples, operations, tone checks, window start, window length, figures,",
+                                                  "// and the latencies of the package it was made for: switch, rx to tx, top switch"])
         write_words(folder / "stimulus.hex", stimulus, 7, ["// rx_valid, rx_q, rx_i of each sample"])
         write_words(folder / "expected.hex", expected, 8, ["// don't care, tx_valid, tx_q, tx_i of the tx sample carrying each rx sample"])
         lines = [HEADER, "// start, deadline, code, address, data, mask, alternate, parameter"]
@@ -438,17 +461,18 @@ def write_words(path, words, digits, comments):
 
 # TARGETS
 
-def moving_target(chirps, delay, rate, rcs, period, doppler=None, first_entry=0):
+def moving_target(chirps, delay, rate, rcs, period, doppler=None, first_entry=0, swing=0.0):
     """Entries of a target whose round-trip delay changes by rate samples per chirp.
 
     Without a given Doppler it follows the delay rate at 77 GHz and 960 MS/s (about 80.2
-    carrier cycles per sample of delay).
+    carrier cycles per sample of delay). The RCS fluctuates by swing from chirp to chirp.
     """
     entries = []
     for chirp in range(first_entry, first_entry + chirps):
         tau = delay + rate * chirp
         frequency = -80.2 * rate / period if doppler is None else doppler
-        entries.append((chirp, cycles(frequency) & 0xFFFFFFFF, int(round(tau * 16)), int(rcs * 65536)))
+        amplitude = min(max(rcs * (1 + swing * math.sin(1.7 * chirp + delay)), 0.0), 65535 / 65536)
+        entries.append((chirp, cycles(frequency) & 0xFFFFFFFF, int(round(tau * 16)), int(amplitude * 65536)))
     return entries
 
 
@@ -480,11 +504,6 @@ def signed32(value):
     return value - (1 << 32) if value & 0x80000000 else value
 
 
-def entry_increment(case, entry, slope):
-    doppler, delay, _ = entry
-    return signed32(egs_model.increment(slope, delay, doppler)) / 2 ** 32
-
-
 # RUNS
 
 def workload():
@@ -496,8 +515,9 @@ def workload():
     table = {}
     for target in range(TARGETS):
         doppler = {3: 0.2113, 12: -0.3307}.get(target)
-        table[target] = moving_target(12, 38.3 + 36.7 * target, 0.021 * (target % 5 - 2), 0.11 + 0.006 * target,
-                                      period, doppler)
+        rcs = {2: 0.42, 9: 0.005, 14: 0.3}.get(target, 0.08 + 0.005 * target)
+        table[target] = moving_target(12, 38.3 + 36.7 * target, 0.021 * (target % 5 - 2), rcs, period, doppler,
+                                      swing=0.25)
     load_targets(case, table)
     case.setup_write(MIN_DWELL, 800)
     case.setup_write(TARGET_ENABLE, 0xFFFF)
@@ -622,37 +642,46 @@ def tables():
     def high(at, target, entry, event_at=None):
         case.entry_write(at, target, entry, *new_entry(target, entry), event_at=event_at)
 
+    step = SPACING
+
     # two loads interleaved in partition 0: the second high word has no staged word left
-    at = start[1] + 250
+    at = start[1] + 150
     low(at, 0, 5, "(load A)")
-    low(at + 25, 1, 5, "(load B replaces the stage)")
-    high(at + 50, 1, 5)
-    high_error(at + 75, 0, 5, "target 0 entry 5 high, stage already used")
-    case.read_entry(at + 200, 0, 5, "unchanged")
-    case.read_entry(at + 250, 1, 5, "written")
+    low(at + step, 1, 5, "(load B replaces the stage)")
+    high(at + 2 * step, 1, 5)
+    high_error(at + 3 * step, 0, 5, "target 0 entry 5 high, stage already used")
+    case.read_entry(at + 4 * step, 0, 5, "unchanged")
+    case.read_entry(at + 6 * step, 1, 5, "written")
 
     # the other order in partition 3: the first high word does not match the stage
-    at = start[2] + 250
+    at = start[2] + 150
     low(at, 12, 6, "(load A)")
-    low(at + 25, 13, 6, "(load B replaces the stage)")
-    high_error(at + 50, 12, 6, "target 12 entry 6 high, stage holds target 13")
-    high(at + 75, 13, 6)
-    high_error(at + 100, 13, 6, "target 13 entry 6 high again, stage cleared")
-    case.read_entry(at + 200, 12, 6, "unchanged")
-    case.read_entry(at + 250, 13, 6, "written")
+    low(at + step, 13, 6, "(load B replaces the stage)")
+    high_error(at + 2 * step, 12, 6, "target 12 entry 6 high, stage holds target 13")
+    high(at + 3 * step, 13, 6)
+    high_error(at + 4 * step, 13, 6, "target 13 entry 6 high again, stage cleared")
+    case.read_entry(at + 5 * step, 12, 6, "unchanged")
+    case.read_entry(at + 7 * step, 13, 6, "written")
 
     # a high word alone, and a mismatched one that leaves the stage in place
-    at = start[3] + 250
+    at = start[3] + 150
     high_error(at, 8, 7, "target 8 entry 7 high alone")
-    low(at + 25, 4, 7)
-    high_error(at + 50, 5, 7, "target 5 entry 7 high, stage holds target 4")
-    high(at + 75, 4, 7)
-    case.read_entry(at + 200, 8, 7, "unchanged")
-    case.read_entry(at + 250, 5, 7, "unchanged")
+    low(at + step, 4, 7)
+    high_error(at + 2 * step, 5, 7, "target 5 entry 7 high, stage holds target 4")
+    high(at + 3 * step, 4, 7)
+    case.read_entry(at + 4 * step, 8, 7, "unchanged")
+    case.read_entry(at + 6 * step, 5, 7, "unchanged")
+    case.read_entry(at + 8 * step, 4, 7, "written")
 
     # entry 5 of target 13: low word before chirp 4 fetches it, high word after, so chirp 5 plays it whole
     low(start[4] - 150, 13, 5, "before the fetch")
     high(start[4] + 150, 13, 5)
+
+    # entry 6, fetched after chirp 5 starts, rewritten in every partition before chirp 6 plays it
+    for offset, target in enumerate((1, 4, 8, 12)):
+        at = start[5] + 100 + 2 * step * offset
+        low(at, target, 6, "after the fetch")
+        high(at + step, target, 6)
 
     # entry 7 of target 8: low word before chirp 6 fetches it, high word while chirp 7 plays it,
     # so chirp 7 plays the whole old entry
@@ -667,7 +696,7 @@ def tables():
     # a read beside the fetch after chirp 9 starts
     case.read_entry(start[9] + ARRIVAL - 4, 1, 2, "beside the fetch")
     case.read_entry(start[9] + 300, 13, 5, "after its chirp")
-    case.read_entry(start[9] + 350, 0, 9, "after its chirp")
+    case.read_entry(start[9] + 400, 0, 9, "after its chirp")
     case.run_model()
     return case
 
@@ -703,10 +732,10 @@ def enables():
     case.silence(release - 2, resume + 24)
     case.operation(CORE_RELEASE, release, note="rst_core_n released")
     case.read(release + 60, TARGET_ENABLE, 0, note="TARGET_ENABLE after reset")
-    case.read(release + 85, STATUS, RESET_VALUES[STATUS], note="STATUS after reset")
+    case.read(release + 100, STATUS, RESET_VALUES[STATUS], note="STATUS after reset")
     second = sum(1 << target for target in (0, 1, 2, 3, 5, 7))
-    case.write(release + 110, MIN_DWELL, 500, deadline=resume - 1)
-    case.write(release + 140, TARGET_ENABLE, second, deadline=resume - 1)
+    case.write(release + 140, MIN_DWELL, 500, deadline=resume - 1)
+    case.write(release + 180, TARGET_ENABLE, second, deadline=resume - 1)
     case.begin_epoch(resume, {"target_enable": second, "min_dwell": 500})
     case.run_model()
     return case
@@ -716,12 +745,13 @@ def segments():
     case = Case("segments", 15, "ramps of a whole number of segments and not, long to short and back, "
                                 "segment length and smoothing changed between ramps")
     period = 1000.37
-    ramps = [1000.37, 1000.37, 1024.0, 1024.0, 2000.6, 700.25, 2000.6, 1000.37, 1100.8, 900.2, 1000.37]
-    standard_train(case, 13050, period, first=-300.2, extra=ramps)
+    ramps = [1000.37, 1000.37, 1024.0, 1024.0, 2100.6, 700.25, 2100.6, 1000.37, 1100.8, 900.2, 1000.37]
+    standard_train(case, 13250, period, first=-300.2, extra=ramps)
     case.silence(0, 10)
     power_on(case)
     used = (3, 6, 9, 12)
-    table = {target: moving_target(11, 55.3 + 41.1 * target, 0.05, 0.24, period) for target in used}
+    strength = {3: 0.8, 6: 0.03, 9: 0.12, 12: 0.004}
+    table = {target: moving_target(11, 55.3 + 41.1 * target, 0.05, strength[target], period, swing=0.2) for target in used}
     load_targets(case, table)
     mask = sum(1 << target for target in used)
     case.setup_write(MIN_DWELL, 600)
@@ -739,11 +769,11 @@ def segments():
 
     for chirp in (1, 3, 4, 5, 6, 7, 9):
         case.read_status(start[chirp] + 300, STATUS, f"in chirp {chirp}")
-        case.read_status(start[chirp] + 330, RAMP_PERIOD, f"in chirp {chirp}")
+        case.read_status(start[chirp] + 300 + SPACING, RAMP_PERIOD, f"in chirp {chirp}")
     case.read_profile(start[4] + 400, 3, 0)
-    case.read_profile(start[4] + 430, 3, 31)
+    case.read_profile(start[4] + 400 + SPACING, 3, 31)
     case.read_profile(start[6] + 600, 5, 20)
-    case.read_profile(start[6] + 630, 5, 7)
+    case.read_profile(start[6] + 600 + SPACING, 5, 7)
     case.run_model()
 
     starts = case.chirp_starts()
@@ -759,7 +789,8 @@ def long_ramp():
     case.silence(0, 8)
     power_on(case)
     used = (2, 7, 11)
-    table = {target: moving_target(4, 80.2 + 33.3 * target, 0.9, 0.3, period) for target in used}
+    table = {target: moving_target(4, 80.2 + 33.3 * target, 0.9, 0.6 if target == 7 else 0.12, period, swing=0.3)
+             for target in used}
     load_targets(case, table)
     mask = sum(1 << target for target in used)
     case.setup_write(MIN_DWELL, 600)
@@ -768,10 +799,10 @@ def long_ramp():
     start = predicted_starts(case)
     case.read_status(start[1] + 300, STATUS, "front count 256")
     case.read_profile(start[1] + 400, 0, 0)
-    case.read_profile(start[1] + 430, 0, 200)
-    case.read_profile(start[1] + 460, 0, 255)
+    case.read_profile(start[1] + 440, 0, 200)
+    case.read_profile(start[1] + 480, 0, 255)
     case.read_status(start[2] + 300, RAMP_PERIOD, "of a long ramp")
-    case.read_status(start[2] + 330, STATUS, "front count 256 again")
+    case.read_status(start[2] + 340, STATUS, "front count 256 again")
     case.run_model()
     return case
 
@@ -779,9 +810,9 @@ def long_ramp():
 def reset_values(case, at, deadline):
     for offset, address in enumerate((ID, TARGET_ENABLE, DETECT, MIN_DWELL, SEGMENT, STATUS, RAMP_PERIOD, RAMP_COUNT,
                                       FIT_DROPPED)):
-        case.read(at + 22 * offset, address, RESET_VALUES[address], deadline=deadline,
+        case.read(at + SPACING * offset, address, RESET_VALUES[address], deadline=deadline,
                   note=f"{REGISTER_NAMES[address]} reset value")
-    return at + 22 * 9
+    return at + SPACING * 9
 
 
 def core_reset():
@@ -805,12 +836,14 @@ def core_reset():
         if case.crossings % 2 != odd:
             case.read(at, ID, ID_VALUE, note="parity of the access count")
 
-    def reconfigure(release, resume):
+    def release_and_reconfigure(release, resume, first_access):
+        """Releases rst_core_n, makes first_access in the next hclk cycle, checks reset values, reconfigures."""
         case.operation(CORE_RELEASE, release, note="rst_core_n released")
+        first_access(release)
         case.crossings = 0
-        at = reset_values(case, release + 60, resume - 1)
-        case.write(at, MIN_DWELL, 450, deadline=resume - 1)
-        case.write(at + 25, TARGET_ENABLE, mask, deadline=resume - 1)
+        at = reset_values(case, release + 100, resume - 1)
+        case.write(at, MIN_DWELL, 450, deadline=resume - 1, note="MIN_DWELL")
+        case.write(at + SPACING, TARGET_ENABLE, mask, deadline=resume - 1, note="TARGET_ENABLE")
         case.begin_epoch(resume, config)
 
     # rst_core_n alone, idle bus, after an odd count whose last access wrote TARGET_ENABLE
@@ -819,14 +852,14 @@ def core_reset():
     assert case.crossings % 2 == 1
     reset = start[3] + 300
     release = reset + 200
-    resume = release + 480
+    resume = release + 620
     case.operation(CORE_RESET, reset, note="rst_core_n alone, bus idle")
     case.end_epoch(reset)
     case.read(reset + 40, ID, flags=ERROR, note="ID while clk_core is in reset")
-    case.write(reset + 70, DETECT, 0x30, flags=ERROR, note="DETECT while clk_core is in reset")
+    case.write(reset + 90, DETECT, 0x30, flags=ERROR, note="DETECT while clk_core is in reset")
     case.silence(release - 2, resume + 24)
-    case.read(0, ID, flags=AFTER_RESET | ERROR, deadline=release + 60, note="ID in the first cycle after the release")
-    reconfigure(release, resume)
+    release_and_reconfigure(release, resume, lambda at: case.read(
+        0, ID, flags=AFTER_RESET | ERROR, deadline=at + 60, note="ID in the first cycle after the release"))
 
     # during a write, after an even count
     start = predicted_starts(case, resume + 24)
@@ -837,10 +870,10 @@ def core_reset():
                note="TARGET_ENABLE with rst_core_n asserted in its data phase, even count").parameter = 1
     case.end_epoch(during, during + 80)
     release = during + 250
-    resume = release + 480
+    resume = release + 620
     case.silence(release - 2, resume + 24)
-    case.write(0, DETECT, 0x30, flags=AFTER_RESET | ERROR, deadline=release + 60, note="DETECT in the first cycle after the release")
-    reconfigure(release, resume)
+    release_and_reconfigure(release, resume, lambda at: case.write(
+        0, DETECT, 0x30, flags=AFTER_RESET | ERROR, deadline=at + 60, note="DETECT in the first cycle after the release"))
 
     # during a read, after an odd count
     start = predicted_starts(case, resume + 24)
@@ -851,11 +884,11 @@ def core_reset():
               note="STATUS with rst_core_n asserted in its data phase, odd count").parameter = 2
     case.end_epoch(during, during + 80)
     release = during + 250
-    resume = release + 480
+    resume = release + 620
     case.silence(release - 2, resume + 24)
-    case.write(0, TARGET_ENABLE, 0xFFFF, flags=AFTER_RESET | ERROR, deadline=release + 60,
-               note="TARGET_ENABLE in the first cycle after the release")
-    reconfigure(release, resume)
+    release_and_reconfigure(release, resume, lambda at: case.write(
+        0, TARGET_ENABLE, 0xFFFF, flags=AFTER_RESET | ERROR, deadline=at + 60,
+        note="TARGET_ENABLE in the first cycle after the release"))
     case.run_model()
     return case
 
@@ -924,16 +957,17 @@ def gaps():
         case.silence(first, first + length)
     power_on(case)
     used = (0, 5, 7, 8, 10, 15)
-    table = {target: moving_target(7, 45.0 + 33.3 * target, 0.07, 0.17, period) for target in used}
+    table = {target: moving_target(7, 45.0 + 33.3 * target, 0.07, 0.6 if target == 8 else 0.06, period, swing=0.3)
+             for target in used}
     load_targets(case, table)
     mask = sum(1 << target for target in used)
     case.setup_write(MIN_DWELL, 800)
     case.setup_write(TARGET_ENABLE, mask)
     case.begin_epoch(0, {"target_enable": mask, "min_dwell": 800})
-    for ramp in range(8):
-        at = start[ramp] + 800
+    for ramp in range(6):
+        at = start[ramp] + 720
         for offset, address in enumerate((FIT_DROPPED, RAMP_COUNT, STATUS, RAMP_PERIOD)):
-            case.read_status(at + 25 * offset, address, f"after ramp {ramp}")
+            case.read_status(at + SPACING * offset, address, f"after ramp {ramp}")
     case.run_model()
     return case
 
@@ -1008,12 +1042,12 @@ def ahb():
 
     # IN TRAFFIC
     for offset, address in enumerate((STATUS, RAMP_PERIOD, RAMP_COUNT, FIT_DROPPED)):
-        case.read_status(start[1] + 300 + 25 * offset, address, "in chirp 1")
+        case.read_status(start[1] + 300 + SPACING * offset, address, "in chirp 1")
     case.read_profile(start[2] + 200, 1, 0)
-    case.read_profile(start[2] + 230, 1, 5)
-    case.read_profile(start[2] + 260, 1, 20)
-    case.write(start[2] + 300, STATUS, 0, flags=ERROR, note="write to STATUS in traffic")
-    case.operation(READ, start[2] + 330, DETECT, flags=ERROR, size=1, deadline=start[2] + 400, note="halfword read in traffic")
+    case.read_profile(start[2] + 240, 1, 5)
+    case.read_profile(start[2] + 280, 1, 20)
+    case.write(start[2] + 320, STATUS, 0, flags=ERROR, note="write to STATUS in traffic")
+    case.operation(READ, start[2] + 360, DETECT, flags=ERROR, size=1, deadline=start[2] + 440, note="halfword read in traffic")
 
     # a high threshold hides the start of ramp 4, a long dwell the start of ramp 6
     case.write(start[3] + 200, DETECT, 0xF0, event=("config", "detect_threshold", 0xF0))
@@ -1021,15 +1055,46 @@ def ahb():
     case.write(start[5] + 300, MIN_DWELL, 1000, event=("config", "min_dwell", 1000))
     case.write(start[6] + 350, MIN_DWELL, 500, event=("config", "min_dwell", 500))
     for offset, address in enumerate((STATUS, RAMP_PERIOD, RAMP_COUNT, FIT_DROPPED)):
-        case.read_status(start[7] + 300 + 25 * offset, address, "after the missed starts")
+        case.read_status(start[7] + 300 + SPACING * offset, address, "after the missed starts")
     case.run_model()
     if len(case.chirp_starts()) != len([s for s in start if s < case.samples]) - 2:
         raise ValueError(f"ahb: starts {case.chirp_starts()} do not miss exactly two ramps")
     return case
 
 
+def chirp_wrap():
+    case = Case("chirp_wrap", 21, "262 short chirps, so the chirp index passes 128 and wraps to entry 0")
+    period = 120.37
+    standard_train(case, 31700, period, first=-60.2, low=-0.11, high=0.11)
+    case.silence(0, 8)
+    power_on(case)
+    windows = {7: range(120, 136), 12: list(range(250, 256)) + list(range(0, 8))}
+    table = {}
+    for target, chirps in windows.items():
+        entries = moving_target(256, 20.3 + 9.1 * target, 0.002, 0.45, period)
+        table[target] = [entries[chirp] for chirp in chirps]
+    load_targets(case, table)
+    case.setup_write(DETECT, 0x14)
+    case.setup_write(MIN_DWELL, 100)
+    case.begin_epoch(0, {"detect_threshold": 0x14, "min_dwell": 100})
+    start = predicted_starts(case)
+
+    # a ramp of 120 samples leaves room for one write between the cycles that take the enables
+    for chirp, mask in ((119, 1 << 7), (135, 0), (249, 1 << 12), (263, 0)):
+        if chirp < len(start) and start[chirp] + 200 < case.samples:
+            case.write(start[chirp] + 40, TARGET_ENABLE, mask, event=("enable", mask), note=f"enables from chirp {chirp + 1}")
+    case.status_margin = 30
+    for chirp in (127, 128, 255, 256, 257):
+        case.read_status(start[chirp] + 40, STATUS, f"in chirp {chirp}", deadline=start[chirp] + 80)
+    case.read_status(start[258] + 40, RAMP_COUNT, "in chirp 258", deadline=start[258] + 80)
+    case.run_model()
+    if len(case.chirp_starts()) != len([ramp for ramp in start if ramp < case.samples - 2]):
+        raise ValueError("chirp_wrap: the model does not find every ramp start")
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
-                                                       core_reset, bus_reset, gaps, ahb)}
+                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap)}
 
 
 def main():
