@@ -206,8 +206,8 @@ entry, and the next word is the high word (``delay`` in [15:0], ``rcs`` in
   visible until its high word is written.
 
 So an entry changes in one step, and a fetch never sees half of an update.
-Two masters that interleave loads to one partition get ERROR on the second
-high word.
+When two masters interleave loads to one partition, a high word whose low
+word has since been replaced ends with ERROR, whichever master wrote it.
 
 Collisions
 ----------

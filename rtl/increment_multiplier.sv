@@ -40,16 +40,23 @@ module increment_multiplier
   end
 
   // STAGE 2: PARTIAL PRODUCTS TO CARRY-SAVE FORM
+  // Each row carries its sign bit inverted instead of a sign extension, which adds 2^31 to the row.
+  // The constant row takes those offsets back together with the rounding term.
+  localparam logic [WIDTH-1:0] CONSTANT = WIDTH'(2048) - WIDTH'(((64'd1 << DELAY_WIDTH) - 1) << (SLOPE_WIDTH - 1));
+
   logic [ROWS-1:0][WIDTH-1:0] rows;
   logic [WIDTH-1:0]           tree_sum;
   logic [WIDTH-1:0]           tree_carry;
 
   for (genvar bit_index = 0; bit_index < DELAY_WIDTH; bit_index++) begin : g_row
-    assign rows[bit_index] = delay_1[bit_index] ? WIDTH'(slope_1) << bit_index : '0;
+    logic [SLOPE_WIDTH-1:0] row;
+
+    assign row = {~(delay_1[bit_index] & slope_1[SLOPE_WIDTH-1]), delay_1[bit_index] ? slope_1[SLOPE_WIDTH-2:0] : '0};
+    assign rows[bit_index] = WIDTH'(row) << bit_index;
   end
 
   assign rows[DELAY_WIDTH] = {doppler_1, 12'd0};
-  assign rows[DELAY_WIDTH+1] = WIDTH'(2048);
+  assign rows[DELAY_WIDTH+1] = CONSTANT;
 
   carry_save_tree #(
     .ROWS  (ROWS),

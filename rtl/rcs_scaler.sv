@@ -15,8 +15,10 @@ module rcs_scaler
   localparam int ROWS = RCS_WIDTH + 1;
 
   // STAGE 1: PARTIAL PRODUCTS TO CARRY-SAVE FORM
-  logic [WIDTH-1:0]           sine_extended;
-  logic [WIDTH-1:0]           cosine_extended;
+  // Each row carries its sign bit inverted instead of a sign extension, which adds 2^16 to the row.
+  // The constant row takes those offsets back together with the rounding term.
+  localparam logic [WIDTH-1:0] CONSTANT = WIDTH'(2048) - WIDTH'(((64'd1 << RCS_WIDTH) - 1) << (SINE_WIDTH - 1));
+
   logic [ROWS-1:0][WIDTH-1:0] sine_rows;
   logic [ROWS-1:0][WIDTH-1:0] cosine_rows;
   logic [WIDTH-1:0]           sine_tree_sum;
@@ -24,16 +26,20 @@ module rcs_scaler
   logic [WIDTH-1:0]           cosine_tree_sum;
   logic [WIDTH-1:0]           cosine_tree_carry;
 
-  assign sine_extended = WIDTH'(sine);
-  assign cosine_extended = WIDTH'(cosine);
-
   for (genvar bit_index = 0; bit_index < RCS_WIDTH; bit_index++) begin : g_row
-    assign sine_rows[bit_index] = rcs[bit_index] ? sine_extended << bit_index : '0;
-    assign cosine_rows[bit_index] = rcs[bit_index] ? cosine_extended << bit_index : '0;
+    logic                  select;
+    logic [SINE_WIDTH-1:0] sine_row;
+    logic [SINE_WIDTH-1:0] cosine_row;
+
+    assign select = rcs[bit_index];
+    assign sine_row = {~(select & sine[SINE_WIDTH-1]), select ? sine[SINE_WIDTH-2:0] : '0};
+    assign cosine_row = {~(select & cosine[SINE_WIDTH-1]), select ? cosine[SINE_WIDTH-2:0] : '0};
+    assign sine_rows[bit_index] = WIDTH'(sine_row) << bit_index;
+    assign cosine_rows[bit_index] = WIDTH'(cosine_row) << bit_index;
   end
 
-  assign sine_rows[RCS_WIDTH] = WIDTH'(2048);
-  assign cosine_rows[RCS_WIDTH] = WIDTH'(2048);
+  assign sine_rows[RCS_WIDTH] = CONSTANT;
+  assign cosine_rows[RCS_WIDTH] = CONSTANT;
 
   carry_save_tree #(
     .ROWS  (ROWS),

@@ -56,13 +56,16 @@ module sine_cosine
   end
 
   // STAGE 2: CORRECTION PRODUCTS TO CARRY-SAVE FORM
-  // Each corrected value is one sum with a row per table bit. The cosine subtracts its rows as
-  // inverted rows (-x = ~x + 1), so its constant holds one per row on top of 2^22 - 1, because
+  // Each corrected value is one sum with a row per table bit. A sine row carries the sign bit of m
+  // inverted, which adds 2^15 to the row. A cosine row is subtracted: its low bits are inverted
+  // and its sign bit is kept, which leaves it 2^15 - 1 below the negative row. The constant rows
+  // take these offsets back with the rounding term, and the cosine rounds with 2^22 - 1 because
   // ca - floor((x + 2^22) / 2^23) equals floor((ca 2^23 - x + 2^22 - 1) / 2^23).
   localparam int ROWS = TABLE_WIDTH + 2;
-  localparam logic [SUM_WIDTH-1:0] COSINE_CONSTANT = SUM_WIDTH'(4194303 + TABLE_WIDTH);
+  localparam logic [SUM_WIDTH-1:0] ROW_OFFSETS = SUM_WIDTH'(((64'd1 << TABLE_WIDTH) - 1) << (CORRECTION_WIDTH - 1));
+  localparam logic [SUM_WIDTH-1:0] SINE_CONSTANT = HALF - ROW_OFFSETS;
+  localparam logic [SUM_WIDTH-1:0] COSINE_CONSTANT = HALF - SUM_WIDTH'(1) + SUM_WIDTH'((64'd1 << TABLE_WIDTH) - 1) - ROW_OFFSETS;
 
-  logic [SUM_WIDTH-1:0]           slope_extended;
   logic [ROWS-1:0][SUM_WIDTH-1:0] sine_rows;
   logic [ROWS-1:0][SUM_WIDTH-1:0] cosine_rows;
   logic [SUM_WIDTH-1:0]           sine_tree_sum;
@@ -70,15 +73,22 @@ module sine_cosine
   logic [SUM_WIDTH-1:0]           cosine_tree_sum;
   logic [SUM_WIDTH-1:0]           cosine_tree_carry;
 
-  assign slope_extended = SUM_WIDTH'(slope_1);
-
   for (genvar bit_index = 0; bit_index < TABLE_WIDTH; bit_index++) begin : g_row
-    assign sine_rows[bit_index] = cosine_entry_1[bit_index] ? slope_extended << bit_index : '0;
-    assign cosine_rows[bit_index] = ~(sine_entry_1[bit_index] ? slope_extended << bit_index : '0);
+    logic                        sine_select;
+    logic                        cosine_select;
+    logic [CORRECTION_WIDTH-1:0] sine_row;
+    logic [CORRECTION_WIDTH-1:0] cosine_row;
+
+    assign sine_select = cosine_entry_1[bit_index];
+    assign cosine_select = sine_entry_1[bit_index];
+    assign sine_row = {~(sine_select & slope_1[CORRECTION_WIDTH-1]), sine_select ? slope_1[CORRECTION_WIDTH-2:0] : '0};
+    assign cosine_row = {cosine_select & slope_1[CORRECTION_WIDTH-1], ~(cosine_select ? slope_1[CORRECTION_WIDTH-2:0] : '0)};
+    assign sine_rows[bit_index] = SUM_WIDTH'(sine_row) << bit_index;
+    assign cosine_rows[bit_index] = SUM_WIDTH'(cosine_row) << bit_index;
   end
 
   assign sine_rows[TABLE_WIDTH] = {2'b00, sine_entry_1, 23'd0};
-  assign sine_rows[TABLE_WIDTH+1] = HALF;
+  assign sine_rows[TABLE_WIDTH+1] = SINE_CONSTANT;
   assign cosine_rows[TABLE_WIDTH] = {2'b00, cosine_entry_1, 23'd0};
   assign cosine_rows[TABLE_WIDTH+1] = COSINE_CONSTANT;
 
