@@ -62,8 +62,8 @@ Every clk_core cycle is one sample, whether ``rx_valid`` is high or not. We
 number samples by the cycle ``n`` in which they stand at the rx pins. All
 counters (dwell, segment position, accumulators) advance once per cycle. A
 cycle with ``rx_valid`` low carries a zero sample. The frequency estimates that
-use it are discarded, and the segments that contain such an estimate are not
-fitted.
+use it are discarded, and the segments whose fit window contains such an
+estimate are not fitted.
 
 The oscillators run in the same time base. The accumulator value of sample
 ``s`` is the tone that multiplies the rx sample of cycle ``s``. The sample
@@ -88,6 +88,10 @@ forms the product with the previous cycle's sample:
   ``im[n] = q[n] i[n-1] - i[n] q[n-1]`` (25 bits, exact);
 - the estimate is valid, ``ev[n] = v[n] and v[n-1]``, where ``v`` is the
   captured ``rx_valid``.
+
+The estimate of sample ``n`` is the mean frequency between samples ``n-1``
+and ``n``. The radar's ramp reset usually falls between two samples, and the
+estimate that spans it lies between the old and the new frequency.
 
 The angle of ``(re, im)`` comes from a CORDIC in vectoring mode with a 20-bit
 angle ``z`` whose LSB is 2^-20 cycle:
@@ -119,6 +123,13 @@ The coarse estimate steps by up to about 0.04 cycle within one ramp, so
 ``DETECT.threshold`` must be at least 16 (1/16 cycle per sample) for the fall
 test alone to reject those steps.
 
+A fall that the reset splits across two samples is seen as two partial
+falls, and only the larger is sure to reach half of the ramp's frequency
+fall. ``DETECT.threshold`` must therefore also be below half that fall less
+the coarse estimate's error of about 0.02 cycle (at most 75 for a fall of
+0.63 cycle per sample). The declared start is then the sample whose estimate
+spans the reset or the one after it.
+
 The dwell count is the number of samples since the last declared start,
 saturating at 2^20 - 1. Reset sets it to that saturated value, so the first
 fall after reset is accepted. The sample at which a start is declared is
@@ -130,13 +141,19 @@ Segments and slope fitting
 ``SEGMENT.shift`` (k, 5 to 10) and ``SEGMENT.smooth`` (a, 0 to 7) are taken
 at each ramp start and hold for that ramp. A segment is ``N = 2^k`` samples.
 Segment ``j`` of a ramp holds samples ``jN`` to ``(j+1)N - 1`` counted from
-the start. It is complete when its last sample arrives before the next start.
-Only complete segments with ``j < 256`` are fitted, and a segment is fitted
-only if ``ev`` is high on every one of its samples. The rest of a ramp after
-its last complete segment is the tail.
+the start, and its boundary is sample ``jN``.
 
-The fit is the least-squares slope of ``f`` over the segment. With
-``f_0 .. f_(N-1)`` the segment's estimates:
+The slope of segment ``j`` is fitted over its fit window, samples ``jN + 1``
+to ``(j+1)N``, one sample later than the segment. The estimate of the start
+sample usually spans the reset, and a fit that contained it would give the
+first segment a wrong slope. A segment is complete when ``j < 256`` and the
+last sample of its fit window arrives before the next declared start, so a
+ramp of ``L`` samples has ``min(256, floor((L-1)/N))`` complete segments. A
+complete segment is fitted only if ``ev`` is high on every sample of its fit
+window. The rest of a ramp after its last complete segment is the tail.
+
+The fit is the least-squares slope of ``f`` over the fit window. With
+``f_0 .. f_(N-1)`` the estimates of samples ``jN + 1`` to ``(j+1)N``:
 
 - ``S0 = sum f_i`` and ``S1 = sum i f_i`` (exact);
 - ``num = 2 S1 - (N - 1) S0`` (38 bits);
@@ -216,8 +233,10 @@ For boundaries ``j = 1`` to ``min(count(F), 256) - 1`` the sequencer reads
 at least 16 cycles before the boundary, and raises ``seg_boundary`` at sample
 ``jN`` of the ramp. Beyond the last complete segment of the previous ramp, in
 the tail, and past entry 255 there is no boundary, so every target holds the
-last slope it received. A ramp that follows one with no complete segment runs
-on Doppler alone throughout.
+last slope it received. A ramp of exactly ``m N`` samples has ``m - 1``
+complete segments, so in the next chirp segment ``m - 1`` holds the slope of
+segment ``m - 2``. A ramp that follows one with no complete segment runs on
+Doppler alone throughout.
 
 Trajectory entries
 ~~~~~~~~~~~~~~~~~~

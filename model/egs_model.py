@@ -341,14 +341,16 @@ class EgsModel:
             smoothing = int(timeline["smooth_shift"][start])
             length = 1 << shift
             end = starts[ramp + 1] if ramp + 1 < len(starts) else count
-            complete = (end - start) // length
+            complete = (end - start - 1) // length
             if ramp + 1 < len(starts) and end - start < length + 64:
                 warnings.append(f"ramp {ramp} at {start} is {end - start} samples, shorter than 2^k + 64")
+            # Each fit window starts one sample after its segment, so no fit holds the start
+            # sample's estimate, which usually spans the radar's reset.
             # The last fit of a ramp can land after the next start. It still uses this ramp's
             # front buffer as it stood before that swap cleared its valid bits.
             fits = {}
             for segment in range(min(complete, SEGMENTS)):
-                first = start + segment * length
+                first = start + segment * length + 1
                 usable = segment < front.count and front.valid[segment]
                 old = int(front.slopes[segment])
                 if estimate_valid[first:first + length].all():

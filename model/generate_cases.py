@@ -327,7 +327,7 @@ class Case:
             profile = result["profiles"][ramp]
             length = 1 << profile["shift"]
             for segment, fit in profile["fits"].items():
-                if fit is None and profile["start"] + (segment + 1) * length <= local:
+                if fit is None and profile["start"] + (segment + 1) * length < local:
                     dropped += 1
         status = {
             STATUS: ((ramps - 1) & 0xFF) | front_count << 8 | (ramps & 1) << 24 | (1 if ramps else 0) << 25,
@@ -951,7 +951,7 @@ def gaps():
     case.silence(0, 12)
     start = [case.ramp_start(ramp) for ramp in range(1, 9)]
     # (chirp, offset from the true ramp start, length); chirp 3's gap hides the start of the next ramp
-    plan = [(0, 300, 5), (1, 511, 1), (2, 600, 40), (3, 997, 9), (4, 994, 3), (5, 2, 2)]
+    plan = [(0, 300, 5), (1, 512, 1), (2, 600, 40), (3, 997, 9), (4, 994, 3), (5, 2, 2)]
     for chirp, offset, length in plan:
         first = start[chirp] + offset if chirp < 4 else start[chirp + 1] + offset
         case.silence(first, first + length)

@@ -178,6 +178,26 @@ def test_gap_never_starts_a_ramp_and_drops_its_segment():
     assert result["status"]["fit_dropped"] == 3
 
 
+def test_fit_windows_skip_the_start_sample():
+    period = 1024
+    slope = 0.8 / period
+    rx_i, rx_q = sawtooth(6000, period, -0.4, slope, first_start=100.5)
+    model = EgsModel({"detect_threshold": 64, "min_dwell": 900, "segment_shift": 5})
+    result = model.run(rx_i, rx_q, np.ones(6000, dtype=bool))
+    assert result["starts"] == [101 + period * m for m in range(6)]
+
+    # the reset at 100.5 leaves sample 101's estimate between the two frequencies
+    frequency = result["frequency"]
+    assert frequency[100] - frequency[101] > 0.1 * 2**16 and frequency[101] - frequency[102] > 0.1 * 2**16
+
+    # a ramp of exactly 32 segments has 31 complete fit windows
+    first = result["profiles"][0]
+    assert first["count"] == 31 and sorted(first["fits"]) == list(range(31))
+    assert first["fits"][0] == egs_model.fit_slope(frequency[102:134], 5)
+    for profile in result["profiles"][:-1]:
+        assert abs(profile["fits"][0] / 2**40 - slope) < 0.01 * slope
+
+
 # TRACKER AND SEQUENCER
 
 def run_chirps(config, length=15000, period=3000.0, events=None, rcs=30000):
@@ -209,7 +229,7 @@ def test_sequencer_schedule():
     chirp0, chirp1 = result["chirps"][:2]
     assert chirp0["schedule"] == [(starts[0] + switch, 0)]
     front = result["profiles"][0]
-    assert front["count"] == 3000 // 64
+    assert front["count"] == (3000 - 1) // 64
     expected = [(starts[1] + switch, int(front["slopes"][0]))]
     expected += [(starts[1] + switch + 64 * j, int(front["slopes"][j])) for j in range(1, front["count"])]
     assert chirp1["schedule"] == expected

@@ -47,18 +47,16 @@ module slope_fitter
   logic [POSITION_WIDTH-1:0] position;
   logic [8:0]                segment;
   logic [POSITION_WIDTH-1:0] segment_mask;
-  logic [POSITION_WIDTH-1:0] current_position;
-  logic [8:0]                current_segment;
   logic                      counting;
   logic                      first_sample;
   logic                      last_sample;
 
+  // Fit windows begin one sample after the start, because the start sample's estimate usually
+  // spans the radar's reset. A window still open at the next start is dropped with its ramp.
   assign segment_mask = POSITION_WIDTH'((11'd1 << shift) - 11'd1);
-  assign current_position = ramp_start_fine ? '0 : position;
-  assign current_segment = ramp_start_fine ? '0 : segment;
-  assign counting = ramp_start_fine || fitting;
-  assign first_sample = (current_position == '0);
-  assign last_sample = (current_position == segment_mask);
+  assign counting = fitting && !ramp_start_fine;
+  assign first_sample = (position == '0);
+  assign last_sample = (position == segment_mask);
 
   // The buffer select toggles at every start, as the tracker's does, so each result names its ramp
   always_ff @(posedge gated_clk) begin
@@ -79,14 +77,17 @@ module slope_fitter
       fitting <= 1'b0;
       position <= '0;
       segment <= '0;
+    end else if (ramp_start_fine) begin
+      fitting <= 1'b1;
+      position <= '0;
+      segment <= '0;
     end else if (counting) begin
-      fitting <= !(last_sample && current_segment == 9'd255);
+      fitting <= !(last_sample && segment == 9'd255);
       if (last_sample) begin
         position <= '0;
-        segment <= current_segment + 1'b1;
+        segment <= segment + 1'b1;
       end else begin
-        position <= current_position + 1'b1;
-        segment <= current_segment;
+        position <= position + 1'b1;
       end
     end
   end
@@ -132,7 +133,7 @@ module slope_fitter
 
   always_ff @(posedge gated_clk) begin
     if (counting && last_sample) begin
-      segment_index <= current_segment[7:0];
+      segment_index <= segment[7:0];
       segment_buffer <= ramp_buffer;
       segment_fitted <= segment_valid;
       segment_smooth <= smooth;
@@ -289,6 +290,6 @@ module slope_fitter
 
   // GATE ENABLE
   // Every pulse flop keeps the clock on for the cycle that clears it.
-  assign clock_enable = counting || segment_done || partial_ready || number_ready || adding || product_ready || fit_valid;
+  assign clock_enable = ramp_start_fine || fitting || segment_done || partial_ready || number_ready || adding || product_ready || fit_valid;
 
 endmodule
