@@ -56,10 +56,9 @@ module sine_cosine
   end
 
   // STAGE 2: CORRECTION PRODUCTS TO CARRY-SAVE FORM
-  // Each corrected value is one sum with a row per table bit. A sine row carries the sign bit of m
-  // inverted, which adds 2^15 to the row. A cosine row is subtracted: its low bits are inverted
-  // and its sign bit is kept, which leaves it 2^15 - 1 below the negative row. The constant rows
-  // take these offsets back with the rounding term, and the cosine rounds with 2^22 - 1 because
+  // Each corrected value is one carry-save sum with a row per table bit. A row holds the sign bit
+  // of m inverted (sine) or its low bits inverted (cosine, which subtracts), and the constant row
+  // cancels the offsets this adds. The cosine rounds with 2^22 - 1, because
   // ca - floor((x + 2^22) / 2^23) equals floor((ca 2^23 - x + 2^22 - 1) / 2^23).
   localparam int ROWS = TABLE_WIDTH + 2;
   localparam logic [SUM_WIDTH-1:0] ROW_OFFSETS = SUM_WIDTH'(((64'd1 << TABLE_WIDTH) - 1) << (CORRECTION_WIDTH - 1));
