@@ -41,9 +41,9 @@ Structure
      - 4 x ``fakeram_256x64`` (trajectories)
 
 ``TARGETS_PER_PARTITION`` in ``egs_pkg`` sets the number of targets in one
-partition. It is 4, the value whose first synthesis lies nearest the partition
-estimate (see `Cell counts`_). Target ``t`` (0 to 15) sits in partition
-``t / 4`` as its local target ``t % 4``.
+partition. It is 4, for sixteen targets in all (see `Cell counts`_).
+Target ``t`` (0 to 15) sits in partition ``t / 4`` as its local target
+``t % 4``.
 
 Top units, in data-flow order: ``rx_capture``, ``frequency_estimator``,
 ``ramp_detector``, ``slope_fitter``, ``ramp_tracker`` with two
@@ -502,6 +502,40 @@ top's own clock to output adds margin to that. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top's ports. The
 partition's sign-off configuration holds its constraints to at least 66.6%
 of the period on both sides.
+
+Cell counts
+-----------
+
+We count cells at synthesis at the real clock (1041.6 ps, SS libraries),
+without the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+     - current synthesis
+   * - partition, 4 targets
+     - 26,000
+     - 62,547 (modules kept, SLVT open to mapping)
+     - 52,925 (flat, no SLVT in mapping)
+   * - top, without partitions
+     - 15,000
+     - 40,856 (modules kept)
+     - see ``runs/table.rst``
+
+One target costs about 12,400 to 15,600 cells, most of them in its three
+multipliers (increment, sine and cosine correction, RCS), whose word lengths
+the spur requirement sets. With three targets a partition would be about
+39,000 to 47,000 cells, which is nearer the estimate. We keep
+``TARGETS_PER_PARTITION = 4``, because the requirements ask for sixteen live
+targets and three per partition would give twelve. Both counts stay under the
+size check's bar of 1.5 times the locked ``cells``.
+
+The top is larger than its estimate mainly through the CORDIC (14 stages of
+three 20 to 26-bit adders) and the echo mixer (four 12 x 24 products in
+pipelined pieces).
 
 Test
 ----
