@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=phase",
-      "+test=tables",
+      "+test=tables +hclk_locked=1",
       "+test=enables",
       "+test=segments",
       "+test=long_ramp",
@@ -69,7 +69,8 @@
       "+test=bus_reset",
       "+test=gaps",
       "+test=ahb",
-      "+test=chirp_wrap"
+      "+test=chirp_wrap",
+      "+test=bus_reset +scan_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -399,7 +399,10 @@ partition's sum pins) plus ``TOP_TONE_LATENCY`` (partition pins to tx pins).
 The profile read, the trajectory read and the increment multiply all happen
 between boundaries. A segment of at least 32 samples and a ramp of at least
 ``2^k + 64`` samples leave each precomputation finished before its boundary.
-``MIN_DWELL`` must be set to at least that ramp length.
+``MIN_DWELL`` should be set to at least that ramp length. A shorter ramp is not
+an error. If it has no complete segment, or its ``B[0]`` is written only after
+the next start, the next chirp's first segment runs on Doppler alone, as the
+sequencing rules state.
 
 Clocks and resets
 -----------------

@@ -71,6 +71,8 @@ NO_DEADLINE = 0x7FFFFFFF
 AMPLITUDE = 1850.0
 NOISE = 1.0
 WINDOW = 64
+# Chirps in which the tables run rewrites every target's next entry, one for each position of a 32-sample segment.
+UPDATE_CHIRPS = 32
 
 
 def trajectory_address(target, entry, high=False):
@@ -89,7 +91,7 @@ def cycles(value):
 # CHIRP TRAINS
 
 def chirp_train(length, starts, lows, highs, rng, gaps=()):
-    """12-bit I/Q of a sawtooth FMCW chirp with continuous phase.
+    """Angle (radians) and 12-bit I/Q of a sawtooth FMCW chirp with continuous phase.
 
     starts are the true (fractional) ramp start times, the first before sample 0. Ramp k runs
     from lows[k] to highs[k] cycles per sample until starts[k + 1]. gaps are (first, count)
@@ -105,12 +107,19 @@ def chirp_train(length, starts, lows, highs, rng, gaps=()):
     since = time - np.asarray(starts)[ramp]
     phase = ramp_phase[ramp] + np.asarray(lows)[ramp] * since + slopes[ramp] * since * since / 2
     angle = 2 * np.pi * np.mod(phase, 1.0)
-    i = np.clip(np.round(AMPLITUDE * np.cos(angle) + rng.normal(0, NOISE, length)), -2048, 2047).astype(np.int64)
-    q = np.clip(np.round(AMPLITUDE * np.sin(angle) + rng.normal(0, NOISE, length)), -2048, 2047).astype(np.int64)
+    i, q = receive(angle, rng)
     valid = np.ones(length, dtype=bool)
     for first, count in gaps:
         valid[first:first + count] = False
-    return i, q, valid, slopes
+    return angle, i, q, valid, slopes
+
+
+def receive(angle, rng):
+    """12-bit I/Q of the given angles with the receiver's noise."""
+    count = len(angle)
+    i = np.clip(np.round(AMPLITUDE * np.cos(angle) + rng.normal(0, NOISE, count)), -2048, 2047).astype(np.int64)
+    q = np.clip(np.round(AMPLITUDE * np.sin(angle) + rng.normal(0, NOISE, count)), -2048, 2047).astype(np.int64)
+    return i, q
 
 
 class Operation:
@@ -164,7 +173,7 @@ class Case:
         self.window = None
         self.crossings = 0
         self.samples = 0
-        self.rx_i = self.rx_q = self.rx_valid = None
+        self.angle = self.rx_i = self.rx_q = self.rx_valid = None
         self.slopes = None
         self.true_starts = None
         self.takings = []
@@ -176,7 +185,10 @@ class Case:
     def stream(self, length, starts, lows, highs, gaps=()):
         self.samples = length
         self.true_starts = list(starts)
-        self.rx_i, self.rx_q, self.rx_valid, self.slopes = chirp_train(length, starts, lows, highs, self.rng, gaps)
+        self.angle, self.rx_i, self.rx_q, self.rx_valid, self.slopes = chirp_train(length, starts, lows, highs, self.rng, gaps)
+
+    def redraw_noise(self, first, last):
+        self.rx_i[first:last], self.rx_q[first:last] = receive(self.angle[first:last], self.rng)
 
     def silence(self, first, last):
         self.rx_valid[first:last] = False
@@ -488,15 +500,21 @@ def power_on(case):
     case.operation(READ, address=ID, data=ID_VALUE, flags=SETUP | AFTER_RESET | WAITS, note="ID, first cycle after hresetn")
 
 
-def standard_train(case, length, period, first=-400.3, low=-0.30, high=0.33, extra=(), gaps=()):
-    """Ramps of one period after a ramp in progress at sample 0; extra gives the first lengths, that ramp's first."""
+def standard_train(case, length, period, first=-400.3, low=-0.30, high=0.33, extra=(), gaps=(), tops=None):
+    """Ramps of one period after a ramp in progress at sample 0; extra gives the first lengths, that ramp's first.
+
+    tops maps a ramp (0 is the ramp in progress) to a final frequency other than high.
+    """
     starts = [first]
     periods = list(extra)
     while starts[-1] < length + 2 * period:
         step = periods.pop(0) if periods else period
         starts.append(starts[-1] + step)
     count = len(starts) - 1
-    case.stream(length, starts, [low] * count, [high] * count, gaps)
+    highs = [high] * count
+    for ramp, top in (tops or {}).items():
+        highs[ramp] = top
+    case.stream(length, starts, [low] * count, highs, gaps)
 
 
 def signed32(value):
@@ -613,14 +631,19 @@ def predicted_starts(case, after=0):
 
 def tables():
     case = Case("tables", 13, "trajectory loads in traffic: staged low words, interleaved loads, a high word alone, "
-                              "updates straddling the next-entry fetch, reads beside the fetch")
+                              "updates straddling the next-entry fetch, reads beside the fetch, next-entry "
+                              "updates in every position of a segment")
     period = 800.45
-    standard_train(case, 8300, period)
+    standard_train(case, 10365 + 1561 * UPDATE_CHIRPS, period, extra=[period] * 11 + [1561.0] * (UPDATE_CHIRPS + 4))
     case.silence(0, 24)
     power_on(case)
     live = (0, 1, 4, 8, 12, 13)
     table = {target: moving_target(10, 25.7 + 61.3 * target, 0.033, 0.18, period) for target in live}
     table[5] = moving_target(10, 300.0, 0.0, 0.2, period)[7:8]
+    for target in range(TARGETS):
+        first = 10 if target in live else 11
+        table.setdefault(target, []).extend(moving_target(12 - first, 25.7 + 61.3 * target, 0.033, 0.06, period,
+                                                          first_entry=first))
     load_targets(case, table)
     mask = sum(1 << target for target in live)
     case.setup_write(MIN_DWELL, 600)
@@ -697,6 +720,34 @@ def tables():
     case.read_entry(start[9] + ARRIVAL - 4, 1, 2, "beside the fetch")
     case.read_entry(start[9] + 300, 13, 5, "after its chirp")
     case.read_entry(start[9] + 400, 0, 9, "after its chirp")
+
+    # From chirp 11 every target plays, and in each of the next 32 chirps every target's next
+    # entry is rewritten once, after that chirp's first-segment slope has arrived. The run locks
+    # hclk to four clk_core periods, so every commit falls in the same phase of four samples.
+    # Chirps of 1561 samples start in each phase in turn, and a target's write moves four samples
+    # later every fourth chirp. Each target so commits once in every position of a 32-sample
+    # segment, counted from its chirp start, and once in the cycle in which a boundary slope
+    # reaches the partitions.
+    everyone = (1 << TARGETS) - 1
+    case.write(start[10] + 400, TARGET_ENABLE, everyone, event=("enable", everyone), note="every target from chirp 11")
+
+    # Long delays make the slope noise between neighbouring segments show in the increment, and
+    # each entry's delay and Doppler differ from the last one's.
+    def update(target, entry):
+        return (cycles(0.0021 * (target - 7.5) + 0.003 * (entry % 3)) & 0xFFFFFFFF,
+                int((1200.5 + 150.3 * target + 97 * (entry % 4)) * 16), int(0.06 * 65536))
+
+    detected = egs_model.EgsModel({"min_dwell": 600}).run(case.rx_i, case.rx_q, case.rx_valid)["starts"]
+    phases = [detected[11 + index] % 4 for index in range(UPDATE_CHIRPS)]
+    if any(phases[index] != (phases[0] + index) % 4 for index in range(UPDATE_CHIRPS)):
+        raise ValueError(f"tables: the update chirps do not start in each phase of four samples in turn: {phases}")
+    for index in range(UPDATE_CHIRPS):
+        chirp = 11 + index
+        for target in range(TARGETS):
+            at = detected[chirp] + 150 + 81 * target + 4 * (index // 4)
+            doppler, delay, rcs = update(target, chirp + 1)
+            case.write(at, trajectory_address(target, chirp + 1), doppler, note=f"target {target} entry {chirp + 1} low")
+            case.entry_write(at + SPACING, target, chirp + 1, doppler, delay, rcs)
     case.run_model()
     return case
 
@@ -743,15 +794,20 @@ def enables():
 
 def segments():
     case = Case("segments", 15, "ramps of a whole number of segments and not, long to short and back, "
-                                "segment length and smoothing changed between ramps")
+                                "segment length and smoothing changed between ramps, a ramp shorter than one "
+                                "segment and then a gap in the first segment")
     period = 1000.37
     ramps = [1000.37, 1000.37, 1024.0, 1024.0, 2100.6, 700.25, 2100.6, 1000.37, 1100.8, 900.2, 1000.37]
-    standard_train(case, 13250, period, first=-300.2, extra=ramps)
+    standard_train(case, 17300, period, first=-300.2, extra=ramps)
     case.silence(0, 10)
+
+    # ramp 13 loses its first fit to a gap after a ramp with no complete segment
+    first = case.ramp_start(14) + 10
+    case.silence(first, first + 3)
     power_on(case)
     used = (3, 6, 9, 12)
     strength = {3: 0.8, 6: 0.03, 9: 0.12, 12: 0.004}
-    table = {target: moving_target(11, 55.3 + 41.1 * target, 0.05, strength[target], period, swing=0.2) for target in used}
+    table = {target: moving_target(15, 55.3 + 41.1 * target, 0.05, strength[target], period, swing=0.2) for target in used}
     load_targets(case, table)
     mask = sum(1 << target for target in used)
     case.setup_write(MIN_DWELL, 600)
@@ -760,42 +816,89 @@ def segments():
     case.begin_epoch(0, {"target_enable": mask, "min_dwell": 600, "segment_shift": 5, "smooth_shift": 1})
     start = predicted_starts(case)
 
-    for chirp, shift, smoothing in ((6, 6, 0), (7, 6, 7), (8, 5, 1)):
-        at = start[chirp] + 400
+    # Ramps 5 and 9 to 11 fit segments of 2^10, 2^7, 2^8 and 2^9 samples. Ramp 12 is shorter
+    # than one segment of 2^10, so it leaves B[0] unwritten, and so does ramp 13. Chirps 13 and
+    # 14 then start on Doppler alone, although ramp 11 left a valid B[0] in the buffer that ramp
+    # 13 writes.
+    for chirp, shift, smoothing in ((4, 10, 1), (5, 5, 1), (6, 6, 0), (7, 6, 7), (8, 7, 1), (9, 8, 1), (10, 9, 1),
+                                    (11, 10, 1), (12, 5, 1)):
+        at = start[chirp] + (200 if chirp == 4 else 400)
         case.write(at, SEGMENT, smoothing << 8 | shift, event=("config", "segment_shift", shift),
                    note=f"SEGMENT for chirp {chirp + 1}")
         case.event(at, "config", "smooth_shift", smoothing)
         case.read(at + 60, SEGMENT, smoothing << 8 | shift)
 
-    for chirp in (1, 3, 4, 5, 6, 7, 9):
+    for chirp in (1, 3, 4, 5, 6, 7, 9, 13, 14):
         case.read_status(start[chirp] + 300, STATUS, f"in chirp {chirp}")
         case.read_status(start[chirp] + 300 + SPACING, RAMP_PERIOD, f"in chirp {chirp}")
     case.read_profile(start[4] + 400, 3, 0)
     case.read_profile(start[4] + 400 + SPACING, 3, 31)
-    case.read_profile(start[6] + 600, 5, 20)
-    case.read_profile(start[6] + 600 + SPACING, 5, 7)
+    case.read_profile(start[6] + 600, 5, 1)
+    case.read_profile(start[6] + 600 + SPACING, 5, 0)
     case.run_model()
 
     starts = case.chirp_starts()
     if starts[3] - starts[2] != 1024:
         raise ValueError(f"segments: chirp 2 is {starts[3] - starts[2]} samples, not 1024")
+    profiles = case.epochs[0].result["profiles"]
+    fitted = {profile["shift"] for profile in profiles if any(fit is not None for fit in profile["fits"].values())}
+    if fitted != set(range(5, 11)):
+        raise ValueError(f"segments: fits with shifts {sorted(fitted)}, not 5 to 10")
+    if profiles[12]["count"] != 0 or profiles[13]["valid"][0] or profiles[13]["fits"][0] is not None:
+        raise ValueError("segments: ramps 12 and 13 do not leave B[0] invalid")
     return case
 
 
+def rounding_half_delay(slope, wanted, offset):
+    """The delay nearest to wanted whose product with slope lies offset LSB above a rounding half of the increment."""
+    for distance in range(4096):
+        for delay in (wanted - distance, wanted + distance):
+            if 0 <= delay < 1 << 16 and (slope * delay) & 0xFFF == 2048 + offset:
+                return delay
+    raise ValueError(f"no delay near {wanted} puts slope {slope} at {offset} above a rounding half")
+
+
 def long_ramp():
-    case = Case("long_ramp", 16, "ramps of more than 256 segments, then a short ramp")
+    case = Case("long_ramp", 16, "ramps of more than 256 segments, then a short ramp, and a long ramp that holds "
+                                 "the short ramp's last slope with increments beside a rounding half")
     period = 8250.4
-    standard_train(case, 17500, period, first=-200.4, extra=[400.8, 8250.4, 8230.7, 700.3, 900.0])
+    standard_train(case, 25350, period, first=-200.4, extra=[400.8, 8250.4, 8230.7, 700.3, 8000.6, 900.0])
     case.silence(0, 8)
     power_on(case)
-    used = (2, 7, 11)
-    table = {target: moving_target(4, 80.2 + 33.3 * target, 0.9, 0.6 if target == 7 else 0.12, period, swing=0.3)
-             for target in used}
+    used = range(8)
+    config = {"target_enable": sum(1 << target for target in used), "min_dwell": 600}
+
+    # Chirp 3 follows the 700-sample ramp, so after boundary 20 every target holds slope 20 of
+    # that ramp for about 7300 samples, and an increment one LSB off moves the phase far enough
+    # to change the sine. The noise of that slope's fit window is drawn again until its low four
+    # bits are ones, so that the low rows of the increment multiply carry into each other.
+    end = case.ramp_start(4) + 64
+    for _ in range(100):
+        result = egs_model.EgsModel(config).run(case.rx_i[:end], case.rx_q[:end], case.rx_valid[:end])
+        profile = result["profiles"][2]
+        held = int(profile["slopes"][20])
+        if held & 0xF == 0xF:
+            break
+        window = result["starts"][2] + 20 * 32 + 1
+        case.redraw_noise(window, window + 32)
+    else:
+        raise ValueError("long_ramp: no draw gives the held slope four low ones")
+    if profile["count"] != 21 or not profile["valid"][20]:
+        raise ValueError(f"long_ramp: the short ramp leaves {profile['count']} segments, not 21")
+
+    # Partition 0's targets lie two LSB above the half and partition 1's one LSB below it, so a
+    # lost or a spurious low carry moves the rounding in every local target.
+    table = {}
+    for target in used:
+        entries = moving_target(4, 80.2 + 33.3 * target, 0.9, 0.3 if target == 7 else 0.12, period, swing=0.3)
+        chirp, doppler, delay, _ = entries[3]
+        offset = 2 if target < 4 else -1
+        entries[3] = (chirp, doppler, rounding_half_delay(held, delay, offset), int(0.14 * 65536))
+        table[target] = entries
     load_targets(case, table)
-    mask = sum(1 << target for target in used)
     case.setup_write(MIN_DWELL, 600)
-    case.setup_write(TARGET_ENABLE, mask)
-    case.begin_epoch(0, {"target_enable": mask, "min_dwell": 600})
+    case.setup_write(TARGET_ENABLE, config["target_enable"])
+    case.begin_epoch(0, config)
     start = predicted_starts(case)
     case.read_status(start[1] + 300, STATUS, "front count 256")
     case.read_profile(start[1] + 400, 0, 0)
@@ -803,7 +906,11 @@ def long_ramp():
     case.read_profile(start[1] + 480, 0, 255)
     case.read_status(start[2] + 300, RAMP_PERIOD, "of a long ramp")
     case.read_status(start[2] + 340, STATUS, "front count 256 again")
+    case.read_status(start[3] + 300, STATUS, "front count 21")
+    case.read_profile(start[3] + 340, 2, 20)
     case.run_model()
+    if int(case.epochs[0].result["profiles"][2]["slopes"][20]) != held:
+        raise ValueError("long_ramp: the held slope differs in the full run")
     return case
 
 
@@ -1063,9 +1170,13 @@ def ahb():
 
 
 def chirp_wrap():
-    case = Case("chirp_wrap", 21, "262 short chirps, so the chirp index passes 128 and wraps to entry 0")
+    case = Case("chirp_wrap", 21, "262 short chirps, so the chirp index passes 128 and wraps to entry 0, "
+                                   "one of them steep enough to saturate its slopes")
+
+    # The ramp of chirp 119 sweeps 0.36 cycle per sample in 120 samples, beyond the slope's
+    # range, and target 7 plays its saturated profile in chirp 120.
     period = 120.37
-    standard_train(case, 31700, period, first=-60.2, low=-0.11, high=0.11)
+    standard_train(case, 31700, period, first=-60.2, low=-0.11, high=0.11, tops={120: 0.25})
     case.silence(0, 8)
     power_on(case)
     windows = {7: range(120, 136), 12: list(range(250, 256)) + list(range(0, 8))}
@@ -1090,6 +1201,8 @@ def chirp_wrap():
     case.run_model()
     if len(case.chirp_starts()) != len([ramp for ramp in start if ramp < case.samples - 2]):
         raise ValueError("chirp_wrap: the model does not find every ramp start")
+    if set(case.epochs[0].result["profiles"][119]["fits"].values()) != {(1 << 31) - 1}:
+        raise ValueError("chirp_wrap: the steep ramp does not saturate its slopes")
     return case
 
 

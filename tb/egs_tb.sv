@@ -24,11 +24,38 @@ module egs_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // hclk runs at 250 MHz from an offset that no multiple of the core period meets.
+  // hclk runs at 250 MHz from an offset that no multiple of the core period meets. With
+  // +hclk_locked=1 each half period is four of clk_core's own half-period delays, so that both
+  // round alike and every transfer meets clk_core in the same phase.
   initial begin
+    int locked;
+    locked = 0;
+    void'($value$plusargs("hclk_locked=%d", locked));
     hclk = 1'b0;
     #1.37;
-    forever #2.0 hclk = ~hclk;
+    if (locked != 0)
+      $display("bench: hclk period four core periods");
+    forever begin
+      if (locked != 0)
+        repeat (4) #(period_ns / 2.0);
+      else
+        #2.0;
+      hclk = ~hclk;
+    end
+  end
+
+  // TEST MODE
+  // +scan_mode=1 holds scan_mode high with scan_en low, as in capture, so that every reset
+  // bypasses its synchronizer. The case's checks hold unchanged.
+  logic scan_mode;
+
+  initial begin
+    int level;
+    level = 0;
+    void'($value$plusargs("scan_mode=%d", level));
+    scan_mode = level != 0;
+    if (scan_mode)
+      $display("bench: scan_mode high, scan_en low");
   end
 
   // DESIGN
@@ -74,7 +101,7 @@ module egs_tb;
     .hreadyout (hreadyout),
     .hresp     (hresp),
     .scan_en   (1'b0),
-    .scan_mode (1'b0),
+    .scan_mode (scan_mode),
     .scan_in   (5'b0),
     .scan_out  (scan_out)
   );
