@@ -1,0 +1,135 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+NUM_CORES = 4
+
+include flow/dont_use.mk
+
+.PHONY: all synth floorplan place ci ci-function ci-flow ci-place ci-early check-floorplan timing images clean FORCE
+all: place
+
+# ORFS
+# Each block runs in build/BLOCK with its own config.mk. Stages are started through ORFS's do- targets,
+# which check no dates, and this file decides what to redo from content hashes.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(if $(2),$(2),$(DONT_USE))'
+results = build/$(1)/results/asap7/$(1)/base
+logs = build/$(1)/logs/asap7/$(1)/base
+openroad_run = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# A stage's hash file is rewritten only when the hash of its inputs changes, so its date moves only then.
+define hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+RTL = $(sort $(wildcard rtl/*.sv))
+COMMON = flow/dont_use.mk flow/common.mk
+
+# PARTITION
+PARTITION_SYNTH = $(RTL) $(COMMON) flow/egs_partition/config.mk flow/egs_partition/flow.sdc \
+  flow/constraints/egs_partition.func.sdc
+PARTITION_FLOORPLAN = flow/egs_partition/floorplan.tcl \
+  flow/egs_partition/pdn.tcl flow/egs_partition/supply_pins.tcl flow/lib/scan_insert.tcl
+PARTITION_GLOBAL_PLACE = flow/lib/scan_stitch.tcl flow/lib/scan_trace.tcl
+
+build/egs_partition/synth.hash: FORCE
+	$(call hash,$(PARTITION_SYNTH))
+
+build/egs_partition/floorplan.hash: build/egs_partition/synth.hash FORCE
+	$(call hash,$(PARTITION_FLOORPLAN))
+
+build/egs_partition/global_place.hash: build/egs_partition/floorplan.hash FORCE
+	$(call hash,$(PARTITION_GLOBAL_PLACE))
+
+build/egs_partition/place.hash: build/egs_partition/global_place.hash FORCE
+	$(call hash,flow/lib/connect_supplies.tcl)
+
+# SYNTHESIS, FLOORPLAN AND PLACEMENT
+build/%/synth.v: build/%/synth.hash
+	$(call orfs,$*,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	$(call orfs,$*) do-1_synth
+	cp $(call results,$*)/1_2_yosys.v $@
+
+build/%/floorplan.odb: build/%/floorplan.hash build/%/synth.v
+	$(call orfs,$*) do-floorplan
+	cp $(call results,$*)/2_floorplan.odb $@
+
+build/%/global_place.odb: build/%/global_place.hash build/%/floorplan.odb
+	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(call results,$*)/3_3_place_gp.odb $@
+
+build/%/placed.odb: build/%/place.hash build/%/global_place.odb
+	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(call results,$*)/3_place.odb $@
+
+synth: build/egs_partition/synth.v build/egs_top/synth.v
+floorplan: build/egs_partition/floorplan.odb build/egs_top/floorplan.odb
+place: build/egs_partition/placed.odb build/egs_top/placed.odb
+
+# CHECKS AND REPORTS
+PARTITION_CHECK = BLOCK=egs_partition MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+PARTITION_SDC = flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc
+
+check-floorplan: build/egs_partition/placed.odb
+	$(PARTITION_CHECK) STAGE=detailed DATABASE=$< $(openroad_run) flow/check_floorplan.tcl | tee build/egs_partition/check_floorplan.log
+
+# CI stops after global placement of the partition. The flow's and the functional SDC are read afresh,
+# and a constraint that matches nothing fails the run through its STA warning. The shift mode SDC is
+# left to signoff: OpenSTA passes no clock through a clock gate whose SE is held at 1, so every flop
+# behind one reads as unconstrained there.
+ci-place: build/egs_partition/global_place.odb
+	$(PARTITION_CHECK) STAGE=global DATABASE=$< $(openroad_run) flow/check_floorplan.tcl | tee build/egs_partition/ci_floorplan.log
+	$(foreach sdc,$(PARTITION_SDC),$(PARTITION_CHECK) DATABASE=$< SDC=$(sdc) $(openroad_run) flow/lib/check_constraints.tcl \
+	  | tee build/egs_partition/ci_$(notdir $(basename $(sdc))).log &&) true
+	! grep -H -E "\[(WARNING|ERROR) STA-[0-9]+\] [a-z_]+ '[^']*' not found" $(call logs,egs_partition)/1_synth.log \
+	  $(foreach sdc,$(PARTITION_SDC),build/egs_partition/ci_$(notdir $(basename $(sdc))).log)
+
+# signoff's early run holds each level's SDC to its limits: the partition on its global placement, the
+# top, which CI does not place, on its netlist.
+ci-early: build/egs_partition/global_place.odb build/egs_top/synth.v
+	signoff run signoff/egs_partition.toml --early build/egs_partition/global_place.odb
+	signoff run signoff/egs_top.toml --early build/egs_top/synth.v
+
+# The model tests, the bench with its mutants and the four-state check need only the sources.
+ci-function:
+	@mkdir -p build/ci
+	python3 -m pytest -q model
+	signoff run signoff/egs_partition.toml --only lock,design,bench,mutants -j 6 --out build/ci/egs_partition
+	signoff run signoff/egs_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/egs_top
+	tests/fourstate/run.sh
+
+ci-flow: ci-place ci-early
+
+# The function checks and the flow share no files, so they run side by side and the function log
+# follows the flow's.
+ci:
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory ci-function > build/ci/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci/function.log; \
+	echo "ci: flow exit $$flow_status, function exit $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+timing: build/egs_partition/placed.odb
+	$(PARTITION_CHECK) DATABASE=$< $(openroad_run) flow/lib/report_timing.tcl | tee build/egs_partition/timing.log
+
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+images: build/egs_partition/placed.png
+
+build/%/placed.png: build/%/placed.odb
+	DATABASE=$< DEF_FILE=$(@D)/placed.def BOX_FILE=$(@D)/boxes.txt $(openroad_run) flow/lib/write_def.tcl
+	DEF_FILE=$(@D)/placed.def BOX_FILE=$(@D)/boxes.txt LEF_FILES="$(CELL_LEFS) $(wildcard $(LEF_DIR)/fakeram*.lef)" \
+	  IMAGE=$@ klayout -zz -r flow/lib/save_image.py
+
+clean:
+	rm -rf build/egs_partition build/egs_top
+
+FORCE:
+include flow/egs_top/top.mk

@@ -1,0 +1,26 @@
+export DESIGN_NAME = egs_partition
+include flow/common.mk
+
+export SDC_FILE = flow/egs_partition/flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The memory has a typical view only, which serves both corners.
+export SLOW_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+export FAST_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+
+# FLOORPLAN
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = flow/egs_partition/floorplan.tcl
+export PDN_TCL = flow/egs_partition/pdn.tcl
+export POST_PDN_TCL = flow/egs_partition/supply_pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# SCAN
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

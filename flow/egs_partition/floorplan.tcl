@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "Partition die [expr {[$die dx] / double($dbu)}] x [expr {[$die dy] / double($dbu)}] um,\
+  core [expr {[$core dx] / double($dbu)}] x [expr {[$core dy] / double($dbu)}] um"
+
+# TRAJECTORY MEMORIES
+# Targets 0 and 1 stand on the west edge and 2 and 3 on the east, stacked down from the north edge.
+# The kit puts every pin on the macro's left edge, so the west column is mirrored to face the logic.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    lappend memories [$inst getName]
+  }
+}
+set memories [lsort -dictionary $memories]
+if {[llength $memories] != 4} {
+  error "expected four trajectory memories, found [llength $memories]: $memories"
+}
+
+# Macro origins sit on the M4 track pitch, so the pins (0.288 um apart) land on tracks.
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set memory_height [expr {round(42.0 * $dbu)}]
+set memory_width [expr {round(16.72 * $dbu)}]
+set first_row [expr {([$core yMax] - $memory_height) / $m4_pitch * $m4_pitch}]
+set second_row [expr {$first_row - $memory_height}]
+set west_column [$core xMin]
+set east_column [expr {[$core xMax] - $memory_width}]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+place_macro -macro_name [lindex $memories 0] -location [list [microns $west_column] [microns $first_row]] -orientation MY -exact
+place_macro -macro_name [lindex $memories 1] -location [list [microns $west_column] [microns $second_row]] -orientation MY -exact
+place_macro -macro_name [lindex $memories 2] -location [list [microns $east_column] [microns $first_row]] -orientation R0 -exact
+place_macro -macro_name [lindex $memories 3] -location [list [microns $east_column] [microns $second_row]] -orientation R0 -exact
+
+foreach name $memories {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# PINS
+# Every port is on M5 on the south edge, packed westwards from the south-east corner, which faces the
+# die centre in every orientation. The clock comes first, then the sums, the broadcast, the table bus,
+# the reset and scan. Pins are three M5 tracks apart and groups 20 tracks apart.
+set pin_groups {
+  {clk_core}
+  {sum_i* sum_q*}
+  {seg_slope_valid seg_first seg_boundary seg_slope*}
+  {chirp_start chirp_index* chirp_enable*}
+  {table_valid table_write table_target* table_address* table_wdata* table_ready table_error table_rdata*}
+  {rst_n}
+  {scan_en scan_mode scan_in* scan_out*}
+}
+set m5_pitch [expr {round(0.048 * $dbu)}]
+set m5_offset [expr {round(0.012 * $dbu)}]
+set pin_pitch [expr {3 * $m5_pitch}]
+set group_gap [expr {20 * $m5_pitch}]
+
+set placed {}
+set x [expr {([$core xMax] - $dbu) / $m5_pitch * $m5_pitch + $m5_offset}]
+foreach group $pin_groups {
+  set names {}
+  foreach pattern $group {
+    set matches {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [lsearch -exact $placed $name] < 0 && [lsearch -exact $names $name] < 0} {
+        lappend matches $name
+      }
+    }
+    lappend names {*}[lsort -dictionary $matches]
+  }
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [microns $x] 0] -pin_size {0.024 0.192} -force_to_die_boundary
+    lappend placed $name
+    set x [expr {$x - $pin_pitch}]
+  }
+  if {[llength $names] > 0} {
+    set x [expr {$x + $pin_pitch - $group_gap}]
+  }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports outside every pin group: $unplaced"
+}
+if {$x < ([$core xMin] + [$core xMax]) / 2} {
+  error "the pin group runs past the middle of the south edge"
+}
+
+# M6 RESERVE
+# Every third M6 track (y = 0.016 + 0.192 k) belongs to the top. The partition's M6 grid keeps only the
+# other two tracks of each group of three, and a blockage of exactly one wire width on each reserved
+# track keeps the router, wrong-way jogs included, off it.
+set m6 [$tech findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch 0.192
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.144 -y_pitch 0.192
+
+set half_width [expr {round(0.016 * $dbu)}]
+set reserve_pitch [expr {round(0.192 * $dbu)}]
+for {set track $half_width} {$track < [$die yMax]} {incr track $reserve_pitch} {
+  odb::dbObstruction_create $block $m6 [$die xMin] [expr {$track - $half_width}] [$die xMax] [expr {$track + $half_width}]
+}

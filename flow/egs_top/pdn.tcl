@@ -1,0 +1,40 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails, M5 and M6 straps in the spine and the channels (the partitions' obstructions cut
+# them off over the partitions), M7 straps over the whole die, and M8 and M9 for power alone. The M9
+# straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# A VDD and VSS pair of M7 straps is 1.49 um wide, so at a pitch of 14.4 um one pair lies wholly over
+# every 16.72 um wide memory column of a partition, wherever the column falls.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 14.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# pdngen's default V6 and V8 arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions' supply pins are single-track M6 wires, joined by the M7 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells egs_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# PROFILE MEMORY GRID
+# The memories' M4 supply rails join the M5 straps that cross them.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,61 @@
+# TOP
+# Synthesis reads the partition's Liberty view only as a black box, so its hash leaves the views out.
+# The link of the netlist (ORFS's 1_synth) takes the partition's outline from its LEF, and opens the
+# floorplan stage instead.
+PARTITION_VIEWS = build/egs_partition/views
+PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/egs_partition.lef $(PARTITION_VIEWS)/egs_partition_slow.lib \
+  $(PARTITION_VIEWS)/egs_partition_typ.lib $(PARTITION_VIEWS)/egs_partition_fast.lib
+
+TOP_SYNTH = $(RTL) $(COMMON) flow/egs_top/top.mk flow/egs_top/config.mk flow/egs_top/flow.sdc \
+  flow/constraints/egs_top.func.sdc
+TOP_FLOORPLAN = flow/egs_top/outline.tcl flow/egs_top/floorplan.tcl flow/egs_top/pdn.tcl flow/lib/scan_insert.tcl
+TOP_GLOBAL_PLACE = flow/egs_top/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_trace.tcl
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-timing top-images partition-views
+
+build/egs_top/synth.hash: FORCE
+	$(call hash,$(TOP_SYNTH))
+
+build/egs_top/floorplan.hash: build/egs_top/synth.hash $(PARTITION_VIEW_FILES) FORCE
+	$(call hash,$(TOP_FLOORPLAN))
+
+build/egs_top/global_place.hash: build/egs_top/floorplan.hash FORCE
+	$(call hash,$(TOP_GLOBAL_PLACE))
+
+build/egs_top/place.hash: build/egs_top/global_place.hash FORCE
+	$(call hash)
+
+build/egs_top/synth.v: build/egs_top/synth.hash | $(PARTITION_VIEW_FILES)
+	$(call orfs,egs_top,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	cp $(call results,egs_top)/1_2_yosys.v $@
+
+build/egs_top/floorplan.odb: build/egs_top/floorplan.hash build/egs_top/synth.v
+	$(call orfs,egs_top) do-1_synth do-floorplan
+	cp $(call results,egs_top)/2_floorplan.odb $@
+
+top-synth: build/egs_top/synth.v
+top-floorplan: build/egs_top/floorplan.odb
+top-global-place: build/egs_top/global_place.odb
+top-place: build/egs_top/placed.odb
+
+# PARTITION VIEWS
+# The views come from the partition's placed database for now. Each Liberty corner has a session of
+# its own, because with several corners loaded every view gets the slow clock to output.
+$(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/placed.odb flow/lib/write_views.tcl
+	@mkdir -p $(dir $@)
+	DATABASE=$< VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
+
+$(PARTITION_VIEWS)/egs_partition_%.lib: build/egs_partition/placed.odb flow/lib/write_views.tcl \
+  flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc
+	@mkdir -p $(dir $@)
+	DATABASE=$< VIEW=$* OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/$*.log
+
+partition-views: $(PARTITION_VIEW_FILES)
+
+# TOP REPORTS
+TOP_MACRO_LIBS = MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(PARTITION_VIEWS)/egs_partition_slow.lib"
+
+top-timing: build/egs_top/placed.odb
+	BLOCK=egs_top $(TOP_MACRO_LIBS) DATABASE=$< $(openroad_run) flow/lib/report_timing.tcl | tee build/egs_top/timing.log
+
+top-images: build/egs_top/placed.png

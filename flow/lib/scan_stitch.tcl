@@ -1,0 +1,131 @@
+# SCAN STITCH
+# Chain k runs from port scan_in[k] through its flops to the loads that scan_in[k] had before (the
+# partitions' chains at the top), or else to port scan_out[k]. SCAN_CHAIN_CLOCKS names the clock of
+# each chain. A clock's flops are ordered by location, in a serpentine over bands of ten rows, and cut
+# into equal runs, one for each of its chains. The chains invert, because SDFH has only QN.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source flow/lib/scan_trace.tcl
+
+# FLOPS BY CLOCK
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {[lsearch -exact $chain_clocks $clock] < 0} {
+      error "scan flop [$inst getName] is clocked from '$clock', which has no chain"
+    }
+    dict lappend flops $clock $inst
+  }
+}
+
+# ORDER BY LOCATION
+set band [expr {10 * round(0.27 * $dbu)}]
+set width [[$block getDieArea] xMax]
+set runs {}
+foreach clock [lsort -unique $chain_clocks] {
+  set keyed {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? $width - $x : $x}]
+    lappend keyed [list [expr {$row * ($width + 1) + $along}] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+
+  set count [llength [lsearch -all -exact $chain_clocks $clock]]
+  set total [llength $ordered]
+  for {set run 0} {$run < $count} {incr run} {
+    dict lappend runs $clock [lrange $ordered [expr {$run * $total / $count}] [expr {($run + 1) * $total / $count - 1}]]
+  }
+}
+
+# CONNECT
+set chain 0
+foreach clock $chain_clocks {
+  set members [lindex [dict get $runs $clock] 0]
+  dict set runs $clock [lrange [dict get $runs $clock] 1 end]
+
+  if {[is_first_stage [lindex $members end] $clock]} {
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![is_first_stage $candidate $clock]} {
+        set members [concat [lreplace $members $index $index] [list $candidate]]
+        break
+      }
+    }
+  }
+
+  # Port buffers between scan_in and its loads stay at the head of the chain.
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[llength [$net getITerms]] == 1 && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      $iterm disconnect
+    }
+  }
+
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net == "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  if {[llength $loads] > 0} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  } else {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $net
+
+    # The tie cell (and any port buffer) that drove the port before is now dead.
+    set dead [list $old]
+    while {[llength $dead] > 0} {
+      set candidate [lindex $dead 0]
+      set dead [lrange $dead 1 end]
+      if {[$candidate getBTermCount] > 0} {
+        continue
+      }
+      set driver NULL
+      set loaded 0
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          set loaded 1
+        }
+      }
+      if {$loaded} {
+        continue
+      }
+      if {$driver != "NULL"} {
+        set inst [$driver getInst]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+            lappend dead [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $candidate
+    }
+  }
+  puts "Scan: chain $chain on $clock, [llength $members] flops"
+  incr chain
+}
+
+# SUPPLIES
+# Timing-driven placement has added buffers, which join the supply nets here.
+global_connect

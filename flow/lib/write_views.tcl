@@ -1,0 +1,105 @@
+set view $::env(VIEW)
+set output $::env(OUTPUT)
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LEF ABSTRACT
+if {$view == "lef"} {
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  write_abstract_lef -bloat_occupied_layers $output
+
+  # The bloated abstract covers all of M6, but the top routes on the reserved M6 tracks over the
+  # partition, which are the ones under the partition's own M6 blockages. M6 is obstructed on each of
+  # the other tracks instead, one wire wide, except where a supply pin already stands.
+  set reserved_tracks {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] == $m6} {
+      lappend reserved_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $reserved_tracks] == 0} {
+    error "the partition reserves no M6 track for the top"
+  }
+
+  set supply_tracks {}
+  foreach net_name {VDD VSS} {
+    foreach pin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] == $m6} {
+          lappend supply_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set half_width [expr {[$m6 getWidth] / 2}]
+  set obstructions {}
+  foreach y [[$block findTrackGrid $m6] getGridY] {
+    if {[lsearch -exact $supply_tracks $y] < 0 && [lsearch -exact $reserved_tracks $y] < 0} {
+      lappend obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+        [expr {($y - $half_width) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {($y + $half_width) / double($dbu)}]]
+    }
+  }
+
+  set file [open $output]
+  set lines [split [read $file] "\n"]
+  close $file
+  set obstruction_section 0
+  set replaced 0
+  set text {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string trim $line] == "OBS"} {
+      set obstruction_section 1
+    }
+    lappend text $line
+    if {$obstruction_section && [regexp {^\s*LAYER M6 ;} $line]} {
+      lappend text {*}$obstructions
+      while {[regexp {^\s*RECT} [lindex $lines [expr {$index + 1}]]]} {
+        incr index
+      }
+      incr replaced
+    }
+  }
+  if {$replaced != 1} {
+    error "expected one M6 obstruction in $output, found $replaced"
+  }
+  set file [open $output w]
+  puts -nonewline $file [join $text "\n"]
+  close $file
+  puts "Partition abstract: [llength $obstructions] M6 tracks obstructed, [llength $reserved_tracks] reserved for the top,\
+    [llength $supply_tracks] left to the supply pins"
+  exit
+}
+
+# ONE CORNER
+# Each Liberty view is written in a session that holds only its own corner. With several loaded,
+# every view gets the slow corner's clock to output.
+set tag [dict get {slow SS typ TT fast FF} $view]
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach library [lsort [glob $libraries/asap7sc7p5t_*VT_${tag}_nldm_2*.lib*]] {
+  read_liberty $library
+}
+
+# The trajectory memory has a typical view only, which serves every corner.
+read_liberty $libraries/fakeram_256x64.lib
+read_db $::env(DATABASE)
+
+# CONSTRAINTS
+# The top's own cells drive the partition's pins, so the model must count no driver at its ports.
+# The clock port's BUFx4 would otherwise add about 25 ps to every arc. The partition's constraints
+# are read with set_driving_cell disabled.
+proc set_driving_cell {args} {}
+source flow/egs_partition/flow.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# The model takes the source latency into its arcs, and the top gives the partition none.
+set_clock_latency -source 0 [all_clocks]
+
+# TIMING MODEL
+write_timing_model -library_name egs_partition_$view -cell_name egs_partition $output
+report_checks -path_delay max -group_path_count 1 -digits 1

@@ -1,0 +1,100 @@
+Runs
+====
+
+Timing is read at SS (0.63 V, 100 C) alone with the functional SDC: 5% OCV
+derates, 10% on the memories, 30 ps setup uncertainty and ideal clocks, so
+hold is the ideal-clock figure and says little before the tree. Overflow is
+global placement's final density overflow, with the routing estimate's
+overflowed tiles. No run has been routed, so there is no DRC count yet.
+Every run used 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, netlist
+     - stage reached
+     - WNS 1041.6 / 1000 ps
+     - TNS 1041.6 ps
+     - hold (ideal)
+     - overflow
+     - DRC
+     - cells, cell area
+     - utilization
+     - SLVT
+     - record
+   * - 1
+     - partition, kept hierarchy, SLVT in synthesis
+     - detailed placement
+     - -69.7 / -111.3 ps
+     - -2,106 ps
+     - -2.4 ps
+     - 0.099, 66 tiles
+     - not routed
+     - 63,314, 7,909 um2
+     - 54.1%
+     - 28.5%
+     - ``partition_first_synthesis.rst``, ``partition_first_placement.rst``
+   * - 2
+     - partition, kept hierarchy, no SLVT in synthesis
+     - detailed placement
+     - +52.0 ps / met
+     - 0
+     - +11.9 ps
+     - 0.099, 15 tiles
+     - not routed
+     - 72,780, 10,193 um2
+     - 54.6%
+     - 0%
+     - ``partition_flat_synthesis.rst``
+   * - 3
+     - partition, flat, no SLVT in synthesis
+     - detailed placement
+     - -14.7 / -28.6 ps
+     - -14.7 ps
+     - +11.8 ps
+     - 0.099, 12 tiles
+     - not routed
+     - 51,391, 6,945 um2
+     - 53.6%
+     - 0%
+     - ``partition_flat_synthesis.rst``
+
+   * - 4
+     - partition, flat, as run 3 from a clean rebuild
+     - detailed placement
+     - -14.7 / -28.6 ps
+     - -14.7 ps
+     - +11.8 ps
+     - 0.099, 12 tiles
+     - not routed
+     - 51,391, 6,945 um2
+     - 53.6%
+     - 0%
+     - same figures as run 3
+   * - 4
+     - top on the run 4 partition views (placed, bloated LEF)
+     - detailed placement
+     - -94.4 / -136.0 ps
+     - -10,386 ps
+     - +21.7 ps
+     - 0.112, 35% of tiles
+     - not routed
+     - 37,621, 4,879 um2
+     - 32.0% of the spine
+     - 1.1%
+     - ``flow_checks.rst``
+
+Run 4 rebuilt both levels from synthesis with ``make`` (4 threads, one level
+at a time: 32 minutes in all) and gave the partition exactly the figures of
+run 3. The top's routing estimate counts the partitions as blocked on M1 to M6,
+because their abstract is written with ``-bloat_occupied_layers``; the
+reserved M6 tracks are not yet free in it. The top's worst paths are inside
+the frequency estimator's CORDIC stages, the slope fitter and the echo
+mixer (about -94 ps each).
+
+Pictures: ``partition_first_placed.png`` (run 1),
+``partition_kept_hierarchy_placed.png`` (run 2) and
+``partition_flat_placed.png`` (run 3) and ``top_first_placed.png`` (run 4),
+drawn by ``make images``: memories and partitions in orange, standard cells in
+blue, supply straps in green and yellow, pins in red.
