@@ -23,7 +23,7 @@ does not exist yet, the row says so.
      - serious
      - A Doppler-only accumulator per target. At chirp start the phase takes
        its value, so the delay term restarts from zero.
-     - bench run ``stationary`` (chirp-to-chirp phase at tx against the model)
+     - bench run ``phase`` (chirp-to-chirp phase at tx, checked by value and against the model)
    * - DR-02
      - Read literally, "slope 0" runs the first segment of every chirp on
        Doppler alone. Read as segment 0's slope, the value is in the back
@@ -31,29 +31,30 @@ does not exist yet, the row says so.
      - serious
      - The tracker keeps the newest entry 0 and the sequencer broadcasts it
        with ``seg_first``. Each target precomputes ``inc_next_chirp``.
-     - bench run ``workload`` (first-segment tone and the ramp figure)
+     - bench runs ``phase`` (first-segment tone against the model's increment) and ``workload`` (the ramp figure)
    * - DR-03
      - The trajectory SRAM has no write mask. A low-word write clears the high
        word, and a fetch between the two halves plays a mixed entry.
      - serious
      - The low word is staged and the whole entry is written with the high
        word.
-     - bench run ``tables`` (update straddling the fetch)
+     - bench run ``tables`` (updates straddling the fetch, both ways round)
    * - DR-04
      - Gated flops see no clock edge in reset and keep random state. A
        disabled target keeps adding its last output.
      - serious
      - The clock gate wrapper ORs the synchronized reset into the enable. An
        inactive target adds zero.
-     - bench run ``enables``; gate-level runs from random and all-ones starts
-       (not run yet)
+     - bench run ``enables``; ``tests/fourstate/run.sh``; gate-level runs from
+       random and all-ones starts (not run yet)
    * - DR-05
      - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
        index, and a fit that ends after the swap lands in the wrong buffer.
      - serious
      - Only complete segments below 256 are fitted, the last slope is held
        through the tail, and each write carries its buffer select.
-     - bench run ``ramps``
+     - bench runs ``segments`` (tail, exact multiple) and ``long_ramp``
+       (257 segments)
    * - DR-06
      - Counted at the accumulator the switch looks short, but the tone path is
        longer than the sample path, so the radar sees more old samples.
@@ -67,19 +68,21 @@ does not exist yet, the row says so.
      - serious
      - One handshake reset from either domain's reset, synchronized in each
        domain. An outstanding access ends with ERROR.
-     - bench runs ``reset_core`` and ``reset_bus``
+     - bench runs ``core_reset`` and ``bus_reset``, each reset alone after odd
+       and even access counts
    * - DR-08
      - A synchronizer on ``hresetn`` loses the first transfer after reset.
      - serious
      - The hclk logic uses ``hresetn`` directly as a synchronous reset.
-     - bench run ``reset_bus`` (write and read in the first cycle)
+     - bench run ``bus_reset`` (write and read in the first cycle)
    * - DR-09
      - The profile SRAMs have no reset, so the first chirp plays arbitrary
        slopes, and truncating smoothing keeps a residual forever.
      - serious
      - Valid bits and counts per buffer, slope 0 for an invalid entry,
        smoothing rounds to nearest.
-     - bench run ``first_chirps``; gate-level runs (not run yet)
+     - bench run ``phase`` (Doppler alone in chirp 0, then a longer ramp);
+       gate-level runs (not run yet)
    * - DR-10
      - Partition M6 straps of 0.064 um break the width, spacing and grid rules.
      - serious
@@ -111,7 +114,7 @@ does not exist yet, the row says so.
      - serious
      - Each buffer keeps its count of complete segments. Boundaries stop at
        that count and the last slope is held.
-     - bench run ``ramps`` (long ramp, then a shorter one)
+     - bench runs ``segments`` (long, short and long again) and ``long_ramp``
    * - DR-15
      - A one-cycle gap in ``rx_valid`` compares two samples two periods apart,
        which can declare a false ramp start. Units that count valid samples
@@ -119,7 +122,8 @@ does not exist yet, the row says so.
      - serious
      - Every clock is a sample. Estimates spanning a gap are discarded and
        the segments holding them are not fitted.
-     - bench run ``ramps`` (gaps in mid-ramp)
+     - bench run ``gaps`` (gaps in a segment, across a boundary, hiding a
+       ramp start)
    * - DR-16
      - The handshake reset asserts asynchronously into synchronously reset
        flops of the running domain, so they can leave reset on different
@@ -127,14 +131,16 @@ does not exist yet, the row says so.
      - serious
      - The other domain's reset is synchronized on assertion too, and the
        request and acknowledge toggles have one more stage than the reset.
-     - bench runs ``reset_core`` and ``reset_bus``; the crossings check
+     - bench runs ``core_reset`` and ``bus_reset``; the crossings check (not
+       run yet)
    * - DR-17
      - A target enabled in mid-chirp plays stale entries, and the first chirp
        after reset has no fetched entry.
      - serious
      - The fetch and the increments run whatever the enable. Enables apply
        at chirp start, and a write to the fetched entry updates the copy.
-     - bench run ``enables``
+     - bench runs ``enables`` (targets set in mid-chirp) and ``tables``
+       (writes to the fetched entry)
    * - DR-18
      - A lone high-word write joins the stale staged low word of another
        entry.
@@ -142,3 +148,12 @@ does not exist yet, the row says so.
      - The stage holds its target, entry and a valid bit. A high word without
        a match ends with ERROR.
      - bench run ``tables``
+   * - DR-19
+     - Found by the testbench, not by the review. The declared ramp start is
+       usually the sample whose estimate spans the radar's reset, so segment
+       0's fit came out at -2.1 to 1.0 times the true slope.
+     - serious
+     - Each fit window starts one sample after its segment, so no fit holds
+       the start sample's estimate.
+     - ``model/test_model.py`` (fit windows skip the start sample); bench
+       runs ``phase`` and ``segments``
