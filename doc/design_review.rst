@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was shown with
-a failing case. A second review of the plan added DR-13 to DR-18. The
-"covered by" column names the test or run that shows the fix. Where that test
+a failing case. A second review of the plan added DR-13 to DR-18, and the
+testbench found DR-19. The "covered by" column names the test or run that shows the fix. Where that test
 does not exist yet, the row says so.
 
 .. list-table::
