@@ -45,7 +45,7 @@ build/egs_partition/global_place.hash: build/egs_partition/floorplan.hash FORCE
 	$(call hash,$(PARTITION_GLOBAL_PLACE))
 
 build/egs_partition/place.hash: build/egs_partition/global_place.hash FORCE
-	$(call hash,flow/lib/connect_supplies.tcl)
+	$(call hash,flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
 
 # SYNTHESIS, FLOORPLAN AND PLACEMENT
 build/%/synth.v: build/%/synth.hash
@@ -62,7 +62,8 @@ build/%/global_place.odb: build/%/global_place.hash build/%/floorplan.odb
 	cp $(call results,$*)/3_3_place_gp.odb $@
 
 build/%/placed.odb: build/%/place.hash build/%/global_place.odb
-	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,$*) POST_DETAIL_PLACE_TCL=flow/lib/repair_placement.tcl \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call results,$*)/3_place.odb $@
 
 synth: build/egs_partition/synth.v build/egs_top/synth.v

@@ -23,7 +23,7 @@ build/egs_top/global_place.hash: build/egs_top/floorplan.hash FORCE
 	$(call hash,$(TOP_GLOBAL_PLACE))
 
 build/egs_top/place.hash: build/egs_top/global_place.hash FORCE
-	$(call hash)
+	$(call hash,flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
 
 build/egs_top/synth.v: build/egs_top/synth.hash | $(PARTITION_VIEW_FILES)
 	$(call orfs,egs_top,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
