@@ -84,6 +84,31 @@ Every run used 4 threads.
      - 32.0% of the spine
      - 1.1%
      - ``flow_checks.rst``
+   * - 5
+     - partition, run 4 with setup repair after detailed placement
+     - detailed placement
+     - +36.2 / met (worst path)
+     - 0
+     - +11.8 ps
+     - 0.099, 12 tiles
+     - not routed
+     - 51,391 cells
+     - 53.6%
+     - 0%
+     - ``placement_repair.rst``
+   * - 5
+     - top on the run 5 partition views, with setup repair after detailed
+       placement
+     - detailed placement
+     - +0.4 / -41.2 ps
+     - 0 / -1,612 ps at 1000 ps
+     - +21.2 ps
+     - 0.181, 37% of tiles
+     - not routed
+     - 40,766, 5,190 um2
+     - 36.9% of the spine rows
+     - 0.1%
+     - ``placement_repair.rst``
 
 Run 4 rebuilt both levels from synthesis with ``make`` (4 threads, one level
 at a time: 32 minutes in all) and gave the partition exactly the figures of
@@ -95,6 +120,7 @@ mixer (about -94 ps each).
 
 Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
-``partition_flat_placed.png`` (run 3) and ``top_first_placed.png`` (run 4),
+``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
+``partition_placed.png`` and ``top_placed.png`` (run 5),
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.
