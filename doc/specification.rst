@@ -506,6 +506,111 @@ top's own clock to output adds margin to that. Inputs are driven by
 partition's sign-off configuration holds its constraints to at least 66.6%
 of the period on both sides.
 
+Floorplan and power
+-------------------
+
+The floorplan follows the data flow. A spine runs west to east through the
+middle of the die, from the rx pins to the tx pins, and holds the front end,
+the two profile memories, the bus side, the sum combiner and the mixer. The
+four partitions stand above and below it with their pin edge on the spine, at
+R0 (``u_partition0``, north-west), MY (``u_partition1``, north-east), MX
+(``u_partition2``, south-west) and R180 (``u_partition3``, south-east), so
+every partition's pin group is at the die centre and the broadcast and the
+four sums have short, equal wires. Clock, reset, AHB and test pins are on the
+south edge at the channel between partitions 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derived from
+   * - partition core
+     - 135.38 x 135.27 um
+     - (6,945 + 2,809) um2 / 0.52 at the flat synthesis, square
+   * - partition die
+     - 137.57 x 137.57 um
+     - core plus a 1.08 um margin
+   * - spine height
+     - 50.46 um
+     - profile memory (42 um), four 2 um halos and two rail widths
+   * - channels between partitions
+     - 11.92 um
+     - at most 12 um, wires and buffers only
+   * - top die
+     - 289.31 x 327.80 um
+     - two partitions and a channel wide, two partitions and the spine high
+
+In each partition the four trajectory memories stand two and two against the
+west and east core edges, flush with the core and stacked from the north
+edge, with their pins facing the logic (MY on the west, R0 on the east).
+All partition ports are on M5 on the south edge, packed from the south-east
+corner, which faces the die centre in every orientation.
+
+Layers and supply:
+
+- Partitions route on M1 to M6. On M6 one track in three (pitch 0.192 um
+  groups) is kept free of partition metal for the top. The partition's
+  supply pins are single-track 0.032 um M6 wires on the two free tracks of a
+  group, VDD and VSS side by side, every 15 groups (2.88 um), as DR-10 asks.
+- Partition grid: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, the
+  M6 supply pins above.
+- Top grid: M1 and M2 rails, M5 and M6 straps in the spine and channels,
+  M7 pairs of 0.544 um straps every 14.4 um (a pair always lies wholly over
+  a 16.72 um memory column), and M8 and M9 straps of 1.6 um every 21.6 um.
+  M9 carries the block's supply pins. M6 to M7 cuts are 0.078 um apart and
+  M8 to M9 cuts 0.114 um, for the deck's cut spacing.
+- Top signals use M1 to M7, over partitions only M7 and the reserved M6
+  tracks. M8 and M9 carry power only.
+- Static IR drop, 2.5% per rail, is shared 1.0% to the partition and 1.5%
+  to the top. The partition's check feeds its supplies where the top's M7
+  pairs cross its M6 pins, so the drop along the thin M6 wires falls in the
+  partition's share (DR-11).
+
+Verification plan
+-----------------
+
+The top-level testbench (``tb/egs_tb.sv``) is written from this document and
+``doc/interface.rst``. It compares tx with the reference model's vectors
+bit-exactly in every cycle. The partitions are tested where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - sixteen live targets, the three figures at the pins
+   * - ``phase``
+     - Doppler alone in chirp 0, the first-segment tone, the chirp-to-chirp
+       phase of a stationary target (DR-01), a ramp longer than the last
+   * - ``tables``
+     - updates straddling the fetch, a lone high word, interleaved loads,
+       writes to the fetched entry on every segment position
+   * - ``enables``
+     - targets set and cleared in mid-traffic, ``rst_core_n`` with targets
+       disabled
+   * - ``segments``, ``long_ramp``
+     - tails, exact multiples, more than 256 segments, long and short ramps
+       in turn, a ramp with no complete segment, held slopes
+   * - ``gaps``
+     - ``rx_valid`` gaps in segments, across boundaries and at a ramp start
+   * - ``core_reset``, ``bus_reset`` (also with ``scan_mode`` high)
+     - each reset alone in mid-traffic and during accesses after odd and
+       even access counts, and accesses in the first cycle after each reset
+   * - ``ahb``
+     - every ERROR case, wait states, reset values, status registers,
+       profile read-back in traffic
+   * - ``chirp_wrap``
+     - the chirp index wrapping past entry 255, saturated slopes
+
+Outside the bench: ``model/test_spurs.py`` (spur level),
+``model/test_model.py`` (arithmetic against hand-worked cases),
+``model/test_fractional_start.py`` (the open fractional-start case, an
+expected failure), and ``tests/fourstate/run.sh`` (no unknown control output
+after reset, in Icarus). Gate-level runs, the scan shift simulation and flat
+timing across the hierarchy come with the routed netlists.
+
 Cell counts
 -----------
 
