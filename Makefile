@@ -3,10 +3,12 @@ SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 NUM_CORES = 4
+# The stages from the clock tree on run on 8 threads; a run repeats exactly only at a fixed count.
+BACKEND_CORES = 8
 
 include flow/dont_use.mk
 
-.PHONY: all synth floorplan place ci ci-function ci-flow ci-place ci-early check-floorplan timing images clean FORCE
+.PHONY: all synth floorplan place cts grt route gds ci ci-function ci-flow ci-place ci-early check-floorplan timing images clean FORCE
 all: place
 
 # ORFS
@@ -14,14 +16,19 @@ all: place
 # which check no dates, and this file decides what to redo from content hashes.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(if $(2),$(2),$(DONT_USE))'
+orfs_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/backend.mk \
+  WORK_HOME=build/$(1) NUM_CORES=$(BACKEND_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 logs = build/$(1)/logs/asap7/$(1)/base
 openroad_run = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # A stage's hash file is rewritten only when the hash of its inputs changes, so its date moves only then.
+# It covers the previous stage's hash file, read once that stage is up to date (an order-only
+# prerequisite), so that each hash file is a prerequisite of its own stage alone: GNU make remakes a
+# target whose prerequisite's recipe ran through another target, whatever the dates.
 define hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -38,14 +45,14 @@ PARTITION_GLOBAL_PLACE = flow/lib/scan_stitch.tcl flow/lib/scan_trace.tcl
 build/egs_partition/synth.hash: FORCE
 	$(call hash,$(PARTITION_SYNTH))
 
-build/egs_partition/floorplan.hash: build/egs_partition/synth.hash FORCE
-	$(call hash,$(PARTITION_FLOORPLAN))
+build/egs_partition/floorplan.hash: FORCE | build/egs_partition/synth.v
+	$(call hash,build/egs_partition/synth.hash $(PARTITION_FLOORPLAN))
 
-build/egs_partition/global_place.hash: build/egs_partition/floorplan.hash FORCE
-	$(call hash,$(PARTITION_GLOBAL_PLACE))
+build/egs_partition/global_place.hash: FORCE | build/egs_partition/floorplan.odb
+	$(call hash,build/egs_partition/floorplan.hash $(PARTITION_GLOBAL_PLACE))
 
-build/egs_partition/place.hash: build/egs_partition/global_place.hash FORCE
-	$(call hash,flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
+build/egs_partition/place.hash: FORCE | build/egs_partition/global_place.odb
+	$(call hash,build/egs_partition/global_place.hash flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
 
 # SYNTHESIS, FLOORPLAN AND PLACEMENT
 build/%/synth.v: build/%/synth.hash
@@ -66,6 +73,47 @@ build/%/placed.odb: build/%/place.hash build/%/global_place.odb
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call results,$*)/3_place.odb $@
 
+# CLOCK TREE, ROUTING AND GDS
+BACKEND = $(COMMON) flow/lib/backend.mk flow/lib/set_rc.tcl flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl
+
+build/egs_partition/cts.hash: FORCE | build/egs_partition/placed.odb
+	$(call hash,build/egs_partition/place.hash $(BACKEND) flow/egs_partition/backend.mk)
+
+build/egs_top/cts.hash: FORCE | build/egs_top/placed.odb
+	$(call hash,build/egs_top/place.hash $(BACKEND) flow/egs_top/backend.mk)
+
+# Nothing is an intermediate: a stage's result and hash file stay, and their dates tell the stages apart.
+.NOTINTERMEDIATE:
+
+build/%/grt.hash: FORCE | build/%/cts.odb
+	$(call hash,build/$*/cts.hash)
+
+build/%/route.hash: FORCE | build/%/grt.odb
+	$(call hash,build/$*/grt.hash)
+
+build/%/final.hash: FORCE | build/%/routed.odb
+	$(call hash,build/$*/route.hash)
+
+build/%/cts.odb: build/%/cts.hash build/%/placed.odb
+	$(call orfs_backend,$*) do-4_1_cts do-4_cts
+	cp $(call results,$*)/4_cts.odb $@
+
+build/%/grt.odb: build/%/grt.hash build/%/cts.odb
+	$(call orfs_backend,$*) do-5_1_grt
+	cp $(call results,$*)/5_1_grt.odb $@
+
+build/%/routed.odb: build/%/route.hash build/%/grt.odb
+	$(call orfs_backend,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$*)/5_route.odb $@
+
+build/%/final.gds: build/%/final.hash build/%/routed.odb
+	$(call orfs_backend,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(call results,$*)/6_final.gds $@
+
+cts: build/egs_partition/cts.odb build/egs_top/cts.odb
+grt: build/egs_partition/grt.odb build/egs_top/grt.odb
+route: build/egs_partition/routed.odb build/egs_top/routed.odb
+gds: build/egs_partition/final.gds build/egs_top/final.gds
 synth: build/egs_partition/synth.v build/egs_top/synth.v
 floorplan: build/egs_partition/floorplan.odb build/egs_top/floorplan.odb
 place: build/egs_partition/placed.odb build/egs_top/placed.odb
@@ -128,6 +176,22 @@ build/%/placed.png: build/%/placed.odb
 	DATABASE=$< DEF_FILE=$(@D)/placed.def BOX_FILE=$(@D)/boxes.txt $(openroad_run) flow/lib/write_def.tcl
 	DEF_FILE=$(@D)/placed.def BOX_FILE=$(@D)/boxes.txt LEF_FILES="$(CELL_LEFS) $(wildcard $(LEF_DIR)/fakeram*.lef)" \
 	  IMAGE=$@ klayout -zz -r flow/lib/save_image.py
+
+# SIGN-OFF
+# Every level to GDS, the partition's views, signoff on each level (the partition first, since the
+# top's levels check reads its run), then the project's own checks. signoff exits 0 with SIGNOFF
+# OPEN when every miss is listed in signoff/pending, and the checks when every failing one is.
+.PHONY: signoff signoff-partition signoff-top checks
+signoff: signoff-partition signoff-top checks
+
+signoff-partition: build/egs_partition/final.gds
+	signoff run signoff/egs_partition.toml
+
+signoff-top: build/egs_top/final.gds signoff-partition
+	signoff run signoff/egs_top.toml
+
+checks:
+	flow/checks/run.sh
 
 clean:
 	rm -rf build/egs_partition build/egs_top

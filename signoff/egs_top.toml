@@ -4,6 +4,7 @@ design = "designs/egs_top.json"
 [vars]
 results = "build/egs_top/results/asap7/egs_top/base"
 partition = "build/egs_partition/results/asap7/egs_partition/base"
+views = "build/egs_partition/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -20,9 +21,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "egs_partition"
-lef = "$partition/egs_partition.lef"
+lef = "$views/egs_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/egs_partition_slow.lib", typical = "$partition/egs_partition_typ.lib", fast = "$partition/egs_partition_fast.lib" }
+lib = { slow = "$views/egs_partition_slow.lib", typical = "$views/egs_partition_typ.lib", fast = "$views/egs_partition_fast.lib" }
 
 [[mode]]
 name = "func"

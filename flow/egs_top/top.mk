@@ -16,14 +16,14 @@ TOP_GLOBAL_PLACE = flow/egs_top/global_place.tcl flow/lib/scan_stitch.tcl flow/l
 build/egs_top/synth.hash: FORCE
 	$(call hash,$(TOP_SYNTH))
 
-build/egs_top/floorplan.hash: build/egs_top/synth.hash $(PARTITION_VIEW_FILES) FORCE
-	$(call hash,$(TOP_FLOORPLAN))
+build/egs_top/floorplan.hash: FORCE | build/egs_top/synth.v $(PARTITION_VIEW_FILES)
+	$(call hash,build/egs_top/synth.hash $(PARTITION_VIEW_FILES) $(TOP_FLOORPLAN))
 
-build/egs_top/global_place.hash: build/egs_top/floorplan.hash FORCE
-	$(call hash,$(TOP_GLOBAL_PLACE))
+build/egs_top/global_place.hash: FORCE | build/egs_top/floorplan.odb
+	$(call hash,build/egs_top/floorplan.hash $(TOP_GLOBAL_PLACE))
 
-build/egs_top/place.hash: build/egs_top/global_place.hash FORCE
-	$(call hash,flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
+build/egs_top/place.hash: FORCE | build/egs_top/global_place.odb
+	$(call hash,build/egs_top/global_place.hash flow/lib/connect_supplies.tcl flow/lib/repair_placement.tcl)
 
 build/egs_top/synth.v: build/egs_top/synth.hash | $(PARTITION_VIEW_FILES)
 	$(call orfs,egs_top,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
@@ -39,16 +39,21 @@ top-global-place: build/egs_top/global_place.odb
 top-place: build/egs_top/placed.odb
 
 # PARTITION VIEWS
-# The views come from the partition's placed database for now. Each Liberty corner has a session of
-# its own, because with several corners loaded every view gets the slow clock to output.
-$(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/placed.odb flow/lib/write_views.tcl
-	@mkdir -p $(dir $@)
-	DATABASE=$< VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
+# The views come from the partition's routed database and its extracted parasitics. Each Liberty
+# corner has a session of its own, because with several corners loaded every view gets the slow
+# clock to output.
+PARTITION_FINAL = $(call results,egs_partition)/6_final.odb
+PARTITION_SPEF = $(call results,egs_partition)/6_final.spef
 
-$(PARTITION_VIEWS)/egs_partition_%.lib: build/egs_partition/placed.odb flow/lib/write_views.tcl \
+$(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/final.gds flow/lib/write_views.tcl
+	@mkdir -p $(dir $@)
+	DATABASE=$(PARTITION_FINAL) VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
+
+$(PARTITION_VIEWS)/egs_partition_%.lib: build/egs_partition/final.gds flow/lib/write_views.tcl \
   flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc
 	@mkdir -p $(dir $@)
-	DATABASE=$< VIEW=$* OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/$*.log
+	DATABASE=$(PARTITION_FINAL) SPEF=$(PARTITION_SPEF) VIEW=$* OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl \
+	  > $(PARTITION_VIEWS)/$*.log
 
 partition-views: $(PARTITION_VIEW_FILES)
 

@@ -93,9 +93,25 @@ read_db $::env(DATABASE)
 # The clock port's BUFx4 would otherwise add about 25 ps to every arc. The partition's constraints
 # are read with set_driving_cell disabled.
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 source flow/egs_partition/flow.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# As in the flow after the tree (cts_finish.tcl): scan_en is held by case analysis in every mode at
+# sign-off, so its paths to the scan enables and clock gates carry no setup arc.
+set_false_path -setup -from [get_ports scan_en]
+
+# PARASITICS
+# The routed database's extracted parasitics (one set of extraction rules serves every corner).
+# A trial view from a database before routing (SPEF set to 'estimate') takes placement estimates.
+if {$::env(SPEF) == "estimate"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} elseif {[file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  error "no parasitics at $::env(SPEF)"
+}
 
 # The model takes the source latency into its arcs, and the top gives the partition none.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,25 @@
+# Settings for the stages from the clock tree on, shared by both levels. Each level's backend.mk
+# includes its config.mk and then this file, so that these settings open no earlier stage.
+
+# PARASITIC ESTIMATES
+export LAYER_PARASITICS_FILE = flow/lib/set_rc.tcl
+
+# CLOCK TREE
+# LVT buffers of drive 12 on M4 and above. The memories are joined to the register tree after it is
+# built (cts_prepare.tcl, cts_finish.tcl), which also repairs timing with the port budgets counted
+# from the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/lib/cts_prepare.tcl
+export POST_CTS_TCL = flow/lib/cts_finish.tcl
+
+# REPAIR MARGINS (ps)
+# Hold is repaired to 20 ps: a block's hold paths read a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so repair finds nothing; it still runs, with
+# check_antennas after it.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
