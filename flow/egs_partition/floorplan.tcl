@@ -25,7 +25,12 @@ set m4_pitch [expr {round(0.048 * $dbu)}]
 set memory_height [expr {round(42.0 * $dbu)}]
 set memory_width [expr {round(16.72 * $dbu)}]
 set first_row [expr {([$core yMax] - $memory_height) / $m4_pitch * $m4_pitch}]
-set second_row [expr {$first_row - $memory_height}]
+
+# A memory's first output pin lies 0.048 um above its bottom edge, so with the memories abutted its
+# M4 access broke the spacing to the M4 obstruction of the memory below. They stand 24 M4 tracks
+# (1.152 um) apart.
+set memory_gap [expr {24 * $m4_pitch}]
+set second_row [expr {$first_row - $memory_height - $memory_gap}]
 set west_column [$core xMin]
 set east_column [expr {[$core xMax] - $memory_width}]
 
