@@ -1,0 +1,82 @@
+# Layout reports
+
+These scripts cover the layout targets that `signoff` does not measure: the SLVT share, placed utilization with the channel and spine widths, clock insertion delay and skew per level, and the IR drop of the partition and the top added per rail. Each prints a short table and ends with `NAME: PASS` or `NAME: FAIL reason`, and exits with 1 on a failure. A missing or unreadable input, an empty result or a line it cannot parse is a failure. The Tcl scripts run in OpenROAD from the repository root:
+
+    BLOCK=egs_partition DATABASE=build/egs_partition/placed.odb openroad -no_init -no_splash -threads 2 -exit flow/reports/vt_share.tcl
+
+| script | reads | fails when |
+|---|---|---|
+| `vt_share.tcl` | `BLOCK`, `DATABASE` | SLVT above 28% of the level's standard cells (taps, fill and decaps left out) |
+| `utilization.tcl` | `BLOCK`, `DATABASE`, the block's `config.mk` for the halo | a die, core, channel or spine size differs from the specification's table (Floorplan and power) by more than its rounding, a channel is wider than 12 um, or a profile memory has less than two halos to a partition |
+| `clock_tree.tcl` | `BLOCK`, `DATABASE`, `CORNER` (slow or fast), `MACRO_LIBS`, optional `SPEF` | a clock net feeds sinks without a clock buffer (no tree), or a register, memory or partition clock pin has no clock |
+| `ir_sum.py` | `--partition`, `--top` (signoff run folders, default `build/signoff/egs_partition` and `build/signoff/egs_top`) | a level has no IR run, its report and its voltages disagree, or the two levels' drops on VDD or VSS add up to more than 2.5% |
+
+Utilization is printed two ways: standard cells (taps included) over the core less the macros and their 2 um halos, and cells and macros over the whole core. No placed utilization limit is locked, so it is printed and not judged. `check_floorplan.tcl` keeps the 52% starting utilization.
+
+`clock_tree.tcl` reads the functional SDC with propagated clocks, and the layer values of `flow/lib/set_rc.tcl` with the placement estimate unless `SPEF` names extracted parasitics. Insertion delay is the late arrival of the rising clock edge at each clock pin, with the SDC's 5% late derate. At the top, the arrival at a partition's `clk_core` pin stops at the pin, so the partition's own insertion delay (from its own run) adds to it. No skew or latency limit is locked, so the figures are printed and only the tree's presence and the clocking of every pin are judged.
+
+`ir_sum.py` reads each level's `report.json` (`ir_drop_pct` and `ir_drop_mv` of the ir check) and `ir/VDD.voltage.csv` and `ir/VSS.voltage.csv`, which `analyze_power_grid -voltage_file` writes (header `Instance,Terminal,Layer,X location,Y location,Voltage`). The supply comes from the report's figures (mV over percent) and must agree within 1% with `voltage_map` of VDD in the kit's typical Liberty files, the corner of signoff's power check. The drop of VDD is the supply less the lowest voltage, and that of VSS the highest voltage. The worst of the two must match the report's `ir_drop_pct` within 0.02 points.
+
+## Results on the placed databases
+
+Runs on `3_place.odb` of both levels, 2 threads each.
+
+| figure | egs_partition | egs_top |
+|---|---|---|
+| standard cells (without taps) | 51,391 | 40,802 |
+| LVT / RVT / SLVT cells | 12,595 / 38,796 / 0 | 12,984 / 27,792 / 26 |
+| SLVT share of cells (area) | 0.00% (0.00%) | 0.06% (0.05%) |
+| core area | 18,312.6 um2 | 93,491.4 um2 |
+| macros with halos in the core | 3,221.0 um2 | 79,077.5 um2 |
+| cells over core less macros and halos | 46.4% | 36.8% |
+| cells and macros over core | 53.6% | 87.4% |
+| die | 137.573 x 137.573 um | 289.306 x 327.796 um |
+| core | 135.378 x 135.270 um | |
+| channels, north and south | | 11.918 and 11.918 um |
+| spine, west and east columns | | 50.464 and 50.464 um |
+| memory to partition clearance | | 4.192 um |
+| vt_share | PASS | PASS |
+| utilization | PASS | PASS |
+| clock_tree (slow) | FAIL no tree | FAIL no tree |
+
+The clock_tree failures are expected on a placed database. The partition's `clk_core` port drives 2,148 sinks and its six clock gates up to 523 each. At the top, `clk_core` drives 3,029 sinks and `hclk` 91.
+
+We also ran `clock_tree.tcl` on the partition's first `4_cts.odb` (placement estimate, not extracted). It passed at both corners:
+
+| corner | pins | count | min (ps) | mean | max | max-min |
+|---|---|---|---|---|---|---|
+| slow | registers | 4,322 | 284.5 | 308.7 | 334.0 | 49.5 |
+| slow | memories | 4 | 316.9 | 327.3 | 338.2 | 21.3 |
+| fast | registers | 4,322 | 169.1 | 181.1 | 201.3 | 32.2 |
+| fast | memories | 4 | 188.0 | 197.2 | 206.9 | 18.9 |
+
+`report_clock_latency` gives a skew of 89.3 ps (slow) and 59.1 ps (fast) between early and late arrivals. The worst `report_clock_skew` pair (198.2 ps, slow) ends at the clock pin of a target's clock gate. The tree has 920 buffers and clock inverters, at most 16 sinks on a net.
+
+`ir_sum.py` has no signoff IR run to read yet, so it fails on the default folders. It was developed on hand-made run folders under `build/reports/ir_cases/`, and its parser was tried on the voltage files of an `analyze_power_grid` run on the partition's placed database (53,337 pins per rail).
+
+## Bad inputs
+
+Each script was seen to fail on a real bad input. The copies and cases are scratch files under `build/reports/`.
+
+| script | input | outcome |
+|---|---|---|
+| `vt_share.tcl` | partition copy with every RVT cell swapped to its SLVT twin (`bad/egs_partition_slvt.odb`) | `vt_share: FAIL SLVT 75.49% of cells, limit 28%` |
+| `vt_share.tcl` | a text file as the database | `vt_share: FAIL database build/reports/garbage.odb unreadable: database file is not an OpenDB Database` |
+| `utilization.tcl` | top copy with `u_partition1` moved 8.082 um east (`bad/egs_top_channel.odb`) | `utilization: FAIL channel_width north 20.000 um (spec 11.92, at most 12.0)` |
+| `utilization.tcl` | a missing database | `utilization: FAIL no database build/nothing.odb` |
+| `clock_tree.tcl` | both placed databases | `clock_tree: FAIL no tree: 7 clock nets feed sinks without a clock buffer: clk_core (2148 sinks, driven by a port), ...` (partition), `... 4 clock nets ...` (top) |
+| `clock_tree.tcl` | partition `4_cts.odb` copy with one flop's CLK taken off its net (`bad/egs_partition_unclocked.odb`) | `clock_tree: FAIL 1 clock pins unclocked: g_target[0].u_target_channel.phase[7]$_SDFF_PP0_/CLK` |
+| `clock_tree.tcl` | `MACRO_LIBS` left out | `clock_tree: FAIL no Liberty view of fakeram_256x64 in MACRO_LIBS` |
+| `ir_sum.py` | no signoff IR runs yet (default folders) | `ir_sum: FAIL no IR run for egs_partition: build/signoff/egs_partition/ir is missing` |
+| `ir_sum.py` | top VSS file with one row cut to five fields | `ir_sum: FAIL .../egs_top/ir/VSS.voltage.csv line 3 unparsed: u_cell1,VSS,M1,11.0000,21.0000` |
+| `ir_sum.py` | partition VDD file with its worst row removed | `ir_sum: FAIL egs_partition: worst drop 0.686% from the voltages, 0.71% in the report` |
+| `ir_sum.py` | top dropping 21 mV on VDD | `ir_sum: FAIL drop over 2.5% of the supply: VDD 3.714%` |
+
+The good hand-made case passes with sums of 1.786% (VDD) and 1.686% (VSS).
+
+## Not covered
+
+- The SLVT cap is judged by cell count per level. The four partition copies and the top are not added into one figure.
+- Utilization is not judged, and macros outside the core are left to `check_floorplan.tcl`.
+- `clock_tree.tcl` judges no skew or latency, and has not run on a top database with a tree, or on extracted parasitics.
+- `ir_sum.py` has not read a signoff IR run. It relies on the ir check's figures being named `ir_drop_pct` and `ir_drop_mv` in `report.json`, and on the voltage files being named after the nets.
