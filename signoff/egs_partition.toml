@@ -1,4 +1,4 @@
-include = "signoff/egs_partition.limits.toml"
+include = ["signoff/egs_partition.limits.toml", "signoff/egs_partition.feeds.toml"]
 design = "designs/egs_partition.json"
 
 [vars]
