@@ -567,6 +567,41 @@ Layers and supply:
   pairs cross its M6 pins, so the drop along the thin M6 wires falls in the
   partition's share (DR-11).
 
+Clock trees and routing
+-----------------------
+
+Each level builds its own tree from LVT ``BUFx12_ASAP7_75t_L`` on M4 and
+above. The tree builder would put macros on a tree of their own, balanced
+apart from the registers, so the memories' clock pins are taken off the
+clock net before the tree is built and joined afterwards to the leaf net of
+the register tree nearest to each pin. A memory is then clocked with the
+flops around it.
+
+At the top the partitions stay on the tree builder's macro tree, which
+balances each partition's clock pin against the insertion delay in the
+partition's Liberty view (``min_clock_tree_path`` and
+``max_clock_tree_path``). The top's registers then see the clock about when
+the partitions' registers do, which the port budgets assume.
+
+After the tree the constraints are read again with propagated clocks, so the
+port budgets count from the built tree's mean arrival. Setup is repaired to
+10 ps with ``scan_en`` held at 0 and hold to 20 ps with ``scan_en`` free, so
+that the shift paths get hold repair too. Hold is repaired with a margin
+because a partition's hold paths read a few picoseconds worse in flat timing
+than in the partition alone.
+
+Signals route on M2 to M6 in the partition and on M2 to M7 at the top.
+The partition keeps one M6 track in three free by routing obstructions, and
+its abstract leaves those tracks open to the top. M8 and M9 carry power
+only.
+
+The partition's views for the top (LEF abstract and a Liberty model at the
+slow, typical and fast corners) are written from its routed database with
+its extracted parasitics. Each Liberty corner is written in a session that
+loads only that corner, because with several corners loaded every view got
+the slow corner's clock to output. The clock port's driving cell is left out
+of the model's arcs, since the top's own buffers drive the pin.
+
 Verification plan
 -----------------
 

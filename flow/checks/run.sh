@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Runs the project's own layout and netlist checks, each logged under build/checks/.
+# A check that fails is open if signoff/pending lists its key, and a failure otherwise.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/checks
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+status=0
+
+# CHECK NAME COMMAND...
+check() {
+  local key=$1
+  shift
+  local log=$out/$key.log
+  echo "check $key: $*"
+  if timeout 3600 "$@" > "$log" 2>&1; then
+    result=pass
+  elif grep -qE "^$key[[:space:]]" signoff/pending; then
+    result="open (signoff/pending)"
+  else
+    result=FAIL
+    status=1
+  fi
+  printf "%-24s %-24s %s\n" "$key" "$result" "$(grep -E ': (PASS|FAIL)' "$log" | tail -1)" | tee -a "$summary"
+}
+
+# INPUTS
+partition=build/egs_partition/results/asap7/egs_partition/base
+top=build/egs_top/results/asap7/egs_top/base
+nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
+
+# LAYOUT REPORTS
+for block in egs_partition egs_top; do
+  results=build/$block/results/asap7/$block/base
+  check vt_share_$block env BLOCK=$block DATABASE=$results/6_final.odb "${openroad_run[@]}" flow/reports/vt_share.tcl
+  check utilization_$block env BLOCK=$block DATABASE=$results/6_final.odb "${openroad_run[@]}" flow/reports/utilization.tcl
+done
+for corner in slow fast; do
+  check clock_tree_egs_partition_$corner env BLOCK=egs_partition CORNER=$corner DATABASE=$partition/6_final.odb \
+    SPEF=$partition/6_final.spef MACRO_LIBS="$nldm/fakeram_256x64.lib" "${openroad_run[@]}" flow/reports/clock_tree.tcl
+  check clock_tree_egs_top_$corner env BLOCK=egs_top CORNER=$corner DATABASE=$top/6_final.odb SPEF=$top/6_final.spef \
+    MACRO_LIBS="$nldm/fakeram7_256x32.lib build/egs_partition/views/egs_partition_$corner.lib" \
+    "${openroad_run[@]}" flow/reports/clock_tree.tcl
+done
+check ir_sum python3 flow/reports/ir_sum.py --partition build/signoff/egs_partition --top build/signoff/egs_top
+
+# FLAT TIMING
+# Both levels' netlists and parasitics as signoff extracted them, the partition's once for each copy.
+for mode in func scan_shift; do
+  for corner in slow fast; do
+    extraction=$( [ $corner = slow ] && echo SS || echo FF )
+    check flat_timing_${mode}_$corner env MODE=$mode CORNER=$corner \
+      TOP_NETLIST=build/signoff/egs_top/layout/final.v PARTITION_NETLIST=build/signoff/egs_partition/layout/final.v \
+      TOP_SPEF=build/signoff/egs_top/parasitics/$extraction.spef \
+      PARTITION_SPEF=build/signoff/egs_partition/parasitics/$extraction.spef \
+      sta -no_init -exit flow/lib/flat_timing.tcl
+  done
+done
+
+# NETLIST SIMULATIONS
+check fourstate_netlist tests/fourstate/run.sh $top/6_final.v $partition/6_final.v
+check scan_shift_egs_partition tests/scan/run.sh egs_partition $partition/6_final.v
+check scan_shift_egs_top tests/scan/run.sh egs_top $top/6_final.v $partition/6_final.v
+check gatesim tests/gatesim/run.sh $top/6_final.v $partition/6_final.v
+
+echo "checks: $( [ $status -eq 0 ] && echo PASS || echo FAIL ), summary in $summary"
+exit $status
