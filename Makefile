@@ -138,7 +138,8 @@ ci-place: build/egs_partition/global_place.odb
 
 # signoff's early run holds each level's SDC to its limits: the partition on its global placement, the
 # top, which CI does not place, on its netlist.
-ci-early: build/egs_partition/global_place.odb build/egs_top/synth.v
+ci-early: build/egs_partition/global_place.odb
+	$(MAKE) --no-print-directory build/egs_top/synth.v PARTITION_VIEW_SOURCE=placed
 	signoff run signoff/egs_partition.toml --early build/egs_partition/global_place.odb
 	signoff run signoff/egs_top.toml --early build/egs_top/synth.v
 
@@ -170,7 +171,11 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-images: build/egs_partition/placed.png
+images: build/egs_partition/placed.png build/egs_partition/routed.png build/egs_top/routed.png
+
+# Routed pictures from the final GDS: metal layers only.
+build/%/routed.png: build/%/final.gds flow/lib/save_routed_image.py
+	GDS=$< IMAGE=$@ klayout -zz -r flow/lib/save_routed_image.py
 
 build/%/placed.png: build/%/placed.odb
 	DATABASE=$< DEF_FILE=$(@D)/placed.def BOX_FILE=$(@D)/boxes.txt $(openroad_run) flow/lib/write_def.tcl

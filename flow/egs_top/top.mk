@@ -41,19 +41,28 @@ top-place: build/egs_top/placed.odb
 # PARTITION VIEWS
 # The views come from the partition's routed database and its extracted parasitics. Each Liberty
 # corner has a session of its own, because with several corners loaded every view gets the slow
-# clock to output.
-PARTITION_FINAL = $(call results,egs_partition)/6_final.odb
-PARTITION_SPEF = $(call results,egs_partition)/6_final.spef
+# clock to output. CI stops at placement, so it sets PARTITION_VIEW_SOURCE = placed and its top is
+# synthesized against views of the placed partition with placement estimates.
+PARTITION_VIEW_SOURCE ?= routed
+ifeq ($(PARTITION_VIEW_SOURCE),placed)
+PARTITION_VIEW_INPUT = build/egs_partition/placed.odb
+PARTITION_VIEW_DATABASE = build/egs_partition/placed.odb
+PARTITION_VIEW_SPEF = estimate
+else
+PARTITION_VIEW_INPUT = build/egs_partition/final.gds
+PARTITION_VIEW_DATABASE = $(call results,egs_partition)/6_final.odb
+PARTITION_VIEW_SPEF = $(call results,egs_partition)/6_final.spef
+endif
 
-$(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/final.gds flow/lib/write_views.tcl
+$(PARTITION_VIEWS)/egs_partition.lef: $(PARTITION_VIEW_INPUT) flow/lib/write_views.tcl
 	@mkdir -p $(dir $@)
-	DATABASE=$(PARTITION_FINAL) VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
+	DATABASE=$(PARTITION_VIEW_DATABASE) VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
 
-$(PARTITION_VIEWS)/egs_partition_%.lib: build/egs_partition/final.gds flow/lib/write_views.tcl \
+$(PARTITION_VIEWS)/egs_partition_%.lib: $(PARTITION_VIEW_INPUT) flow/lib/write_views.tcl \
   flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc
 	@mkdir -p $(dir $@)
-	DATABASE=$(PARTITION_FINAL) SPEF=$(PARTITION_SPEF) VIEW=$* OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl \
-	  > $(PARTITION_VIEWS)/$*.log
+	DATABASE=$(PARTITION_VIEW_DATABASE) SPEF=$(PARTITION_VIEW_SPEF) VIEW=$* OUTPUT=$@ $(openroad_run) \
+	  flow/lib/write_views.tcl > $(PARTITION_VIEWS)/$*.log
 
 partition-views: $(PARTITION_VIEW_FILES)
 

@@ -93,7 +93,9 @@ read_db $::env(DATABASE)
 # The clock port's BUFx4 would otherwise add about 25 ps to every arc. The partition's constraints
 # are read with set_driving_cell disabled.
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
+
+# A placed database (placement estimates, for CI) has no tree yet, so its clock stays ideal.
+set ::clock_tree_built [expr {$::env(SPEF) != "estimate"}]
 source flow/egs_partition/flow.sdc
 
 # As in the flow after the tree (cts_finish.tcl): scan_en is held by case analysis in every mode at
@@ -102,10 +104,9 @@ set_false_path -setup -from [get_ports scan_en]
 
 # PARASITICS
 # The routed database's extracted parasitics (one set of extraction rules serves every corner).
-# A trial view from a database before routing (SPEF set to 'estimate') takes placement estimates.
+# A view of the placed database (SPEF set to 'estimate') takes placement estimates.
 if {$::env(SPEF) == "estimate"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } elseif {[file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)
