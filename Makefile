@@ -94,6 +94,12 @@ build/%/route.hash: FORCE | build/%/grt.odb
 build/%/final.hash: FORCE | build/%/routed.odb
 	$(call hash,build/$*/route.hash)
 
+# The top's grid has M8 and M9 straps, which need a resistance for the final report.
+FINAL_HOOK_egs_top = flow/lib/upper_layer_rc.tcl
+
+build/egs_top/final.hash: FORCE | build/egs_top/routed.odb
+	$(call hash,build/egs_top/route.hash $(FINAL_HOOK_egs_top))
+
 build/%/cts.odb: build/%/cts.hash build/%/placed.odb
 	$(call orfs_backend,$*) do-4_1_cts do-4_cts
 	cp $(call results,$*)/4_cts.odb $@
@@ -107,7 +113,8 @@ build/%/routed.odb: build/%/route.hash build/%/grt.odb
 	cp $(call results,$*)/5_route.odb $@
 
 build/%/final.gds: build/%/final.hash build/%/routed.odb
-	$(call orfs_backend,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call orfs_backend,$*) $(if $(FINAL_HOOK_$*),PRE_FINAL_REPORT_TCL=$(FINAL_HOOK_$*)) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(call results,$*)/6_final.gds $@
 
 cts: build/egs_partition/cts.odb build/egs_top/cts.odb
