@@ -94,11 +94,13 @@ build/%/route.hash: FORCE | build/%/grt.odb
 build/%/final.hash: FORCE | build/%/routed.odb
 	$(call hash,build/$*/route.hash)
 
-# The top's grid has M8 and M9 straps, which need a resistance for the final report.
+# The top's grid has M8 and M9 straps, which need a resistance for the final report, and its GDS
+# takes in the partition's.
 FINAL_HOOK_egs_top = flow/lib/upper_layer_rc.tcl
+FINAL_ARGS_egs_top = ADDITIONAL_GDS=$(call results,egs_partition)/6_final.gds
 
-build/egs_top/final.hash: FORCE | build/egs_top/routed.odb
-	$(call hash,build/egs_top/route.hash $(FINAL_HOOK_egs_top))
+build/egs_top/final.hash: FORCE | build/egs_top/routed.odb build/egs_partition/final.gds
+	$(call hash,build/egs_top/route.hash $(FINAL_HOOK_egs_top) build/egs_partition/final.gds)
 
 build/%/cts.odb: build/%/cts.hash build/%/placed.odb
 	$(call orfs_backend,$*) do-4_1_cts do-4_cts
@@ -113,7 +115,7 @@ build/%/routed.odb: build/%/route.hash build/%/grt.odb
 	cp $(call results,$*)/5_route.odb $@
 
 build/%/final.gds: build/%/final.hash build/%/routed.odb
-	$(call orfs_backend,$*) $(if $(FINAL_HOOK_$*),PRE_FINAL_REPORT_TCL=$(FINAL_HOOK_$*)) \
+	$(call orfs_backend,$*) $(if $(FINAL_HOOK_$*),PRE_FINAL_REPORT_TCL=$(FINAL_HOOK_$*)) $(FINAL_ARGS_$*) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(call results,$*)/6_final.gds $@
 
