@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was shown with
 a failing case. A second review of the plan added DR-13 to DR-18, and the
-testbench found DR-19. The "covered by" column names the test or run that shows the fix. Where that test
-does not exist yet, the row says so.
+testbench found DR-19. The "covered by" column names the test or run that
+shows the fix, and says where the fix is not shown yet. Runs are those of
+``runs/table.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +46,10 @@ does not exist yet, the row says so.
      - serious
      - The clock gate wrapper ORs the synchronized reset into the enable. An
        inactive target adds zero.
-     - bench run ``enables``; ``tests/fourstate/run.sh``; gate-level runs from
-       random and all-ones starts (not run yet)
+     - bench run ``enables``; ``tests/fourstate/run.sh`` (also on the routed
+       netlists of run 7); ``tests/gatesim/run.sh``, every bench run from
+       random and all-ones starts, and a clock gate that misses its reset
+       fails every run
    * - DR-05
      - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
        index, and a fit that ends after the swap lands in the wrong buffer.
@@ -82,17 +85,26 @@ does not exist yet, the row says so.
      - Valid bits and counts per buffer, slope 0 for an invalid entry,
        smoothing rounds to nearest.
      - bench run ``phase`` (Doppler alone in chirp 0, then a longer ramp);
-       gate-level runs (not run yet)
+       ``tests/gatesim/run.sh`` from random and all-ones starts. The
+       gate-level runs do not show the valid bits to be needed: with them
+       tied high every run still passes, because the count is reloaded at
+       each ramp start before a read. No test yet fails without the valid
+       bits, which ``tests/gatesim/README.md`` lists.
    * - DR-10
      - Partition M6 straps of 0.064 um break the width, spacing and grid rules.
      - serious
      - Single-track 0.032 um straps on the free tracks of a group.
-     - partition routing and drc checks (not run yet), floorplan check
+     - floorplan check; run 7's partition routing (no marker) and signoff's
+       routing and drc checks on it (both pass)
    * - DR-11
      - The drop along the thin M6 straps is counted at neither level.
      - serious
      - The partition's IR check is fed at the top's M7 crossings.
-     - partition ir check and the two-level drop sum (not run yet)
+     - partition ir check fed at the top's M7 crossings
+       (``signoff/egs_partition.feeds.toml``) and ``flow/reports/ir_sum.py``.
+       Run 7: VDD drops 1.41% in the partition against its 1.0% share, at a
+       trajectory memory, so the finding is shown but not yet fixed
+       (``signoff/pending``)
    * - DR-12
      - The locked cell count was read as the estimate.
      - none

@@ -541,6 +541,28 @@ south edge at the channel between partitions 2 and 3.
      - 289.31 x 327.80 um
      - two partitions and a channel wide, two partitions and the spine high
 
+The outlines as built, in each level's own coordinates (um), and the areas at
+synthesis (Yosys, Liberty areas at SS), which the outline follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - standard cells at synthesis
+     - macros
+   * - ``egs_partition``
+     - (0, 0) to (137.573, 137.573)
+     - (1.080, 1.080) to (136.458, 136.350)
+     - 52,921 cells, 6,726.2 um2
+     - 4 ``fakeram_256x64``, 2,751.9 um2
+   * - ``egs_top``
+     - (0, 0) to (289.306, 327.796)
+     - (1.080, 1.080) to (288.198, 326.700)
+     - 40,672 cells, 4,866 um2
+     - 2 ``fakeram7_256x32``, 688.0 um2, and 4 ``egs_partition``
+
 In each partition the four trajectory memories stand two and two against the
 west and east core edges, flush with the core and stacked from the north
 edge, with their pins facing the logic (MY on the west, R0 on the east).
@@ -699,6 +721,13 @@ its test enable on ``scan_en``. We gate each target's oscillator (inactive
 target), the table write path, the slope fitter and the register file. The
 wrapper ORs its domain's synchronized reset into the enable, because the gated
 flops would otherwise see no edge during reset and keep their old state.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f0b6e32, from which both levels were routed and
+signed off in run 7. A later change to ``rtl/`` needs a reason from a report,
+a review finding or a failing test, and its commit names that reason.
 
 Open items
 ----------

@@ -1,4 +1,5 @@
 include = "signoff/egs_top.limits.toml"
+patience = 2
 design = "designs/egs_top.json"
 
 [vars]

@@ -1,19 +1,26 @@
 #!/usr/bin/env bash
 # Runs the project's own layout and netlist checks, each logged under build/checks/.
 # A check that fails is open if signoff/pending lists its key, and a failure otherwise.
+# An argument (a shell pattern) runs only the checks whose key matches it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+selection=${1:-*}
 out=build/checks
 mkdir -p "$out"
 summary=$out/summary.txt
-: > "$summary"
 status=0
 
 # CHECK NAME COMMAND...
 check() {
   local key=$1
   shift
+  # shellcheck disable=SC2254
+  case $key in
+    $selection) ;;
+    *) return 0 ;;
+  esac
+  sed -i "/^$key /d" "$summary" 2>/dev/null
   local log=$out/$key.log
   echo "check $key: $*"
   if timeout 3600 "$@" > "$log" 2>&1; then
@@ -67,5 +74,6 @@ check scan_shift_egs_partition tests/scan/run.sh egs_partition $partition/6_fina
 check scan_shift_egs_top tests/scan/run.sh egs_top $top/6_final.v $partition/6_final.v
 check gatesim tests/gatesim/run.sh $top/6_final.v $partition/6_final.v
 
+touch "$summary"
 echo "checks: $( [ $status -eq 0 ] && echo PASS || echo FAIL ), summary in $summary"
 exit $status
