@@ -85,8 +85,80 @@ pin shapes. It is now fed where the top's M7 straps cross those pins
 Picture: ``partition_routed.png`` (metal layers of the final GDS, by ``make
 images``).
 
+Run 7, top
+----------
+
+The top was built again from synthesis on the routed partition's views. Its
+tree balanced the partitions' clock pins against the views' insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top register clock pins, min / mean / max
+     - partition clock pins
+     - memory clock pins
+   * - SS
+     - 365.8 / 386.1 / 412.2 ps
+     - 143.0 to 152.7 ps
+     - 397.6 to 403.2 ps
+   * - FF
+     - 223.8 / 235.2 / 246.3 ps
+     - 93.5 to 104.5 ps
+     - 242.7 to 246.6 ps
+
+With the partition's own 246 to 296 ps at SS, its registers see the clock
+about when the top's do. Hold repair added 2,789 buffers after the tree and
+24 after global routing. Global routing had no overflow (M2 22.5%, M6 5.0%,
+M7 0.15%), and detailed routing ended with no marker after 55 minutes. With
+the routed partition's insertion delay (about 270 ps instead of the 320 ps
+estimated in run 6), the ``rst_core_n`` bounds met (+12.6 ps at global
+routing).
+
+The final stage failed twice before the top had a GDS. The drop analysis
+stopped with ``PSM-0021`` (M8 and M9 have no resistance in the platform),
+and the GDS merge with ``LEF Cell 'egs_partition' has no matching GDS/OAS
+cell``. The top's final stage now sets the extraction rules' M8 and M9
+values and passes the partition's GDS in.
+
+``signoff run signoff/egs_top.toml`` failed these items, each now in
+``signoff/pending``:
+
+::
+
+  FAIL  electrical   slew/func/SS: 7 pins over; worst u_access_handshake/u_bus_reset_release/_08_/A 0.5892 ns (at most 0.32)
+  FAIL  slack        removal/scan_shift/SS: -0.17781 ns, u_access_handshake/bus_reset_request_n$_DFF_P_/QN
+                       to u_access_handshake/u_bus_reset_release/stage[1]$_DFF_PN1_/SETN
+                     hold/scan_shift/SS: -0.16539 ns, u_ahb_slave/request_wdata[12]$_DFFE_PP_/QN
+                       to u_access_handshake/access_wdata[12]$_DFFE_PP_/D; 49 of 7610 endpoints miss
+  FAIL  crossings    other/rst_core_n: hresetn: matches no crossing that an earlier entry has not taken
+  FAIL  equiv        macros: 4 of 498 macro inputs differ from the synthesised netlist: u_partition0/scan_in[0] ...
+  FAIL  clocks       slew/func/TT: 85.655 ps (at most 60), u_access_handshake/u_core_reset/data_out$_DFF_P_/CLK
+
+The shift-mode misses are paths between hclk and clk_core, which scan_shift
+times as one clock in phase. No chain crosses the clocks (the scan trace
+checks it), so these are functional D paths and an asynchronous set path
+that shift does not use, and the shift constraints are to drop them with a
+written reason. The functional mode met every setup and hold check.
+When this record was written, 26 of the top's checks had run and 6 had
+failed, and drc and levels were still running, so the top has no verdict
+here. Flat timing of both levels in OpenSTA (``flow/lib/flat_timing.tcl``)
+gave in func a worst setup slack of +30.0 ps and hold of +30.1 ps at SS, and
++219.5 and +13.3 ps at FF, and in scan_shift the same hold misses between
+the clocks (-177.8 ps at SS, -121.1 ps at FF). Its 1,964 unannotated drivers
+are the tree's dummy loads and the unread ``htrans[0]``, none with a load. It
+failed on a missing SPEF (``no file build/nothing.spef``).
+
+The two levels' drops add to 2.33% on VDD (1.41% + 0.92%) and 1.89% on VSS
+(0.98% + 0.91%), within 2.5%, read from the ir logs of both runs.
+
+Picture: ``top_routed.png``.
+
 Not checked in these runs
 -------------------------
 
 - The shift paths took about one hold buffer a flop at both levels. Ordering
   the chains by clock tree leaf would need fewer, and is not tried yet.
+- The fast partition view read the kit's later ``SIMPLE_RVT_FF`` Liberty
+  file of 2025 beside the 2021 one that the flow reads.
+- No run has been made at 1000 ps on the routed databases.

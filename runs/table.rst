@@ -110,6 +110,59 @@ Every run used 4 threads.
      - 0.1%
      - ``placement_repair.rst``
 
+   * - 6
+     - partition, clock tree and routing, memories abutted
+     - detailed routing, stopped at iteration 35
+     - met after the tree and global routing
+     - 0
+     - +17.5 ps after the tree (propagated)
+     - 0 (global routing)
+     - 2 router markers (M4 spacing at the memories)
+     - 4,022 hold buffers added
+     - not measured
+     - not measured
+     - ``first_routing.rst``
+   * - 6
+     - top on views of the run 6 partition's tree database
+     - global routing
+     - -28.9 ps (``rst_core_n`` bounds), else met
+     - -117.1 ps
+     - +44.8 ps (propagated, placement estimates)
+     - 0 (global routing)
+     - not routed
+     - 2,906 hold buffers added
+     - not measured
+     - not measured
+     - ``first_routing.rst``
+   * - 7
+     - partition, memories 1.152 um apart
+     - GDS, ``signoff`` run
+     - +48.1 ps / not run (signoff, all modes and corners)
+     - 0
+     - +13.3 ps (signoff)
+     - 0 (global routing)
+     - 0 router markers, signoff drc pass
+     - 56,544, 7,409 um2
+     - 56.1% with memories
+     - 0.33%
+     - ``first_routing.rst``
+   * - 7
+     - top on the run 7 partition's routed views
+     - GDS, ``signoff`` run
+     - func met (flat +30.0 ps) / not run
+     - 0 in func
+     - func met (flat +13.3 ps); scan_shift -165.4 ps (signoff)
+     - 0 (global routing)
+     - 0 router markers; signoff drc not finished
+     - 44,378, 5,521 um2
+     - 39.1% of the core outside macros
+     - 1.19%
+     - ``first_routing.rst``
+
+From run 6 on, timing is signoff's or the flow's with propagated clocks, and
+hold is a real figure. Runs 6 and 7 used 4 threads up to placement and 8
+from the clock tree on.
+
 Run 4 rebuilt both levels from synthesis with ``make`` (4 threads, one level
 at a time: 32 minutes in all) and gave the partition exactly the figures of
 run 3. The top's routing estimate counts the partitions as blocked on M1 to M6,
@@ -122,5 +175,6 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
+``partition_routed.png`` and ``top_routed.png`` (run 7, metal layers only),
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

@@ -23,10 +23,11 @@ if {![file readable $sdc]} {
 }
 
 # LIBRARIES
-# The corner's cells in every threshold voltage; the memories have a typical view only.
+# The corner's cells in every threshold voltage, of the releases that the flow reads (the kit's
+# later SIMPLE_RVT_FF file of 2025 is left out); the memories have a typical view only.
 set tag [dict get {slow SS fast FF} $::env(CORNER)]
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set cell_libraries [lsort [glob -nocomplain $libraries/asap7sc7p5t_*VT_${tag}_nldm_2*.lib*]]
+set cell_libraries [lsort [glob -nocomplain $libraries/asap7sc7p5t_*VT_${tag}_nldm_2\[12\]*.lib*]]
 if {[llength $cell_libraries] != 15} {
   fail "expected 15 cell libraries at $tag, found [llength $cell_libraries]"
 }
@@ -39,7 +40,10 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design egs_top
 read_spef $::env(TOP_SPEF)
-set copies [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == egs_partition"]]]
+set copies {}
+foreach cell [get_cells -hierarchical -filter "ref_name == egs_partition"] {
+  lappend copies [get_full_name $cell]
+}
 if {[llength $copies] != 4} {
   fail "expected 4 partition copies, found [llength $copies]"
 }
@@ -51,16 +55,39 @@ foreach copy $copies {
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Every driver must be annotated from a SPEF.
+# Every driver with a load must be annotated from a SPEF. The tree's dummy loads and unread inputs
+# drive no load, so no SPEF holds them.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no parasitic annotation report"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+set loaded {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  set loads {}
+  if {$net != ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+puts "$unannotated drivers without parasitics, $unloaded of them with no load"
+if {$unloaded != $unannotated} {
+  fail "[expr {$unannotated - $unloaded}] drivers with loads have no parasitics, first [lrange $loaded 0 4]"
 }
 
 # REPORTS
