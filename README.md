@@ -20,7 +20,8 @@ Targets and results
 -------------------
 
 Figures are from run 7 (`runs/table.rst`, record `runs/first_routing.rst`),
-built from commit b2b633b: both levels routed to GDS and run through
+built from commit b2b633b (later commits change only CI's view source, the
+check runner and documents): both levels routed to GDS and run through
 `signoff`. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
 setup uncertainty, over both modes and the slow and fast corners. Nothing is
 signed off yet: each level's verdict and its open items are below.
@@ -131,9 +132,11 @@ Other targets:
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a folder elsewhere. Synthesis and placement use four threads and the
-stages from the clock tree on eight, so results repeat. A full `make signoff`
-takes about three and a half hours on this machine, most of it in the two
-detailed routes (56 minutes for the partition).
+stages from the clock tree on eight, so results repeat. By run 7's stage
+times a full `make signoff` takes about five hours on this machine: 95
+minutes for each level's flow, of which 56 and 55 minutes are detailed
+routing, about 40 minutes for each signoff run, and half an hour of own
+checks.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the
