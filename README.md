@@ -20,8 +20,10 @@ Targets and results
 -------------------
 
 Figures are from run 7 (`runs/table.rst`, record `runs/first_routing.rst`),
-built from commit b2b633b (later commits change only CI's view source, the
-check runner and documents): both levels routed to GDS and run through
+built from commit b2b633b. The commits merged beside it add CI's view source,
+the partition's IR feed points, the own checks and documents. None changes
+what a flow stage does, but `make` redoes the top's stages at the merge,
+because `flow/egs_top/top.mk` is an input of the top's synthesis. Both levels were routed to GDS and run through
 `signoff`. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
 setup uncertainty, over both modes and the slow and fast corners. Nothing is
 signed off yet: each level's verdict and its open items are below.
