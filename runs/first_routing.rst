@@ -142,7 +142,8 @@ that shift does not use, and the shift constraints are to drop them with a
 written reason. The functional mode met every setup and hold check.
 When this record was written, 26 of the top's checks had run and 6 had
 failed, and drc and levels were still running, so the top has no verdict
-here. Flat timing of both levels in OpenSTA (``flow/lib/flat_timing.tcl``)
+here. The drc check splits the top into 192 windows, and 48 had finished in
+its first 19 minutes at 8 threads, so it needs about 80 minutes. Flat timing of both levels in OpenSTA (``flow/lib/flat_timing.tcl``)
 gave in func a worst setup slack of +30.0 ps and hold of +30.1 ps at SS, and
 +219.5 and +13.3 ps at FF, and in scan_shift the same hold misses between
 the clocks (-177.8 ps at SS, -121.1 ps at FF). Its 1,964 unannotated drivers
