@@ -48,9 +48,9 @@ reason = "the slave treats SEQ and NONSEQ alike, so it reads only htrans[1]"
 # CROSSINGS
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "hresetn"]
+from = ["rst_core_n"]
 modes = ["scan_shift"]
-reason = "in shift, scan_mode passes the raw resets around their synchronizers and the tester holds them inactive"
+reason = "in shift, scan_mode passes the raw reset around its synchronizers and the tester holds it inactive"
 
 [[crossing]]
 scheme = "reset"

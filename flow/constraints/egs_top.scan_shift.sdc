@@ -33,8 +33,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 
-# The tester drives both clocks in phase from one source during shift, so paths between them are
-# timed as synchronous here. Only functional mode treats them as asynchronous.
 
 # CLK_CORE PORTS
 set core_outside [at_mean_arrival clk_core]
@@ -53,3 +51,17 @@ set_input_delay {*}$bus_outside -min 0 $bus_inputs
 set bus_outputs [get_ports {scan_out[4] hrdata* hreadyout hresp}]
 set_output_delay {*}$bus_outside -max 4000 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
+
+# CLOCK DOMAIN CROSSINGS
+# No chain crosses between hclk and clk_core (tests/scan traces every chain and fails one that
+# changes clock), and in shift every scan flop takes its scan input, while scan_mode takes the
+# resets round their synchronizers. So no path between the clocks is captured during shift: the
+# functional D paths between them and bus_reset_request_n's path to the clk_core side's reset
+# synchronizer are bounded as in functional mode, and their hold and removal are not checked.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk_core]
+# Read data and error back to hclk, bounded for the same reason
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks hclk]
+# No hold or removal check from hclk into clk_core, since no shift path crosses
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# No hold or removal check from clk_core into hclk, for the same reason
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

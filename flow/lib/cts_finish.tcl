@@ -76,6 +76,70 @@ foreach entry $::memory_clock_pins {
   utl::info FLW 21 "$inst_name/clk on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver."
 }
 
+# LONG LEAVES
+# The tree builder's H-tree gave hclk, whose 91 sinks lie in a strip 5 um wide and 125 um tall, a leaf
+# net that ran 106 um from its buffer, and the far sinks broke the clock slew limit (85.7 ps at TT in
+# run 7). A leaf net whose farthest sink is more than 80 um from its driver gets a buffer of the tree's
+# kind at the centre of its sinks more than 40 um away, which then drive those sinks.
+set far_limit [expr {80 * $dbu}]
+set near_limit [expr {40 * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set sinks {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend sinks [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$farthest <= $far_limit} {
+    continue
+  }
+  set far {}
+  foreach sink $sinks {
+    if {[lindex $sink 3] > $near_limit} {
+      lappend far $sink
+    }
+  }
+  set sx 0
+  set sy 0
+  foreach sink $far {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_far_$split"]
+  set far_net [odb::dbNet_create $block "clknet_far_$split"]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach sink $far {
+    [lindex $sink 0] connect $far_net
+  }
+  $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 23 "[$net getName]: [llength $far] sinks up to [format %.1f [expr {double($farthest) / $dbu}]] um away moved to [$buffer getName]."
+  incr split
+}
+global_connect
+
 # CONSTRAINTS WITH THE TREE BUILT
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)

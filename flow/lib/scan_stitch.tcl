@@ -1,7 +1,8 @@
 # SCAN STITCH
-# Chain k runs from port scan_in[k] through its flops to the loads that scan_in[k] had before (the
-# partitions' chains at the top), or else to port scan_out[k]. SCAN_CHAIN_CLOCKS names the clock of
-# each chain. A clock's flops are ordered by location, in a serpentine over bands of ten rows, and cut
+# Chain k runs through its flops to port scan_out[k]. Where the netlist already drives scan_out[k]
+# from a chain (at the top, the partitions' chains in series from scan_in[k]), the flops follow that
+# chain, so the partitions' scan inputs stay as the RTL connects them; otherwise they follow port
+# scan_in[k]. SCAN_CHAIN_CLOCKS names the clock of each chain. A clock's flops are ordered by location, in a serpentine over bands of ten rows, and cut
 # into equal runs, one for each of its chains. The chains invert, because SDFH has only QN.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,6 +44,9 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 
 # CONNECT
+proc ports_buffer_master {} {
+  return [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+}
 set chain 0
 foreach clock $chain_clocks {
   set members [lindex [dict get $runs $clock] 0]
@@ -58,18 +62,29 @@ foreach clock $chain_clocks {
     }
   }
 
-  # Port buffers between scan_in and its loads stay at the head of the chain.
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while {[llength [$net getITerms]] == 1 && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  # The chain's head: the net that drives scan_out[k], unless that is a tie cell's (the RTL's constant
+  # output), else port scan_in[k]'s net behind its port buffers.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  set old_driver [driver_of $old]
+  while {$old_driver != "NULL" && [string match BUF* [[[$old_driver getInst] getMaster] getName]]} {
+    set old_driver [driver_of [[[$old_driver getInst] findITerm A] getNet]]
   }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      $iterm disconnect
+  set follows_chain [expr {$old_driver != "NULL" && ![string match TIE* [[[$old_driver getInst] getMaster] getName]]}]
+  if {$follows_chain} {
+    set net $old
+  } else {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {[llength [$net getITerms]] == 1 && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "scan_in\[$chain\] already has a load, [[$iterm getInst] getName], but scan_out\[$chain\] is tied"
+      }
     }
   }
+  $port disconnect
 
   foreach inst $members {
     [$inst findITerm SI] connect $net
@@ -79,18 +94,22 @@ foreach clock $chain_clocks {
       [$inst findITerm QN] connect $net
     }
   }
+  # Where the flow buffered the ports before the stitch (the partition), scan_out[k] gets its output
+  # buffer here, at the port; the detailed placement legalizes it. At the top the ports are buffered
+  # after the stitch.
+  if {![info exists ::env(DONT_BUFFER_PORTS)] || !$::env(DONT_BUFFER_PORTS)} {
+    set buffer [odb::dbInst_create $block [ports_buffer_master] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm Y] connect $net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  $port connect $net
 
-  if {[llength $loads] > 0} {
-    foreach iterm $loads {
-      $iterm connect $net
-    }
-  } else {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $net
-
-    # The tie cell (and any port buffer) that drove the port before is now dead.
+  # The tie cell that drove the port before is now dead.
+  if {!$follows_chain} {
     set dead [list $old]
     while {[llength $dead] > 0} {
       set candidate [lindex $dead 0]
