@@ -14,9 +14,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# A VDD and VSS pair of M7 straps is 1.49 um wide, so at a pitch of 14.4 um one pair lies wholly over
-# every 16.72 um wide memory column of a partition, wherever the column falls.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 14.4 -offset 2.0
+# The M7 straps are the partitions' only feeds (their M6 pins). A VDD and VSS pair is 1.49 um wide, so
+# at a pitch of 7.2 um two pairs lie wholly over every 16.72 um wide memory column of a partition,
+# wherever the column falls. At 14.4 um (run 7) one pair did, and the partition's drop at a
+# trajectory memory was 1.41% of VDD, most of it along the single-track M6 pins; with the points of
+# the 7.2 um pitch as feeds, the same layout's drop was 0.92% (VSS 0.69%).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
