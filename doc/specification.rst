@@ -578,8 +578,9 @@ Layers and supply:
 - Partition grid: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, the
   M6 supply pins above.
 - Top grid: M1 and M2 rails, M5 and M6 straps in the spine and channels,
-  M7 pairs of 0.544 um straps every 14.4 um (a pair always lies wholly over
-  a 16.72 um memory column), and M8 and M9 straps of 1.6 um every 21.6 um.
+  M7 pairs of 0.544 um straps every 7.2 um (two pairs always lie wholly over
+  a 16.72 um memory column; at 14.4 um, in run 7, the partition's VDD drop
+  at a trajectory memory was 1.41%), and M8 and M9 straps of 1.6 um every 21.6 um.
   M9 carries the block's supply pins. M6 to M7 cuts are 0.078 um apart and
   M8 to M9 cuts 0.114 um, for the deck's cut spacing.
 - Top signals use M1 to M7, over partitions only M7 and the reserved M6
@@ -710,9 +711,10 @@ Modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``scan_shift``
 clocks in phase from one source, so that mode times hclk and clk_core
 together. Scan is mux-D, inserted after synthesis by
 swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
-partition has four chains. The top has four clk_core chains, each through its
-own top segment and then the matching chain of partitions 0 to 3 in series,
-and one hclk chain. No chain mixes clocks or ends on a synchronizer's first
+partition has four chains. The top has four clk_core chains, each through the
+matching chain of partitions 0 to 3 in series and then its own top segment,
+so that the partitions' scan inputs are connected as in the RTL, and one hclk
+chain. No chain mixes clocks or ends on a synchronizer's first
 stage. Reset synchronizers stay out of the chains, and ``scan_mode`` bypasses
 them.
 
