@@ -57,11 +57,12 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # changes clock), and in shift every scan flop takes its scan input, while scan_mode takes the
 # resets round their synchronizers. So no path between the clocks is captured during shift: the
 # functional D paths between them and bus_reset_request_n's path to the clk_core side's reset
-# synchronizer are bounded as in functional mode, and their hold and removal are not checked.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk_core]
-# Read data and error back to hclk, bounded for the same reason
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks hclk]
-# No hold or removal check from hclk into clk_core, since no shift path crosses
+# synchronizer keep their setup check at the shift period, and get no hold or removal check.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 # No hold or removal check from clk_core into hclk, for the same reason
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# ASYNCHRONOUS RESET
+# The tester holds rst_core_n inactive through shift, so its removal at the reset synchronizers is not
+# checked, as in functional mode, where the synchronizers take it at any time.
+set_false_path -hold -from [get_ports rst_core_n]

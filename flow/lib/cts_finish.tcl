@@ -79,12 +79,13 @@ foreach entry $::memory_clock_pins {
 # LONG LEAVES
 # The tree builder's H-tree gave hclk, whose 91 sinks lie in a strip 5 um wide and 125 um tall, a leaf
 # net that ran 106 um from its buffer, and the far sinks broke the clock slew limit (85.7 ps at TT in
-# run 7). A leaf net whose farthest register is more than 80 um from its driver gets a buffer of the
-# tree's kind at the centre of its registers more than 40 um away, which then drive those registers.
+# run 7); in run 8 leaves of 74 and 76 um still gave 68.7 ps. A leaf net whose farthest register is
+# more than 50 um from its driver gets a buffer of the tree's kind at the centre of its registers more
+# than 25 um away, which then drive those registers.
 # Macros are left where the tree put them: the partitions' clock pins hang on long wires of the top's
 # macro tree, whose delay balances the partitions' own insertion against the top's registers.
-set far_limit [expr {80 * $dbu}]
-set near_limit [expr {40 * $dbu}]
+set far_limit [expr {50 * $dbu}]
+set near_limit [expr {25 * $dbu}]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {

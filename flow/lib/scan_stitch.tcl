@@ -72,7 +72,10 @@ foreach clock $chain_clocks {
   }
   set follows_chain [expr {$old_driver != "NULL" && ![string match TIE* [[[$old_driver getInst] getMaster] getName]]}]
   if {$follows_chain} {
+    # The net keeps the chain that drives it, and loses the port's name, which the port's new net
+    # takes when the netlist is written: two nets of one name would be one net with two drivers.
     set net $old
+    $net rename "scan_chain_${chain}_into_top"
   } else {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while {[llength [$net getITerms]] == 1 && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
