@@ -16,6 +16,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: raw resets bypass their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
+# Shift mode: the tester holds the core reset inactive
+set_case_analysis 1 [get_ports rst_core_n]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -61,8 +64,3 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 # No hold or removal check from clk_core into hclk, for the same reason
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-
-# ASYNCHRONOUS RESET
-# The tester holds rst_core_n inactive through shift, so its removal at the reset synchronizers is not
-# checked, as in functional mode, where the synchronizers take it at any time.
-set_false_path -hold -from [get_ports rst_core_n]
