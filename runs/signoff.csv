@@ -4,15 +4,15 @@ egs_partition,bench_rx_to_tx_cycles,12
 egs_partition,bench_samples_per_cycle,1
 egs_partition,bench_traffic_end_ns,27153
 egs_partition,bench_traffic_start_ns,14088
-egs_partition,cell_area_um2,7409.4
+egs_partition,cell_area_um2,7408.05
 egs_partition,core_area_um2,18312.6
 egs_partition,die_area_um2,18926.3
 egs_partition,excepted_endpoints,0
 egs_partition,exceptions,2
-egs_partition,hold_slack_ns,0.013323
+egs_partition,hold_slack_ns,0.008866
 egs_partition,period_ns,1.0416
-egs_partition,power_mw,36.6497
-egs_partition,setup_slack_ns,0.048144
+egs_partition,power_mw,36.6367
+egs_partition,setup_slack_ns,0.036889
 egs_partition,synth_cells,52921
 egs_partition,timed_endpoints,18056
-egs_partition,wire_length_um,227166
+egs_partition,wire_length_um,227717
