@@ -103,8 +103,11 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - partition ir check fed at the top's M7 crossings
        (``signoff/egs_partition.feeds.toml``) and ``flow/reports/ir_sum.py``.
        Run 7: VDD drops 1.41% in the partition against its 1.0% share, at a
-       trajectory memory, so the finding is shown but not yet fixed
-       (``signoff/pending``)
+       trajectory memory. Run 8: with the top's M7 straps every 7.2 um
+       instead of 14.4 um, 0.92% (VSS 0.69%), and the partition signs off.
+       At the top, signoff's solver puts each partition's current on its M6
+       pins along the partition's centre line, so the drop along those pins
+       also lands in the top's figure (``runs/second_routing.rst``)
    * - DR-12
      - The locked cell count was read as the estimate.
      - none
