@@ -47,12 +47,6 @@ reason = "the slave treats SEQ and NONSEQ alike, so it reads only htrans[1]"
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["scan_shift"]
-reason = "in shift, scan_mode passes the raw reset around its synchronizers and the tester holds it inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
