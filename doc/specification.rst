@@ -606,6 +606,18 @@ partition's Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The top's registers then see the clock about when
 the partitions' registers do, which the port budgets assume.
 
+A leaf net of the tree whose farthest register lies more than 50 um from its
+buffer gets a second buffer, of the tree's kind, at the centre of its
+registers beyond 25 um, which then drives them (``flow/lib/cts_finish.tcl``).
+The tree builder's H-tree gave hclk, whose sinks lie in a narrow strip along
+the spine, leaves of up to 125 um, whose far registers broke the 60 ps clock
+slew limit. Macros stay where the tree builder put them.
+
+At the top the repairs after the tree and after global routing keep slew
+and capacitance to 80% of their limits (``SLEW_MARGIN`` and ``CAP_MARGIN``
+of 20), since nets along the spine came out of routing slower than the
+repair's estimate.
+
 After the tree the constraints are read again with propagated clocks, so the
 port budgets count from the built tree's mean arrival. Setup is repaired to
 10 ps with ``scan_en`` held at 0 and hold to 20 ps with ``scan_en`` free, so
@@ -707,9 +719,10 @@ Test
 ----
 
 Modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``scan_shift``
-(both at 1, both clocks at 10 ns). In scan_shift the tester drives both
-clocks in phase from one source, so that mode times hclk and clk_core
-together. Scan is mux-D, inserted after synthesis by
+(both at 1, both clocks at 10 ns, and ``rst_core_n`` held at 1). In
+scan_shift the tester drives both clocks in phase from one source, so that
+mode times hclk and clk_core together for setup. Since no chain crosses the
+clocks, the paths between them get no hold or removal check in shift. Scan is mux-D, inserted after synthesis by
 swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
 partition has four chains. The top has four clk_core chains, each through the
 matching chain of partitions 0 to 3 in series and then its own top segment,

@@ -156,3 +156,56 @@ run's 36.6 mW each, and the top's drop is at the partitions:
 The partition's M6 supply pins are single tracks because the top's signals
 cross the partitions on reserved M6 tracks. Wider pins would lower both
 levels' figures, and would take M6 tracks from the top.
+
+Run 10, top
+-----------
+
+Built from commit 4584ec6 in the second checkout, from global placement on,
+on the run 8 partition's views. The leaf split moved 5 hclk registers up to
+84.2 um from their buffer and 13 up to 124.7 um to two new buffers. Hold
+repair added 2,902 buffers after the tree and 37 after global routing, and
+the repair after global routing, now at a 20% margin, found 6 slew
+violations. Global routing had no overflow (M2 22.2%, M3 21.5%, M6 4.8%, M7
+0.2%), and detailed routing ended with no marker after 57 minutes (11,702
+markers after iteration 0, 1,222 after 1).
+
+The tree's late arrivals with extracted parasitics
+(``flow/reports/clock_tree.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top register clock pins, min / mean / max
+     - partition clock pins
+     - memory clock pins
+     - hclk register clock pins
+   * - SS
+     - 374.9 / 393.4 / 422.2 ps
+     - 152.0 to 158.1 ps
+     - 397.3 to 399.5 ps
+     - 152.3 / 173.1 / 219.3 ps
+   * - FF
+     - 229.4 / 240.7 / 257.0 ps
+     - 101.6 to 108.0 ps
+     - 241.3 to 242.9 ps
+     - 91.6 / 108.2 / 141.1 ps
+
+Cells 44,529 (5,533 um2), SLVT 1.17%, 39.2% of the core outside the macros,
+channels 11.918 um.
+
+A first ``signoff run`` of run 10 was stopped after six minutes: it had found
+two items beyond ``signoff/pending``. ``crossings`` failed on the shift
+entry for ``rst_core_n``, which matches nothing once shift holds the port
+constant, and the entry was removed. ``electrical`` failed on three pins:
+
+::
+
+  fail slew/func/SS: 3 pins over; worst output6985/A 0.3712 ns (at most 0.32), u_ahb_slave/_371_/A 0.3339 ns (at most 0.32)
+
+``output6985`` is the port buffer of ``hrdata[18]`` on the die's bottom edge,
+135 um from the inverter in the spine that drives it, and ``u_ahb_slave/_371_``
+is 130 um from its buffer. The repair after global routing passed both on
+its estimate even at a 20% slew margin. The item is listed in
+``signoff/pending``; an ECO buffer halfway along each net, or a maximum wire
+length in the repair, would mend it.

@@ -158,9 +158,57 @@ Every run used 4 threads.
      - 39.1% of the core outside macros
      - 1.19%
      - ``first_routing.rst``
+   * - 8
+     - partition: scan_out buffers, fed by the top's M7 every 7.2 um
+     - GDS, ``signoff`` run: SIGNOFF PASS
+     - +36.9 ps / not run (signoff, all modes and corners)
+     - 0
+     - +8.9 ps (signoff)
+     - 0 (global routing)
+     - 0 router markers, signoff drc pass
+     - 56,534, 7,408 um2
+     - 56.1% with memories
+     - 0.34%
+     - ``second_routing.rst``
+   * - 8
+     - top trial on the run 7 partition's views
+     - GDS, ``signoff --only`` on run 7's misses
+     - scan_shift -3.49 ns from ``rst_core_n`` (a 1 ns bound), else met
+     - not read
+     - met
+     - 0 (global routing)
+     - 0 router markers
+     - not read
+     - not read
+     - not read
+     - ``second_routing.rst``
+   * - 9
+     - top on the run 8 partition's views
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``second_routing.rst``
+   * - 10
+     - top on the run 8 partition's views, with the trial's fixes
+     - GDS, ``signoff`` run
+     - met in both modes (signoff)
+     - 0
+     - met (signoff)
+     - 0 (global routing)
+     - 0 router markers
+     - 44,529, 5,533 um2
+     - 39.2% of the core outside macros
+     - 1.17%
+     - ``second_routing.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
-hold is a real figure. Runs 6 and 7 used 4 threads up to placement and 8
+hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
 from the clock tree on.
 
 Run 4 rebuilt both levels from synthesis with ``make`` (4 threads, one level
@@ -175,6 +223,6 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
-``partition_routed.png`` and ``top_routed.png`` (run 7, metal layers only),
+``partition_routed.png`` (run 8) and ``top_routed.png`` (run 10), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

@@ -52,12 +52,16 @@ def report_figures(path):
     except (OSError, ValueError) as error:
         raise Failure(f"{path} unreadable: {error}")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    # 'open' is a miss that signoff/pending lists: the check ran and its figures stand.
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise Failure(f"{path}: the ir check did not run ({check.get('status') if check else 'absent'})")
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
     for name in ("ir_drop_pct", "ir_drop_mv"):
-        if not isinstance(figures.get(name), (int, float)):
+        # signoff 1.6 writes a check's figure as {"value": ..., "recorded": ..., "scale": ...}
+        if isinstance(figures.get(name), dict):
+            figures[name] = figures[name].get("value")
+        if not isinstance(figures.get(name), (int, float)) or isinstance(figures.get(name), bool):
             raise Failure(f"{path}: no figure {name}")
     if figures["ir_drop_pct"] <= 0:
         raise Failure(f"{path}: ir_drop_pct is {figures['ir_drop_pct']}")

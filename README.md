@@ -19,50 +19,52 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-Figures are from run 7 (`runs/table.rst`, record `runs/first_routing.rst`),
-built from commit b2b633b. The commits merged beside it add CI's view source,
-the partition's IR feed points, the own checks and documents. None changes
-what a flow stage does, but `make` redoes the top's stages at the merge,
-because `flow/egs_top/top.mk` is an input of the top's synthesis. Both levels were routed to GDS and run through
-`signoff`. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
-setup uncertainty, over both modes and the slow and fast corners. Nothing is
-signed off yet: each level's verdict and its open items are below.
+Figures are from run 10 (`runs/table.rst`, record `runs/second_routing.rst`):
+the partition of run 8, built from commit af43c17, and the top of run 10 on
+that partition's views, built from commit 4584ec6. Later commits change
+constraints of the shift mode, signoff's configuration and documents only;
+but `make` on them redoes both levels from global placement, because the
+stitch and tree scripts that run 8's partition used have changed since (see
+the record). Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
+setup uncertainty, over both modes and the slow and fast corners.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| clk_core, base revision | 1041.6 ps | partition met (setup +48.1 ps, hold +13.3 ps); top: every functional check met, flat setup +30.0 ps and hold +13.3 ps across both levels; scan_shift hold and removal between hclk and clk_core miss by up to 178 ps | run 7, signoff |
+| clk_core, base revision | 1041.6 ps | partition: setup +36.9 ps, hold +8.9 ps; top: @@TOPSLACK@@ | runs 8 and 10, signoff |
 | clk_core, ECO revision | 1000 ps | not run on the routed databases | |
 | output samples per cycle | at least 1.0 | 1.0 | bench `workload` |
 | rx pin to tx pin | at most 20 cycles | 12 | bench `workload` |
 | ramp start to new increment | at most 32 cycles | 14 | bench `workload` |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst | `model/test_spurs.py` |
-| SLVT share | at most 28% per level | partition 0.33%; top 1.19% | run 7, `flow/reports/vt_share.tcl` |
-| partition utilization | 52% at floorplan | 56.1% routed, memories included | run 7 |
-| channels between partitions | at most 12 um | 11.92 um | run 7, `flow/reports/utilization.tcl` |
-| static IR drop, partition | 1.0% per rail | VDD 1.41%, fed at the top's M7 crossings | run 7, signoff `ir` |
-| static IR drop, top | 1.5% per rail | VDD 0.92%, VSS 0.91%, fed at its M9 pins | run 7, signoff `ir` |
-| partition cells (estimate) | about 26,000 | 52,921 at synthesis, 56,544 routed | run 7 |
-| top cells (estimate) | about 15,000 | 40,672 at synthesis, 44,378 routed | run 7 |
+| SLVT share | at most 28% per level | partition 0.34%; top 1.17% | `flow/reports/vt_share.tcl` |
+| partition utilization | 52% at floorplan | 56.1% routed, memories included | run 8 |
+| channels between partitions | at most 12 um | 11.92 um | run 10, `flow/reports/utilization.tcl` |
+| static IR drop, partition | 1.0% per rail | VDD 0.92%, VSS 0.69%, fed at the top's M7 crossings | run 8, signoff `ir` |
+| static IR drop, top | 1.5% per rail | VDD 3.17%, VSS 3.86%, at the partitions (see below) | run 10, signoff `ir` |
+| partition cells (estimate) | about 26,000 | 52,921 at synthesis, 56,534 routed | run 8 |
+| top cells (estimate) | about 15,000 | 40,672 at synthesis, 44,529 routed | run 10 |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | pass at both levels | signoff `mutants`, `coverage` |
 
-Sign-off verdicts of run 7:
+Sign-off verdicts:
 
-| level | verdict | open items (`signoff/pending`) |
-| --- | --- | --- |
-| `egs_partition` | SIGNOFF OPEN | `electrical:port_buffers`, `ir:drop/VDD` |
-| `egs_top` | not final when this was written: of 26 checks run, 6 failed, and drc and levels were still running | `electrical:slew/*`, `clocks:slew/*`, `slack:removal/scan_shift/*`, `slack:hold/scan_shift/*`, `crossings:other/rst_core_n`, `equiv:macros`, `rtl:macros`, `rtl:registers` |
+| level | run | verdict | open items (`signoff/pending`) |
+| --- | --- | --- | --- |
+| `egs_partition` | 8 | SIGNOFF PASS, 27 checks passed | none |
+| `egs_top` | 10 | @@TOPVERDICT@@ | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
+
+The top's IR check joins each partition to the grid at one node on the
+partition's centre line, tied to its single-track M6 supply pins there, so
+each partition's whole 36.6 mW runs along those pins to the nearest M7
+crossings. With M6 at half its resistance the figure of run 8's trial fell
+from 22.2 to 14.8 mV: two thirds of it lie on the partition's own pins,
+inside the partition. Run 7's top figure (0.92%) had no partition power in it.
 
 The project's own checks on the routed netlists (`flow/checks/run.sh`,
 summary in `build/checks/summary.txt`):
 
 | check | result |
 | --- | --- |
-| scan shift simulation, both levels (`tests/scan`) | pass: partition chains of 1,080 and 1,081 flops, top chains of 5,191 to 5,196 and an hclk chain of 89 |
-| four-state reset run on the netlists (`tests/fourstate`) | pass |
-| gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 24 runs, every flop, clock gate latch and memory word started |
-| flat timing in OpenSTA, both modes, slow and fast | func met (setup +30.0 ps, hold +30.1 ps at SS; +219.5 and +13.3 ps at FF); scan_shift hold -177.8 ps at SS and -121.1 ps at FF, listed |
-| SLVT share, utilization and channels, clock tree | pass at both levels |
-| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 1.41% + 0.92% = 2.33%, VSS 0.98% + 0.91% = 1.89%, read from both runs' ir logs; the script itself needs the top's report.json, which the unfinished run had not written |
+@@CHECKS@@
 
 RTL freeze
 ----------
@@ -84,24 +86,33 @@ Closed:
   netlists, with the three FIGUREs inside their limits, mutants and coverage
   above the bars;
 - both levels scanned, clock trees built, routed with no router marker,
-  filled and streamed to GDS, and run through `signoff` in full.
+  filled and streamed to GDS, and run through `signoff` in full;
+- the partition: SIGNOFF PASS (run 8);
+- the top's misses of run 7 (slew on `scan_mode`, clock slew on hclk, hold
+  and removal between the clocks in scan_shift, the shift crossing entry, the
+  partitions' scan inputs against the netlist and the RTL, the undecided
+  registers), each passing in run 10.
 
 Open:
 
-- each item of `signoff/pending`: the partition's two scan_out pins without a
-  buffer, its VDD drop of 1.41% against 1.0% at a trajectory memory,
-  the top's listed items (slew on the net into a reset synchronizer, clock
-  slew at five pins, hold and removal between the clocks in scan_shift, a
-  crossing entry, the partitions' scan inputs against the netlist and the RTL,
-  and 55 registers that the RTL proof left undecided), the top's drc and
-  levels checks, which had not finished, and the fractional ramp start (`fractional_start`), whose
-  test is an expected failure in `model/test_fractional_start.py`;
+- each item of `signoff/pending`:
+  - the top's IR drop at the partitions (VDD 3.17%, VSS 3.86% against 1.5%), most of it
+    on the partitions' own single-track M6 pins as signoff's solver joins
+    them, and with it the two-level sum (`ir_sum`). Wider M6 supply pins in
+    the partition would lower both levels' figures and take M6 tracks from
+    the top's routes over the partitions;
+  - slew on three AHB nets of 130 to 135 um at the top (0.371 ns against
+    0.32 at SS), to be mended by an ECO buffer on each;
+  - the fractional ramp start (`fractional_start`), whose test is an
+    expected failure in `model/test_fractional_start.py`;
 - the clock raise to 1.0 GHz by timing ECO, not yet started;
+- `make` on the present commit redoes both levels from global placement, and
+  that rebuild has not been run to its end (`runs/second_routing.rst`);
 - the cell counts, about twice the estimates at both levels
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- hold repair adds about one buffer a scan flop (4,132 in the partition),
+- hold repair adds about one buffer a scan flop (4,140 in the partition),
   mostly on shift paths.
 
 Building and testing
@@ -134,10 +145,11 @@ Other targets:
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a folder elsewhere. Synthesis and placement use four threads and the
-stages from the clock tree on eight, so results repeat. By run 7's stage
+stages from the clock tree on eight, so results repeat. By runs 8 and 10's stage
 times a full `make signoff` takes about five hours on this machine: 95
-minutes for each level's flow, of which 56 and 55 minutes are detailed
-routing, about 40 minutes for each signoff run, and half an hour of own
+minutes for each level's flow, of which 57 minutes each are detailed
+routing (runs 8 and 10), about 40 minutes for the partition's signoff run at
+4 threads and @@TOPTIME@@ for the top's at 12, and half an hour of own
 checks.
 
 The project needs the machine's tools: `signoff` (the project's sign-off

@@ -52,7 +52,7 @@ We also ran `clock_tree.tcl` on the partition's first `4_cts.odb` (placement est
 
 `report_clock_latency` gives a skew of 89.3 ps (slow) and 59.1 ps (fast) between early and late arrivals. The worst `report_clock_skew` pair (198.2 ps, slow) ends at the clock pin of a target's clock gate. The tree has 920 buffers and clock inverters, at most 16 sinks on a net.
 
-`ir_sum.py` has no signoff IR run to read yet, so it fails on the default folders. It was developed on hand-made run folders under `build/reports/ir_cases/`, and its parser was tried on the voltage files of an `analyze_power_grid` run on the partition's placed database (53,337 pins per rail).
+`ir_sum.py` was developed on hand-made run folders under `build/reports/ir_cases/`. On its first real signoff runs (run 8's partition with run 8's trial top) it failed with `no figure ir_drop_pct`, because signoff 1.6 writes a check's figures as `{"value": ..., "recorded": ..., "scale": ...}` and gives a listed miss the status `open`; it now reads both. On those runs it gives VDD 0.918% + 3.176% = 4.094% and VSS 0.689% + 3.859% = 4.549%, and fails on the 2.5% limit.
 
 ## Bad inputs
 
@@ -71,6 +71,8 @@ Each script was seen to fail on a real bad input. The copies and cases are scrat
 | `ir_sum.py` | top VSS file with one row cut to five fields | `ir_sum: FAIL .../egs_top/ir/VSS.voltage.csv line 3 unparsed: u_cell1,VSS,M1,11.0000,21.0000` |
 | `ir_sum.py` | partition VDD file with its worst row removed | `ir_sum: FAIL egs_partition: worst drop 0.686% from the voltages, 0.71% in the report` |
 | `ir_sum.py` | top dropping 21 mV on VDD | `ir_sum: FAIL drop over 2.5% of the supply: VDD 3.714%` |
+| `ir_sum.py` | run 8's partition report with `ir_drop_pct` taken out of the ir check's and the run's figures (`/tmp/bad_ir`) | `ir_sum: FAIL /tmp/bad_ir/report.json: no figure ir_drop_pct` |
+| `ir_sum.py` | the same report with the ir check's status set to `error` | `ir_sum: FAIL /tmp/bad_ir/report.json: the ir check did not run (error)` |
 
 The good hand-made case passes with sums of 1.786% (VDD) and 1.686% (VSS).
 
@@ -79,4 +81,4 @@ The good hand-made case passes with sums of 1.786% (VDD) and 1.686% (VSS).
 - The SLVT cap is judged by cell count per level. The four partition copies and the top are not added into one figure.
 - Utilization is not judged, and macros outside the core are left to `check_floorplan.tcl`.
 - `clock_tree.tcl` judges no skew or latency, and has not run on a top database with a tree, or on extracted parasitics.
-- `ir_sum.py` has not read a signoff IR run. It relies on the ir check's figures being named `ir_drop_pct` and `ir_drop_mv` in `report.json`, and on the voltage files being named after the nets.
+- `ir_sum.py` relies on the ir check's figures being named `ir_drop_pct` and `ir_drop_mv` in `report.json`, and on the voltage files being named after the nets. It adds the two levels' worst drops wherever they lie, which overstates the sum where the worsts are in different places.

@@ -41,8 +41,8 @@ The trace fails when:
 - a chain enters the top's own logic or one partition twice.
 
 At the top the trace also prints the run of each chain through the blocks, for example
-`chain 0 runs through top 871, u_partition0 1080, u_partition1 1080, u_partition2 1080,
-u_partition3 1080`.
+`chain 0 runs through u_partition0 1080, u_partition1 1080, u_partition2 1080, u_partition3 1080,
+top 871`.
 
 Simulation
 ----------
@@ -80,8 +80,9 @@ signal pins, into `build/scan/egs_partition.v` and `build/scan/egs_top.v`.
 | egs_partition, `SCAN_FULL=1` | 1080, 1081, 1080, 1081 | chains 1 and 3 | 1098 to 1099 | 237 s | PASS |
 | egs_top | 5191, 5195, 5191, 5196 (clk_core), 89 (hclk) | chains 0, 1, 2 and 4 | 5213 to 5218, 10320 on hclk | 385 s | PASS |
 
-At the top each clk_core chain runs through 871 or 872 flops of the top and then through chain k of
-partitions 0 to 3 in order, and every one of the 20,862 scan flops is in exactly one chain. The
+At the top each clk_core chain runs through chain k of partitions 0 to 3 in order and then through
+871 or 872 flops of the top (run 10; in run 7 the top's flops came first), and every one of the
+20,862 scan flops is in exactly one chain. The
 shift cone keeps 4,557 of 51,395 cells in the partition and 22,017 of 246,384 at the top.
 
 Failing inputs
