@@ -151,7 +151,9 @@ are the tree's dummy loads and the unread ``htrans[0]``, none with a load. It
 failed on a missing SPEF (``no file build/nothing.spef``).
 
 The two levels' drops add to 2.33% on VDD (1.41% + 0.92%) and 1.89% on VSS
-(0.98% + 0.91%), within 2.5%, read from the ir logs of both runs.
+(0.98% + 0.91%), within 2.5%, read from the ir logs of both runs. Read later:
+the top's ir check of this run gave each partition 0 W, so its 0.92% left
+the partitions' current out (``second_routing.rst``, The top's IR drop).
 
 Picture: ``top_routed.png``.
 
