@@ -209,3 +209,39 @@ is 130 um from its buffer. The repair after global routing passed both on
 its estimate even at a 20% slew margin. The item is listed in
 ``signoff/pending``; an ECO buffer halfway along each net, or a maximum wire
 length in the repair, would mend it.
+
+``signoff run signoff/egs_top.toml`` then gave **SIGNOFF OPEN**: 27 checks
+passed, and ``ir`` and ``electrical`` are open on their listed items. Setup
+slack +29.2 ps, hold +12.3 ps over both modes and corners, power 168.94 mW
+with each partition at its own run's 36.64 mW, IR drop VDD 3.17% (22.2 mV)
+and VSS 3.86% (27.0 mV) at the partitions, drc passed on 192 of the die's
+957 windows, and the levels check took the partition's run 8. The run took
+43 minutes at 12 threads.
+
+::
+
+  OPEN  electrical   slew/func/SS: 3 pins over; worst output6985/A 0.3712 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  OPEN  ir           drop/VDD: 3.1747 % (at most 1.5), 22.2 mV at u_partition0 (69.873, 257.552)
+                     drop/VSS: 3.858 % (at most 1.5), 27 mV at u_partition0 (69.873, 257.616)
+  PASS  drc          3 of 3 items passed
+
+The project's own checks (``flow/checks/run.sh``) on run 8's partition and
+run 10's top all passed but the IR sum: scan shift at both levels (top
+chains now partitions 0 to 3 and then the top's 871 or 872 flops), the
+four-state run, 24 gate-level runs, SLVT share, utilization and the clock
+tree at both levels, and flat timing in both modes (func +29.2 ps setup and
++38.5 ps hold at SS, +217.6 and +12.3 ps at FF; scan_shift hold +38.5 and
++12.3 ps). ``ir_sum`` adds the two levels' worst drops to 4.09% (VDD) and
+4.55% (VSS) against 2.5%, and is listed with the top's IR.
+
+Pictures: ``partition_routed.png`` (run 8) and ``top_routed.png`` (run 10).
+
+Not checked in these runs
+-------------------------
+
+- The drc check ran on a sample of windows (40 of 196 in the partition, 192
+  of 957 at the top); other seeds were not drawn.
+- The shift paths still take about one hold buffer a flop at both levels.
+- No run has been made at 1000 ps on the routed databases.

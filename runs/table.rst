@@ -196,10 +196,10 @@ Every run used 4 threads.
      - ``second_routing.rst``
    * - 10
      - top on the run 8 partition's views, with the trial's fixes
-     - GDS, ``signoff`` run
-     - met in both modes (signoff)
+     - GDS, ``signoff`` run: SIGNOFF OPEN (ir, electrical)
+     - +29.2 ps / not run (signoff, both modes)
      - 0
-     - met (signoff)
+     - +12.3 ps (signoff)
      - 0 (global routing)
      - 0 router markers
      - 44,529, 5,533 um2

@@ -22,7 +22,7 @@ Targets and results
 Figures are from run 10 (`runs/table.rst`, record `runs/second_routing.rst`):
 the partition of run 8, built from commit af43c17, and the top of run 10 on
 that partition's views, built from commit 4584ec6. Later commits change
-constraints of the shift mode, signoff's configuration and documents only;
+constraints of the shift mode, signoff's configuration, the IR sum script and documents only;
 but `make` on them redoes both levels from global placement, because the
 stitch and tree scripts that run 8's partition used have changed since (see
 the record). Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
@@ -30,7 +30,7 @@ setup uncertainty, over both modes and the slow and fast corners.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| clk_core, base revision | 1041.6 ps | partition: setup +36.9 ps, hold +8.9 ps; top: @@TOPSLACK@@ | runs 8 and 10, signoff |
+| clk_core, base revision | 1041.6 ps | partition: setup +36.9 ps, hold +8.9 ps; top: setup +29.2 ps, hold +12.3 ps in both modes; flat across both levels +29.2 ps setup and +12.3 ps hold | runs 8 and 10, signoff |
 | clk_core, ECO revision | 1000 ps | not run on the routed databases | |
 | output samples per cycle | at least 1.0 | 1.0 | bench `workload` |
 | rx pin to tx pin | at most 20 cycles | 12 | bench `workload` |
@@ -50,7 +50,7 @@ Sign-off verdicts:
 | level | run | verdict | open items (`signoff/pending`) |
 | --- | --- | --- | --- |
 | `egs_partition` | 8 | SIGNOFF PASS, 27 checks passed | none |
-| `egs_top` | 10 | @@TOPVERDICT@@ | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
+| `egs_top` | 10 | SIGNOFF OPEN, 27 checks passed, 2 open | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
 
 The top's IR check joins each partition to the grid at one node on the
 partition's centre line, tied to its single-track M6 supply pins there, so
@@ -64,7 +64,15 @@ summary in `build/checks/summary.txt`):
 
 | check | result |
 | --- | --- |
-@@CHECKS@@
+| scan shift simulation, both levels (`tests/scan`) | pass: partition chains of 1,080 and 1,081 flops, top chains of 5,191 to 5,196 (partitions 0 to 3, then 871 or 872 top flops) and an hclk chain of 89 |
+| four-state reset run on the netlists (`tests/fourstate`) | pass |
+| gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 24 runs |
+| flat timing in OpenSTA, both modes, slow and fast | pass: func setup +29.2 ps and hold +38.5 ps at SS, +217.6 and +12.3 ps at FF; scan_shift hold +38.5 ps at SS and +12.3 ps at FF |
+| SLVT share, utilization and channels, clock tree | pass at both levels |
+| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | open: VDD 0.918% + 3.174% = 4.092%, VSS 0.689% + 3.858% = 4.547%, with the top's figure (above) |
+
+The drc check runs the kit's deck on a sample of windows: 40 of the
+partition's 196 and 192 of the top's 957 in these runs.
 
 RTL freeze
 ----------
@@ -149,7 +157,7 @@ stages from the clock tree on eight, so results repeat. By runs 8 and 10's stage
 times a full `make signoff` takes about five hours on this machine: 95
 minutes for each level's flow, of which 57 minutes each are detailed
 routing (runs 8 and 10), about 40 minutes for the partition's signoff run at
-4 threads and @@TOPTIME@@ for the top's at 12, and half an hour of own
+4 threads and 43 minutes for the top's at 12, and half an hour of own
 checks.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
