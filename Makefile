@@ -38,7 +38,7 @@ COMMON = flow/dont_use.mk flow/common.mk
 # PARTITION
 PARTITION_SYNTH = $(RTL) $(COMMON) flow/egs_partition/config.mk flow/egs_partition/flow.sdc \
   flow/constraints/egs_partition.func.sdc
-PARTITION_FLOORPLAN = flow/egs_partition/floorplan.tcl \
+PARTITION_FLOORPLAN = flow/egs_partition/floorplan.tcl flow/egs_partition/m6_plan.tcl \
   flow/egs_partition/pdn.tcl flow/egs_partition/supply_pins.tcl flow/lib/scan_insert.tcl
 PARTITION_GLOBAL_PLACE = flow/lib/scan_stitch.tcl flow/lib/scan_trace.tcl
 
@@ -74,13 +74,14 @@ build/%/placed.odb: build/%/place.hash build/%/global_place.odb
 	cp $(call results,$*)/3_place.odb $@
 
 # CLOCK TREE, ROUTING AND GDS
-BACKEND = $(COMMON) flow/lib/backend.mk flow/lib/set_rc.tcl flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl
+BACKEND = $(COMMON) flow/lib/backend.mk flow/lib/set_rc.tcl flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl \
+  flow/lib/scan_reorder.tcl
 
 build/egs_partition/cts.hash: FORCE | build/egs_partition/placed.odb
 	$(call hash,build/egs_partition/place.hash $(BACKEND) flow/egs_partition/backend.mk)
 
 build/egs_top/cts.hash: FORCE | build/egs_top/placed.odb
-	$(call hash,build/egs_top/place.hash $(BACKEND) flow/egs_top/backend.mk)
+	$(call hash,build/egs_top/place.hash $(BACKEND) flow/egs_top/backend.mk flow/egs_top/long_wires.tcl)
 
 # Nothing is an intermediate: a stage's result and hash file stay, and their dates tell the stages apart.
 .NOTINTERMEDIATE:

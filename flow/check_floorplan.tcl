@@ -72,10 +72,8 @@ check utilization_placed [expr {$placed_utilization <= [dict get $target utiliza
   [format "%.1f%% of the core outside partitions (cells and macros), at most %s%%" $placed_utilization [dict get $target utilization_placed]]
 
 if {[dict get $target utilization] > 0} {
-  check utilization_setting [expr {[setting CORE_UTILIZATION] == [dict get $target utilization]}] \
-    "CORE_UTILIZATION is [setting CORE_UTILIZATION], target [dict get $target utilization]"
-
-  # The synthesized area sized the core, so it must fill the target share of it.
+  # The outline is fixed (DIE_AREA), and the synthesized area must still fill the target share of
+  # its core.
   set stat [read [open build/$block_name/reports/asap7/$block_name/base/synth_stat.txt]]
   # The last figure for the block is its total: a hierarchical report lists the top's own cells first.
   set matches [regexp -all -inline "Chip area for (?:top )?module '\\\\$block_name': (\[0-9.\]+)" $stat]
@@ -187,36 +185,74 @@ foreach bterm [$block getBTerms] {
 check routing_top_layer [expr {[llength $above] == 0}] "[llength [lsort -unique $above]] nets or pins above $top_layer (supplies [dict get $target top_supply_layer]) [lrange [lsort -unique $above] 0 4]"
 
 if {$block_name == "egs_partition"} {
-  # Every third M6 track (y = 0.016 + 0.192 k) is the top's: no track, no partition metal, and a
-  # blockage on each.
+  # The top routes over the partition on bands of M6 tracks between the partition's supply straps
+  # (flow/egs_partition/m6_plan.tcl). A copy mirrored about the x axis keeps its tracks on the top's
+  # grid only if the height is 0.032 + 0.064 k um.
+  source flow/egs_partition/m6_plan.tcl
   set m6 [$tech findLayer M6]
-  set reserve_pitch [expr {round(0.192 * $dbu)}]
-  set reserve_offset [expr {round(0.016 * $dbu)}]
-  set tracks [[$block findTrackGrid $m6] getGridY]
-  set reserved_tracks 0
-  foreach track $tracks {
-    if {($track - $reserve_offset) % $reserve_pitch == 0} {
-      incr reserved_tracks
-    }
-  }
-  check m6_reserved_tracks [expr {[llength $tracks] > 0 && $reserved_tracks == 0}] "[llength $tracks] M6 tracks, $reserved_tracks on reserved positions"
+  set track_pitch [expr {round($m6_track_pitch * $dbu)}]
+  set track_offset [expr {round($m6_track_offset * $dbu)}]
+  set half_track [expr {round(0.016 * $dbu)}]
+  set height [$die dy]
+  check m6_height [expr {($height - 2 * $track_offset) % $track_pitch == 0}] "die height [microns $height] um, 0.032 + 0.064 k um needed"
 
-  set blocked 0
+  set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] == $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax] &&
-        ([$box yMin] + [$box yMax]) / 2 % $reserve_pitch == $reserve_offset} {
-      incr blocked
+    if {[$box getTechLayer] == $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      lappend bands [list [$box yMin] [$box yMax]]
     }
   }
-  set reserved_count [expr {([$die yMax] - $reserve_offset) / $reserve_pitch + 1}]
-  check m6_reserved_blockages [expr {$blocked == $reserved_count}] "$blocked of $reserved_count reserved tracks blocked"
+  set bands [lsort -integer -index 0 $bands]
 
-  # A partition wire on M6 must keep 0.032 um from the top's wire on a reserved track. A via is judged
-  # by its M6 part, one track wide about its centre.
+  # Band tracks in the partition's coordinates, and where they land at the top in each orientation
+  # for an origin on the top's 0.064 um M6 pitch: y for R0 and MY, height - y for MX and R180.
+  set band_tracks {}
+  set off_grid {}
+  foreach band $bands {
+    lassign $band bottom top
+    set tracks 0
+    for {set y [expr {$bottom + $half_track}]} {$y + $half_track <= $top} {incr y $track_pitch} {
+      incr tracks
+      lappend band_tracks $y
+      foreach orientation {R0 MY MX R180} landed [list $y $y [expr {$height - $y}] [expr {$height - $y}]] {
+        if {($landed - $track_offset) % $track_pitch != 0} {
+          lappend off_grid "$orientation [microns $landed]"
+        }
+      }
+    }
+  }
+  check m6_band_grid [expr {[llength $band_tracks] > 0 && [llength $off_grid] == 0}] \
+    "[llength $band_tracks] band tracks, [llength $off_grid] off the top's M6 tracks [lrange $off_grid 0 3]"
+
+  # Every strap period, from one VDD strap to the next, holds one band of a third of its tracks.
+  set vdd_straps {}
+  foreach bpin [[$block findBTerm VDD] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend vdd_straps [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set vdd_straps [lsort -integer $vdd_straps]
+  set short {}
+  foreach lower [lrange $vdd_straps 0 end-1] upper [lrange $vdd_straps 1 end] {
+    set inside {}
+    foreach band $bands {
+      lassign $band bottom top
+      if {$bottom > $lower && $top < $upper} {
+        lappend inside [expr {($top - $bottom - 2 * $half_track) / $track_pitch + 1}]
+      }
+    }
+    set period_tracks [expr {($upper - $lower) / $track_pitch}]
+    if {[llength $inside] != 1 || 3 * [lindex $inside 0] < $period_tracks} {
+      lappend short "[microns $lower] ($inside of $period_tracks)"
+    }
+  }
+  check m6_band_share [expr {[llength $vdd_straps] > 1 && [llength $short] == 0}] \
+    "[expr {[llength $vdd_straps] - 1}] strap periods, [llength $short] without one band of a third of their tracks [lrange $short 0 2]"
+
+  # Partition metal on M6 keeps its spacing from a top wire on any band track: 0.032 um, or 0.072 um
+  # from a shape wider than 0.032 um. A via is judged by its M6 part.
   set clash {}
-  set keep [expr {round(0.048 * $dbu)}]
-  set half_width [expr {round(0.016 * $dbu)}]
   foreach net [$block getNets] {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
@@ -226,35 +262,50 @@ if {$block_name == "egs_partition"} {
         set bottom [$box yMin]
         set top [$box yMax]
         if {[$box isVia]} {
-          set bottom [expr {([$box yMin] + [$box yMax]) / 2 - $half_width}]
-          set top [expr {$bottom + 2 * $half_width}]
+          set bottom [expr {([$box yMin] + [$box yMax]) / 2 - $half_track}]
+          set top [expr {$bottom + 2 * $half_track}]
         }
-        set track [expr {(($bottom - $keep - $reserve_offset) / $reserve_pitch + 1) * $reserve_pitch + $reserve_offset}]
-        if {$track - $keep < $top} {
-          lappend clash "[$net getName] at y [microns $bottom]"
-        }
-      }
-    }
-  }
-  check m6_reserved_clear [expr {[llength $clash] == 0}] "[llength $clash] supply shapes too close to a reserved track [lrange $clash 0 2]"
-
-  # The supply pins are single-track M6 straps, VDD and VSS side by side.
-  foreach net_name {VDD VSS} {
-    set bterm [$block findBTerm $net_name]
-    set shapes 0
-    set narrow 1
-    if {$bterm != "NULL"} {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          incr shapes
-          if {[$box getTechLayer] != $m6 || [$box getDY] != round(0.032 * $dbu)} {
-            set narrow 0
+        set keep [expr {$top - $bottom > 2 * $half_track ? round(0.072 * $dbu) : round(0.032 * $dbu)}]
+        foreach y $band_tracks {
+          if {$y - $half_track - $keep < $top && $y + $half_track + $keep > $bottom} {
+            lappend clash "[$net getName] at y [microns $bottom]"
+            break
           }
         }
       }
     }
-    check "supply_pins $net_name" [expr {$shapes > 0 && $narrow}] "$shapes M6 pin shapes, each one 0.032 um track"
   }
+  check m6_band_clear [expr {[llength $clash] == 0}] "[llength $clash] supply shapes too close to a band track [lrange $clash 0 2]"
+
+  # The supply pins are M6 straps of the plan's width, VDD and VSS side by side, one pair a period.
+  set strap_height [expr {round($m6_strap_width * $dbu)}]
+  set pair_offset [expr {([lindex $m6_strap_tracks 3] - [lindex $m6_strap_tracks 1]) * $track_pitch}]
+  set centres {}
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set shapes 0
+    set sized 1
+    dict set centres $net_name {}
+    if {$bterm != "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          incr shapes
+          dict lappend centres $net_name [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {[$box getTechLayer] != $m6 || [$box getDY] != $strap_height} {
+            set sized 0
+          }
+        }
+      }
+    }
+    check "supply_pins $net_name" [expr {$shapes > 0 && $sized}] "$shapes M6 pin shapes, each [microns $strap_height] um wide"
+  }
+  set unpaired 0
+  foreach vdd [lsort -integer [dict get $centres VDD]] vss [lsort -integer [dict get $centres VSS]] {
+    if {$vdd == "" || $vss == "" || $vss - $vdd != $pair_offset} {
+      incr unpaired
+    }
+  }
+  check supply_pairs [expr {$unpaired == 0}] "[llength [dict get $centres VDD]] VDD and [llength [dict get $centres VSS]] VSS straps, $unpaired not side by side"
 }
 
 # PINS

@@ -84,3 +84,7 @@ max = 20
 [[goal]]
 figure = "bench_ramp_to_increment_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 94833.4

@@ -8,7 +8,12 @@ export SLOW_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
 export FAST_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
 
 # FLOORPLAN
-export CORE_MARGIN = 1.08
+# The outline was sized at RTL freeze for 52% utilization and is now fixed. Its height is
+# 0.032 + 0.064 k um, so that the M6 tracks of a copy mirrored about the x axis fall on the top's
+# M6 tracks.
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 137.573 137.568
+export CORE_AREA = 1.08 1.08 136.493 136.488
 export FOOTPRINT_TCL = flow/egs_partition/floorplan.tcl
 export PDN_TCL = flow/egs_partition/pdn.tcl
 export POST_PDN_TCL = flow/egs_partition/supply_pins.tcl

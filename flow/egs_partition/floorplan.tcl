@@ -54,7 +54,7 @@ foreach name $memories {
 set pin_groups {
   {clk_core}
   {sum_i* sum_q*}
-  {seg_slope_valid seg_first seg_boundary seg_slope*}
+  {seg_slope_valid seg_first seg_fraction seg_boundary seg_slope*}
   {chirp_start chirp_index* chirp_enable*}
   {table_valid table_write table_target* table_address* table_wdata* table_ready table_error table_rdata*}
   {rst_n}
@@ -102,17 +102,26 @@ if {$x < ([$core xMin] + [$core xMax]) / 2} {
   error "the pin group runs past the middle of the south edge"
 }
 
-# M6 RESERVE
-# Every third M6 track (y = 0.016 + 0.192 k) belongs to the top. The partition's M6 grid keeps only the
-# other two tracks of each group of three, and a blockage of exactly one wire width on each reserved
-# track keeps the router, wrong-way jogs included, off it.
+# M6 BANDS
+# The top routes over the partition on one band of M6 tracks in each strap period. A blockage over
+# each band keeps the router, wrong-way jogs included, off it.
+source flow/egs_partition/m6_plan.tcl
 set m6 [$tech findLayer M6]
-odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch 0.192
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.144 -y_pitch 0.192
-
+set track_pitch [expr {round($m6_track_pitch * $dbu)}]
+set track_offset [expr {round($m6_track_offset * $dbu)}]
 set half_width [expr {round(0.016 * $dbu)}]
-set reserve_pitch [expr {round(0.192 * $dbu)}]
-for {set track $half_width} {$track < [$die yMax]} {incr track $reserve_pitch} {
-  odb::dbObstruction_create $block $m6 [$die xMin] [expr {$track - $half_width}] [$die xMax] [expr {$track + $half_width}]
+set last_track [expr {([$die yMax] - $half_width - $track_offset) / $track_pitch}]
+
+set bands 0
+for {set first [expr {$m6_first_track + $m6_band_first - $m6_period}]} {$first <= $last_track} {incr first $m6_period} {
+  set bottom_track [expr {max($first, 0)}]
+  set top_track [expr {min($first + $m6_band_last - $m6_band_first, $last_track)}]
+  if {$bottom_track > $top_track} {
+    continue
+  }
+  set bottom [expr {$track_offset + $bottom_track * $track_pitch - $half_width}]
+  set top [expr {$track_offset + $top_track * $track_pitch + $half_width}]
+  odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
+  incr bands
 }
+puts "Partition: $bands M6 bands for the top"

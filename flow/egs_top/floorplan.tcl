@@ -20,8 +20,9 @@ proc snap {value residue pitch direction} {
 # PARTITIONS
 # Partitions 0 and 1 stand above the spine with their pins south, 2 and 3 below it with their pins
 # north, and mirroring puts every pin group at the die centre. Each copy is moved by less than a track
-# group so that its M5 pin tracks fall on the top's M5 tracks, and its reserved M6 tracks on one and the
-# same third of the top's M6 tracks (y = 0.016 + 0.192 k) in all four copies.
+# pitch so that its M5 pin tracks fall on the top's M5 tracks, and the M6 tracks of its bands on the
+# top's M6 tracks (y = 0.016 + 0.064 k) in all four copies. With the partition 0.032 + 0.064 k um high,
+# every copy's origin then lies on the 0.064 um pitch.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "egs_partition"} {
@@ -37,11 +38,11 @@ set width [$master getWidth]
 set height [$master getHeight]
 set m5_pitch [expr {round(0.048 * $dbu)}]
 set m5_offset [expr {round(0.012 * $dbu)}]
-set m6_group [expr {round(0.192 * $dbu)}]
+set m6_pitch [expr {round(0.064 * $dbu)}]
 set m6_offset [expr {round(0.016 * $dbu)}]
 
-# Local M5 track x maps to x0 + x (R0, MX) or x0 + width - x (MY, R180), and the local reserved M6
-# track y to y0 + y (R0, MY) or y0 + height - y (MX, R180).
+# Local M5 track x maps to x0 + x (R0, MX) or x0 + width - x (MY, R180), and the local M6 track y to
+# y0 + y (R0, MY) or y0 + height - y (MX, R180).
 set west [$core xMin]
 set east [expr {[$core xMax] - $width}]
 set north [expr {[$core yMax] - $height}]
@@ -52,10 +53,10 @@ set straight_y 0
 set mirrored_y [expr {2 * $m6_offset - $height}]
 
 set places [list \
-  [list R0   [snap $west $straight_x $m5_pitch 1]  [snap $north $straight_y $m6_group -1]] \
-  [list MY   [snap $east $mirrored_x $m5_pitch -1] [snap $north $straight_y $m6_group -1]] \
-  [list MX   [snap $west $straight_x $m5_pitch 1]  [snap $south $mirrored_y $m6_group 1]] \
-  [list R180 [snap $east $mirrored_x $m5_pitch -1] [snap $south $mirrored_y $m6_group 1]]]
+  [list R0   [snap $west $straight_x $m5_pitch 1]  [snap $north $straight_y $m6_pitch -1]] \
+  [list MY   [snap $east $mirrored_x $m5_pitch -1] [snap $north $straight_y $m6_pitch -1]] \
+  [list MX   [snap $west $straight_x $m5_pitch 1]  [snap $south $mirrored_y $m6_pitch 1]] \
+  [list R180 [snap $east $mirrored_x $m5_pitch -1] [snap $south $mirrored_y $m6_pitch 1]]]
 
 foreach name $partitions place $places {
   lassign $place orientation x y

@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # trajectory memory was 1.41% of VDD, most of it along the single-track M6 pins; with the points of
 # the 7.2 um pitch as feeds, the same layout's drop was 0.92% (VSS 0.69%).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 7.2 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 and M9 straps repeat every 10.8 um. At 21.6 um (run 10) the M7 and M8 runs between crossings held
+# about 8 mV of the top's drop, and halving both pitches quarters the drop along each run.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +36,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions' supply pins are single-track M6 wires, joined by the M7 straps that cross them.
+# The partitions' supply pins are 0.544 um M6 straps, joined by the M7 straps that cross them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells egs_partition
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 

@@ -11,36 +11,57 @@ if {$view == "lef"} {
   set m6 [[ord::get_db_tech] findLayer M6]
   write_abstract_lef -bloat_occupied_layers $output
 
-  # The bloated abstract covers all of M6, but the top routes on the reserved M6 tracks over the
-  # partition, which are the ones under the partition's own M6 blockages. M6 is obstructed on each of
-  # the other tracks instead, one wire wide, except where a supply pin already stands.
-  set reserved_tracks {}
+  # The bloated abstract covers all of M6, but the top routes on the M6 bands over the partition,
+  # which lie under the partition's own M6 blockages. M6 is obstructed on each of the other tracks
+  # instead, one wire wide, except where a supply pin already covers the track.
+  set half_width [expr {[$m6 getWidth] / 2}]
+  set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] == $m6} {
-      lappend reserved_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend bands [list [$box yMin] [$box yMax]]
     }
   }
-  if {[llength $reserved_tracks] == 0} {
-    error "the partition reserves no M6 track for the top"
+  if {[llength $bands] == 0} {
+    error "the partition keeps no M6 band for the top"
   }
 
-  set supply_tracks {}
+  set pins {}
   foreach net_name {VDD VSS} {
     foreach pin [[$block findBTerm $net_name] getBPins] {
       foreach box [$pin getBoxes] {
         if {[$box getTechLayer] == $m6} {
-          lappend supply_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend pins [list [$box yMin] [$box yMax]]
         }
       }
     }
   }
-  set half_width [expr {[$m6 getWidth] / 2}]
+
+  set band_tracks 0
+  set pin_tracks 0
   set obstructions {}
   foreach y [[$block findTrackGrid $m6] getGridY] {
-    if {[lsearch -exact $supply_tracks $y] < 0 && [lsearch -exact $reserved_tracks $y] < 0} {
+    set bottom [expr {$y - $half_width}]
+    set top [expr {$y + $half_width}]
+    set in_band 0
+    foreach band $bands {
+      if {$bottom >= [lindex $band 0] && $top <= [lindex $band 1]} {
+        set in_band 1
+      }
+    }
+    set under_pin 0
+    foreach pin $pins {
+      if {$bottom >= [lindex $pin 0] && $top <= [lindex $pin 1]} {
+        set under_pin 1
+      }
+    }
+    if {$in_band} {
+      incr band_tracks
+    } elseif {$under_pin} {
+      incr pin_tracks
+    } else {
       lappend obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
-        [expr {($y - $half_width) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {($y + $half_width) / double($dbu)}]]
+        [expr {$bottom / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$top / double($dbu)}]]
     }
   }
 
@@ -70,8 +91,8 @@ if {$view == "lef"} {
   set file [open $output w]
   puts -nonewline $file [join $text "\n"]
   close $file
-  puts "Partition abstract: [llength $obstructions] M6 tracks obstructed, [llength $reserved_tracks] reserved for the top,\
-    [llength $supply_tracks] left to the supply pins"
+  puts "Partition abstract: [llength $obstructions] M6 tracks obstructed, $band_tracks in the top's bands,\
+    $pin_tracks under the supply pins"
   exit
 }
 
