@@ -120,9 +120,10 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        alternates by S x tau x 0.5 sample between chirps, a false target at
        half the chirp rate.
      - serious
-     - Open. The fractional start from the tracker is not used yet.
-     - ``model/test_fractional_start.py`` (expected to fail, listed in
-       ``signoff/pending``)
+     - The top measures the fraction from the estimates around the marked
+       start and broadcasts the first slope times it, and each target adds
+       that times its delay to the phase once (DR-20 to DR-22).
+     - ``model/test_fractional_start.py``; bench run ``fraction``
    * - DR-14
      - Valid bits alone cannot mark a ramp's tail. After long ramps, a shorter
        ramp reads a stale valid slope from an older ramp in its tail.

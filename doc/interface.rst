@@ -233,6 +233,12 @@ Collisions
        returns the entry as it is when it is read
    * - sequencer and tracker reading the front buffer in one cycle
      - the sequencer goes first and the tracker reads in the next free cycle
+   * - fraction slope and a boundary or first-segment slope on the broadcast
+       in one cycle
+     - the fraction slope goes at its fixed cycle. The boundary slope goes
+       one cycle later and the first-segment slope in the next free cycle
+   * - offset job and a segment or chirp job in a target in one cycle
+     - the offset job goes first, and the others wait for it
    * - ``TARGET_ENABLE`` write in mid-chirp
      - the new enables apply from the next chirp start. A target that is
        cleared plays to the end of its chirp and then adds zero. A target
@@ -279,16 +285,21 @@ faces the spine.
    * - ``seg_slope``
      - in
      - 32
-     - broadcast slope, valid with ``seg_slope_valid``
+     - broadcast slope or fraction slope, valid with ``seg_slope_valid``
    * - ``seg_slope_valid``
      - in
      - 1
-     - ``seg_slope`` is for the next boundary, or with ``seg_first`` for the
-       next chirp's first segment
+     - ``seg_slope`` is for the next boundary, with ``seg_first`` for the
+       next chirp's first segment, or with ``seg_fraction`` the running
+       chirp's fraction slope
    * - ``seg_first``
      - in
      - 1
      - qualifies ``seg_slope_valid``
+   * - ``seg_fraction``
+     - in
+     - 1
+     - qualifies ``seg_slope_valid``. Never high with ``seg_first``
    * - ``seg_boundary``
      - in
      - 1
@@ -357,3 +368,9 @@ accumulator sample ``t + PARTITION_SWITCH_LATENCY``. The tone of accumulator
 sample ``s`` is at ``sum_i`` and ``sum_q`` in cycle
 ``s + PARTITION_TONE_LATENCY``. A slope broadcast must reach the pins at least
 16 cycles before its boundary strobe. There is one table request at a time.
+
+The fraction slope of each chirp reaches the pins 14 cycles after its
+``chirp_start``, in a cycle that carries no other slope. Every target starts
+its offset job in the next cycle, whatever its enable, and an active target
+adds the offset at accumulator sample ``t + 6`` for a fraction slope at the
+pins in cycle ``t``, which is ``s0 + FRACTION_LATENCY``.

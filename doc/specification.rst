@@ -107,7 +107,11 @@ angle ``z`` whose LSB is 2^-20 cycle:
 - the fine frequency ``f[n]`` is ``z`` after all fourteen iterations, bits
   19:4 (16 bits, LSB 2^-16 cycle per sample);
 - the coarse frequency ``fc[n]`` is ``z`` after iterations 0 to 3, bits 19:12
-  (8 bits, LSB 2^-8 cycle per sample).
+  (8 bits, LSB 2^-8 cycle per sample);
+- the early frequency ``e[n]`` is ``z`` after iterations 0 to 9
+  (``FRACTION_ITERATIONS``), bits 19:4, in the format of ``f[n]``. Its
+  error is at most about 3.3e-4 cycle per sample (22 LSB), and it is ready
+  four cycles before ``f[n]``.
 
 Ramp detection
 ~~~~~~~~~~~~~~
@@ -228,6 +232,9 @@ holds. A chirp start sets it to 0. Once the tracker has written a valid
 therefore starts the next chirp on Doppler alone, as does the first chirp
 after reset.
 
+After each chirp start the sequencer also broadcasts that chirp's fraction
+slope with ``seg_fraction`` (see `Fractional ramp start`_).
+
 For boundaries ``j = 1`` to ``min(count(F), 256) - 1`` the sequencer reads
 ``F[j]`` ahead of the boundary, broadcasts it (0 if ``valid_F[j]`` is low)
 at least 16 cycles before the boundary, and raises ``seg_boundary`` at sample
@@ -286,6 +293,9 @@ therefore plays the entry as it stands in memory when the chirp starts, for
 every write that commits at least 16 cycles before ``chirp_start`` reaches
 the partition. For a later write the order is free.
 
+The same multiplier also forms each chirp's start offset, as a third job
+(see `Fractional ramp start`_).
+
 Accumulators
 ~~~~~~~~~~~~
 
@@ -299,13 +309,99 @@ write that reaches clk_core within 16 cycles of that point the order is free. Fo
 - ``phase[s0] = dphase[s0]``, because the delay term restarts from zero phase
   every chirp;
 - ``phase[s+1] = phase[s] + inc[s]``, where ``inc[s]`` is ``inc_next_chirp``
-  from ``s0`` and ``inc_next_segment`` from each ``b_j``;
+  from ``s0`` and ``inc_next_segment`` from each ``b_j``, and
+  ``phase[s0 + FRACTION_LATENCY]`` also gains the chirp's start offset, which
+  the phase then carries to the end of the chirp;
 - ``dphase[s+1] = dphase[s] + doppler`` of the chirp's entry.
 
 A target that was inactive in the chirp before starts with
 ``dphase[s0] = phase[s0] = 0``. An inactive target's accumulators stop, its
 channel clock is gated, and it adds zero to the sum. Targets are inactive
 after reset and until the first chirp start.
+
+Fractional ramp start
+~~~~~~~~~~~~~~~~~~~~~
+
+The radar's ramp is asynchronous to clk_core, so its true start ``t0`` lies
+between samples, up to two samples before the declared start ``n0``. The
+delay term of every target must run from ``t0``. If it ran from ``n0``, a ramp
+period that is not a whole number of samples would make the echo's phase
+change between chirps, and a period of 90,000.5 samples would show as a false
+target at half the chirp rate. Each chirp therefore measures ``n0 - t0`` from
+the early estimates around its start and adds the delay term's phase over
+that time, the start offset, to every target's phase.
+
+With ``e`` the early estimates of samples ``n0 - 2`` to ``n0 + 1``:
+
+- ``N = 2 e[n0-2] - e[n0-1] - e[n0]`` (18 bits) and
+  ``D = e[n0-2] - e[n0+1]`` (17 bits), plain differences without wrap, as
+  for the detector's fall;
+- the start fraction is ``frac = min(floor(256 N / D), 511)``, unsigned
+  Q1.8 (9 bits, 0 to 511/256 samples);
+- ``frac = 0`` when ``N < 0``, when ``D <= 0``, or when ``ev`` is low for any
+  of the four samples.
+
+Each estimate is the mean frequency over its sample interval, so
+``p[k] = (e[n0-2] - e[k]) / D`` is the part of interval ``k`` that lies after
+``t0``. A start declared on time has ``t0`` in the interval of ``n0``, so
+``p[n0-1] = 0`` and ``n0 - t0 = p[n0]``. A start whose spanning sample does
+not fall by more than the threshold is declared one sample late, with ``t0``
+in the interval of ``n0 - 1``, so ``p[n0] = 1`` and ``n0 - t0 = 1 + p[n0-1]``. Both
+give ``n0 - t0 = p[n0-1] + p[n0] = N / D``. The ramp's own slope over the four
+samples is neglected. On the bench's steep ramps the fraction stays within
+1.5/256 sample of the true start.
+
+From the fraction:
+
+- the fraction slope is ``P = round(S_first x frac / 2^8)``, saturated to 32
+  bits, in the slope's format, where ``S_first`` is the first-segment slope
+  of the chirp, the value that gives its ``inc_next_chirp`` (0 when none was
+  broadcast). The top keeps a copy of that slope, which it sets and clears
+  as the partitions do;
+- each target forms ``offset = round(P x delay / 2^12)``, modular in 32
+  bits, with the delay of the chirp's entry, whether it is active or not;
+- an active target adds the offset once, at ``phase[s0 + FRACTION_LATENCY]``.
+  The Doppler accumulator does not take it, so the next chirp starts from
+  ``dphase`` without it. An inactive target ignores it.
+
+The steps run at fixed cycles, counted from ``n0`` at the rx pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - ``e[n0+1]`` reaches the detector, ``N`` and ``D`` are formed
+     - 16
+   * - restoring division, two quotient bits per cycle
+     - 17 to 21
+   * - ``P``, carry-save rows and then the carry-propagate add
+     - 22 and 23
+   * - ``P`` at the partition pins with ``seg_fraction``
+     - 25 (``chirp_start`` + 14)
+   * - the offset job launches in every target
+     - 26
+   * - first accumulator sample with the offset
+     - 31 (``n0 + SWITCH_LATENCY + FRACTION_LATENCY``)
+
+``P`` has the broadcast bus in its cycle. A boundary slope that the profile
+returns in that cycle goes out one cycle later, which happens to the first
+boundary slope of every chirp, and it still reaches the partitions 17 cycles
+before its boundary. A first-segment slope waits for a free cycle, as it
+does for boundary slopes. In a target the offset job launches in the cycle
+its slope arrives, and a segment or chirp job due in that cycle waits one
+cycle. The job adds the running increment in place of Doppler, so its result
+is the increment plus the offset. The accumulator adds that value for one
+sample and then the increment again, so its loop stays one register add.
+
+We take the fraction of every chirp from its own start, after detection,
+and do not predict it from the tracked period. One path then serves the
+first chirp after reset, the first after a change of ramp period and every
+other chirp alike, there is no lock state to get wrong or to verify, and the
+offset still lands within the 32-cycle switch budget. The first chirp after
+reset has ``S_first = 0`` and so no offset.
+
+For a ramp shorter than 32 samples the outcome of the offset is free.
 
 Sine and cosine
 ~~~~~~~~~~~~~~~
@@ -376,7 +472,10 @@ Latency
      - ``RX_TO_TX_LATENCY``
    * - first sample of a new ramp to every target on its new increment
      - at most 32 cycles
-     - ``SWITCH_LATENCY``
+     - ``SWITCH_LATENCY`` (14)
+   * - the same, with the start offset
+     - at most 32 cycles
+     - ``SWITCH_LATENCY + FRACTION_LATENCY`` (31)
    * - phase accumulator with increment load
      - 1 cycle
      - 1
@@ -386,12 +485,16 @@ from there. ``SWITCH_LATENCY`` is the top's part (rx pin to ``chirp_start``
 at the partition pins, ``TOP_SWITCH_LATENCY``) plus the partition's part
 (pin to first accumulator sample, ``PARTITION_SWITCH_LATENCY``). The same
 latency applies to segment boundaries, so ``s0 = n0 + SWITCH_LATENCY`` and
-``b_j = s0 + jN``.
+``b_j = s0 + jN``. ``FRACTION_LATENCY`` (17) counts from ``s0`` to the first
+accumulator sample with the start offset.
 
-The ramp figure is counted in tx samples: the number of tx samples, from the
-one that carries the first rx sample of the new ramp, before the first that
-carries every target's new increment. Because the sample path is delayed to
-meet the tone, it equals ``SWITCH_LATENCY``.
+The ramp figure is the number of tx samples from the one that carries rx
+sample ``n0`` to the first that carries every target's start offset, which
+is the last step of the switch. Because the sample path is delayed to meet
+the tone, it equals ``SWITCH_LATENCY + FRACTION_LATENCY``. The bench finds it
+where tx first departs from the model's stream without that chirp's offset.
+When a start is declared one sample late, the ramp's first sample is
+``n0 - 1``, and the latency from it is 32 cycles.
 
 ``RX_TO_TX_LATENCY`` is ``PARTITION_TONE_LATENCY`` (accumulator to the
 partition's sum pins) plus ``TOP_TONE_LATENCY`` (partition pins to tx pins).
@@ -665,20 +768,35 @@ bit-exactly in every cycle. The partitions are tested where they stand.
        in turn, a ramp with no complete segment, held slopes
    * - ``gaps``
      - ``rx_valid`` gaps in segments, across boundaries and at a ramp start
-   * - ``core_reset``, ``bus_reset`` (also with ``scan_mode`` high)
+   * - ``core_reset``, ``bus_reset``
      - each reset alone in mid-traffic and during accesses after odd and
        even access counts, and accesses in the first cycle after each reset
    * - ``ahb``
      - every ERROR case, wait states, reset values, status registers,
        profile read-back in traffic
    * - ``chirp_wrap``
-     - the chirp index wrapping past entry 255, saturated slopes
+     - the chirp index wrapping past entry 255, saturated slopes and
+       fraction slopes
+   * - ``fraction`` (with ``scan_mode`` high)
+     - ramps of 1100.25, 1100.75, 1100.5 and 1100.0 samples with 32-sample
+       segments, the first chirps after power-on, after ``rst_core_n`` and
+       after a change of period, starts declared on time and late with the
+       spanning fall one coarse step either side of the threshold, the
+       chirp-to-chirp phase of a stationary target against the true starts,
+       targets enabled after the first-segment broadcast, fractions of 0 and
+       511 from an invalid estimate and from phase steps, a fraction slope
+       saturated at -2^31, a Doppler-only target held at a rounding step of
+       the cosine correction, ``hresetn`` alone and during a write
+
+The ``fraction`` run holds ``scan_mode`` high, so its resets also pass the
+bypassed reset synchronizers.
 
 Outside the bench: ``model/test_spurs.py`` (spur level),
 ``model/test_model.py`` (arithmetic against hand-worked cases),
-``model/test_fractional_start.py`` (the open fractional-start case, an
-expected failure), and ``tests/fourstate/run.sh`` (no unknown control output
-after reset, in Icarus). Gate-level runs, the scan shift simulation and flat
+``model/test_fractional_start.py`` (the start fraction against the true
+start, and the chirp-to-chirp echo phase at a period of 90,000.5 samples),
+and ``tests/fourstate/run.sh`` (no unknown control output after reset, in
+Icarus). Gate-level runs, the scan shift simulation and flat
 timing across the hierarchy come with the routed netlists.
 
 Cell counts
@@ -743,13 +861,3 @@ RTL freeze
 The RTL is frozen at commit f0b6e32, from which both levels were routed and
 signed off in run 7. A later change to ``rtl/`` needs a reason from a report,
 a review finding or a failing test, and its commit names that reason.
-
-Open items
-----------
-
-- The ramp is asynchronous to clk_core, and the phase restarts on a whole
-  sample. With a ramp period that is not a whole number of samples, the delay
-  term's phase at the true start differs between chirps by up to
-  ``S x tau`` times one sample, which the radar reads as a weak second target
-  at half the chirp rate. Using the tracker's fractional start prediction is
-  not built yet, and ``model/test_fractional_start.py`` shows the effect.

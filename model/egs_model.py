@@ -32,6 +32,7 @@ HALF_CYCLE = 1 << 19
 CORDIC_ANGLES = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20)
 CORDIC_WIDTH = 26
 COARSE_ITERATIONS = 4
+FRACTION_LIMIT = 511
 SLOPE_SCALE = {5: 98400, 6: 98328, 7: 98310, 8: 98306, 9: 98304, 10: 98304}
 CORRECTION_SCALE = 6434
 DWELL_LIMIT = (1 << 20) - 1
@@ -59,6 +60,9 @@ def read_package(path=PACKAGE_FILE):
         expression = re.sub(r"\$clog2\s*\(", "clog2(", expression)
         values[name] = int(eval(expression, {"__builtins__": {}, "clog2": lambda v: (int(v) - 1).bit_length()}, dict(values)))
     return values
+
+
+FRACTION_ITERATIONS = read_package()["FRACTION_ITERATIONS"]
 
 
 def read_table(path=TABLE_FILE):
@@ -102,7 +106,7 @@ def products(i, q, valid):
 
 
 def cordic(real, imaginary):
-    """Fine frequency f (16 bits) and coarse frequency fc (8 bits), both signed."""
+    """Fine frequency f (16 bits), coarse frequency fc (8 bits) and early frequency e (16 bits), all signed."""
     real = np.asarray(real, dtype=np.int64)
     imaginary = np.asarray(imaginary, dtype=np.int64)
     negate = real < 0
@@ -110,6 +114,7 @@ def cordic(real, imaginary):
     y = signed(np.where(negate, -imaginary, imaginary), CORDIC_WIDTH)
     z = np.where(negate, HALF_CYCLE, 0).astype(np.int64)
     coarse = None
+    early = None
     for index, angle in enumerate(CORDIC_ANGLES):
         up = y >= 0
         x_next = np.where(up, x + (y >> index), x - (y >> index))
@@ -119,8 +124,30 @@ def cordic(real, imaginary):
         y = signed(y_next, CORDIC_WIDTH)
         if index == COARSE_ITERATIONS - 1:
             coarse = signed(z >> 12, 8)
+        if index == FRACTION_ITERATIONS - 1:
+            early = signed(z >> 4, 16)
     fine = signed(z >> 4, 16)
-    return fine, coarse
+    return fine, coarse, early
+
+
+# START FRACTION
+
+def start_fraction(early, valid, start):
+    """Q1.8 fraction of a sample by which the true ramp start precedes the declared start sample."""
+    if start < 2 or start + 1 >= len(early) or not all(valid[start - 2:start + 2]):
+        return 0
+    before, straddle, marked, after = (int(value) for value in early[start - 2:start + 2])
+    numerator = 2 * before - straddle - marked
+    denominator = before - after
+    if numerator < 0 or denominator <= 0:
+        return 0
+    return min((numerator << 8) // denominator, FRACTION_LIMIT)
+
+
+def fraction_slope(first_slope, fraction):
+    """First slope times the fraction, rounded by 8 bits and saturated to the slope format."""
+    value = round_shift(int(first_slope) * int(fraction), 8)
+    return max(-(1 << 31), min((1 << 31) - 1, value))
 
 
 # SLOPE FIT AND SMOOTHING
@@ -233,7 +260,7 @@ class EgsModel:
         if name == "smooth_shift" and not 0 <= value <= 7:
             raise ValueError("smooth_shift must be 0 to 7")
 
-    def run(self, rx_i, rx_q, rx_valid, events=None):
+    def run(self, rx_i, rx_q, rx_valid, events=None, without_offset=()):
         """Run from reset over the given samples.
 
         events: list of (sample_index, kind, args...) in force from that sample (cycle) on:
@@ -243,12 +270,15 @@ class EgsModel:
         segment fields as they stand at its first sample. Writes within 16 cycles before those
         cycles have a free order in the design and are listed in result["warnings"].
 
+        without_offset lists chirps whose start offset is left out, as a reference for the
+        latency figure.
+
         Returns a dict of numpy arrays indexed by sample s and of per-chirp lists:
           tx_i, tx_q, tx_valid: the tx sample carrying rx sample s;
           combined_cosine, combined_sine: C and S at the mixer;
           partition_cosine, partition_sine: [partition, s] sum_i and sum_q;
           phase, dphase, scaled_cosine, scaled_sine: [target, s], zero where inactive;
-          active: [target, s]; real, imaginary, estimate_valid, frequency, coarse;
+          active: [target, s]; real, imaginary, estimate_valid, frequency, coarse, early;
           starts: ramp starts n0; chirps: one dict per chirp (see _chirp_plan);
           profiles: one dict per ramp, the back buffer it filled; buffers: the two buffers at
           the end; status: the read-only registers at the end; warnings: free-order writes.
@@ -261,12 +291,17 @@ class EgsModel:
         warnings = []
 
         real, imaginary, estimate_valid = products(rx_i, rx_q, rx_valid)
-        frequency, coarse = cordic(real, imaginary)
+        frequency, coarse, early = cordic(real, imaginary)
 
         timeline = self._register_timeline(events, count)
         starts = self._detect(estimate_valid, coarse, timeline, count)
         ramps = self._track(starts, frequency, estimate_valid, timeline, count, warnings)
         chirps = self._chirp_plan(starts, ramps, events, count, warnings)
+        for plan in chirps:
+            plan["fraction"] = start_fraction(early, estimate_valid, plan["start"])
+            plan["fraction_slope"] = fraction_slope(plan["schedule"][0][1], plan["fraction"])
+            if plan["chirp"] in without_offset:
+                plan["fraction_slope"] = 0
 
         oscillators = self._oscillate(chirps, count)
         combined_cosine = oscillators["partition_cosine"].sum(axis=0)
@@ -284,6 +319,7 @@ class EgsModel:
             "estimate_valid": estimate_valid,
             "frequency": frequency,
             "coarse": coarse,
+            "early": early,
             "starts": starts,
             "chirps": chirps,
             "profiles": ramps["profiles"],
@@ -390,7 +426,7 @@ class EgsModel:
         Keys: chirp, start (n0), first_sample (s0), end_sample (the next s0), chirp_index,
         enable and entries (doppler, delay, rcs) per target, front (the profile it plays, None
         for the first chirp) and schedule, a list of (accumulator sample, slope) for the first
-        segment and each boundary.
+        segment and each boundary. run() adds fraction (f, Q1.8) and fraction_slope (P).
         """
         switch = self.latency["SWITCH_LATENCY"]
         arrival = self.latency["TOP_SWITCH_LATENCY"]
@@ -495,6 +531,10 @@ class EgsModel:
                 increments = values[np.searchsorted(boundaries, steps, side="right") - 1]
                 dphase[target, first:stop] = (doppler_phase + steps * doppler) & PHASE_MASK
                 phase[target, first:stop] = (doppler_phase + np.concatenate(([0], np.cumsum(increments[:-1])))) & PHASE_MASK
+                offset_sample = first + self.latency["FRACTION_LATENCY"]
+                if offset_sample < stop:
+                    offset = increment(plan["fraction_slope"], delay, 0)
+                    phase[target, offset_sample:stop] = (phase[target, offset_sample:stop] + offset) & PHASE_MASK
                 active[target, first:stop] = True
                 rcs[target, first:stop] = amplitude
                 doppler_phase = (doppler_phase + (end - first) * doppler) & PHASE_MASK

@@ -18,6 +18,7 @@ PACKAGE = egs_model.read_package()
 RX_TO_TX = PACKAGE["RX_TO_TX_LATENCY"]
 SWITCH = PACKAGE["SWITCH_LATENCY"]
 ARRIVAL = PACKAGE["TOP_SWITCH_LATENCY"]
+FRACTION_LATENCY = PACKAGE["FRACTION_LATENCY"]
 TARGETS = PACKAGE["TARGETS"]
 
 # REGISTER MAP
@@ -448,11 +449,12 @@ class Case:
         expected = self.expected_words()
         alternate = self.window[1] if self.window else []
         info = [self.samples, len(self.operations), len(self.tones), self.window[0] if self.window else 0xFFFFFFFF,
-                len(alternate), 1 if self.figures else 0, SWITCH, RX_TO_TX, ARRIVAL]
+                len(alternate), 1 if self.figures else 0, SWITCH, RX_TO_TX, ARRIVAL, FRACTION_LATENCY]
         info += [0] * (16 - len(info))
         write_words(folder / "info.hex", info, 8, [f"// case {self.name}: {self.text}",
                                                   "// samples, operations, tone checks, window start, window length, figures,",
-                                                  "// and the latencies of the package it was made for: switch, rx to tx, top switch"])
+                                                  "// and the latencies of the package it was made for: switch, rx to tx, top switch,",
+                                                  "// fraction"])
         write_words(folder / "stimulus.hex", stimulus, 7, ["// rx_valid, rx_q, rx_i of each sample"])
         write_words(folder / "expected.hex", expected, 8, ["// don't care, tx_valid, tx_q, tx_i of the tx sample carrying each rx sample"])
         lines = [HEADER, "// start, deadline, code, address, data, mask, alternate, parameter"]
@@ -543,25 +545,26 @@ def workload():
     case.figures = True
     case.run_model()
 
-    # ramp start window, against the stream in which that start is not detected
+    # Ramp start window, against the stream in which that chirp's start offset is left out. The
+    # offset is the last step of the switch, so the first difference is the switch latency.
     epoch = case.epochs[0]
-    start = epoch.starts()[6]
+    chirp = 6
+    start = epoch.starts()[chirp]
     model = egs_model.EgsModel(epoch.config)
     for target, entries in table.items():
         for entry, doppler, delay, rcs in entries:
             model.load_entry(target, entry, doppler, delay, rcs)
     end = start + WINDOW + 200
-    events = [(start - 300, "config", "detect_threshold", 255), (start + 100, "config", "detect_threshold", 0x40)]
-    missed = model.run(case.rx_i[:end], case.rx_q[:end], case.rx_valid[:end], events)
+    missed = model.run(case.rx_i[:end], case.rx_q[:end], case.rx_valid[:end], without_offset=(chirp,))
     normal = epoch.result
     alternate = (missed["tx_valid"].astype(np.int64) << 28) | ((missed["tx_q"] & 0x3FFF) << 14) | (missed["tx_i"] & 0x3FFF)
     reference = (normal["tx_valid"].astype(np.int64) << 28) | ((normal["tx_q"] & 0x3FFF) << 14) | (normal["tx_i"] & 0x3FFF)
     if (alternate[:start] != reference[:start]).any():
-        raise ValueError("workload: the stream without the ramp start differs before it")
+        raise ValueError("workload: the stream without the start offset differs before the ramp start")
     differs = np.flatnonzero(alternate[start:start + WINDOW] != reference[start:start + WINDOW])
-    if not len(differs):
-        raise ValueError("workload: the ramp start changes nothing within the window")
-    print(f"workload: model switches {differs[0]} samples after the ramp start at {start}")
+    if not len(differs) or differs[0] != SWITCH + FRACTION_LATENCY:
+        raise ValueError(f"workload: the start offset first changes tx at {differs[:1]}, not {SWITCH + FRACTION_LATENCY}")
+    print(f"workload: model adds the start offset {differs[0]} samples after the ramp start at {start}")
     case.window = (start, alternate[start:start + WINDOW])
     return case
 
@@ -598,15 +601,15 @@ def phase():
     # Doppler alone in chirp 0
     case.tone_frequency(first[0] + 2, first[1] - first[0] - 4, signed32(entry[0][0]) / 2 ** 32, 1e-4)
 
-    # first segment of each chirp against the increment the model forms from B[0], and a later
-    # segment against the radar's slope times the delay
+    # first segment of each chirp, up to its start offset, against the increment the model forms
+    # from B[0], and a later segment against the radar's slope times the delay
     plans = case.epochs[0].result["chirps"]
     for chirp in (1, 2, 3, 5, 6, 7, 8):
         target = 9 if chirp < 5 else 5
         first_slope = plans[chirp]["schedule"][0][1]
         doppler, delay, _ = plans[chirp]["entries"][target]
         expected = signed32(egs_model.increment(first_slope, delay, doppler)) / 2 ** 32
-        case.tone_frequency(first[chirp] + 1, length - 1, expected, 1e-4)
+        case.tone_frequency(first[chirp] + 1, FRACTION_LATENCY - 1, expected, 1e-4)
         doppler, delay, _ = entry[chirp]
         expected = slope * delay / 16 + signed32(doppler) / 2 ** 32
         case.tone_frequency(first[chirp] + 5 * length + 1, length - 1, expected, 0.02 * abs(slope * delay / 16) + 2e-4)
@@ -1206,8 +1209,192 @@ def chirp_wrap():
     return case
 
 
+def fraction():
+    case = Case("fraction", 22, "steep ramps of 1100.25 and 1100.75 samples from power-on and of 1100.5 and 1100.0 "
+                                "after rst_core_n, starts declared on time and one sample late, targets enabled "
+                                "after the first-slope broadcast, hresetn alone and during a write, starts whose "
+                                "fraction is 0 or limited")
+    low, high = -0.30, 0.33
+    fall = high - low
+    threshold = RESET_VALUES[DETECT]
+
+    # Each run of ramps starts on a chosen fraction of a sample. The coarse estimate moves in
+    # steps of about 10 LSB on these ramps. When 0.42 of the spanning sample lies after the true
+    # start, its fall equals the threshold and the start is declared late. At 0.475 the fall is
+    # one step above, and the start is declared on time.
+    spans = [1100.25] * 5 + [1100.695] + [1100.75] * 4 + [1100.75] + [1100.5] * 5 + [1100.4] + [1100.0] * 4
+    spans += [2600.0] * 2 + [1100.0] * 3
+    starts = [-400.42]
+    for span in spans:
+        starts.append(starts[-1] + span)
+    length = int(starts[-1]) + 500
+    starts.append(starts[-1] + 1100.0)
+    case.stream(length, starts, [low] * (len(starts) - 1), [high] * (len(starts) - 1))
+    case.silence(0, 32)
+
+    # The estimate after the start sample of ramp 19 is invalid. Phase steps in the two long
+    # ramps make false starts whose estimates give D <= 0, N >= 2 D and N < 0. The first
+    # leaves a steep negative slope in its first fit window, which SEGMENT.smooth = 0 writes to
+    # the profile unsmoothed, so the chirp after it saturates its fraction slope at -2^31.
+    spanned = math.floor(starts[19]) + 1
+    case.silence(spanned + 1, spanned + 2)
+    special = {spanned: "invalid"}
+    for ramp, after, steps, kind in ((21, 1300, {0: -0.3}, "D"), (21, 2400, {0: -0.3, 1: -0.32}, "limit"),
+                                     (22, 1300, {-1: 0.3, 0: 0.1}, "N")):
+        glitch = int(starts[ramp]) + after
+        for offset, cycle in steps.items():
+            case.angle[glitch + offset] += 2 * np.pi * cycle
+        case.redraw_noise(glitch - 1, glitch + 2)
+        special[glitch] = kind
+    power_on(case)
+
+    # FROM POWER-ON
+    table = {
+        0: moving_target(20, 150.3, 0.04, 0.2, 1100.5),
+        5: moving_target(20, 420.7, -0.03, 0.1, 1100.5),
+        6: moving_target(20, 233.9, 0.0, 0.25, 1100.5, doppler=0.0),
+        10: moving_target(20, 60.2, 0.02, 0.3, 1100.5, doppler=0.013),
+        15: moving_target(20, 300.0, 0.0, 0.15, 1100.5, doppler=0.0),
+        9: moving_target(20, 180.6, 0.0, 0.5, 1100.5, doppler=0.0),
+        2: moving_target(20, 95.1, 0.05, 0.2, 1100.5),
+        13: moving_target(20, 511.4, -0.05, 0.12, 1100.5),
+    }
+    load_targets(case, table)
+
+    # Target 1 plays Doppler alone in chirps 0 and 1. Chirp 0 takes its phase to residue 629 of
+    # table address 61, where the cosine correction's sum lies 29 LSB above a rounding step, and
+    # in chirp 1 the phase stays there for about 256 samples, so that a lost low bit of the
+    # correction changes tx.
+    detected = egs_model.EgsModel().run(case.rx_i, case.rx_q, case.rx_valid)["starts"]
+    corner = 61 << 22 | 629 << 12
+    table[1] = [(0, corner // (detected[1] - detected[0]), 0, 40000), (1, 16, 0, 40000)]
+    load_targets(case, {1: table[1]})
+    first = sum(1 << target for target in (0, 1, 5, 10, 15))
+    case.setup_write(TARGET_ENABLE, first)
+    case.begin_epoch(0, {"target_enable": first})
+    start = predicted_starts(case)
+    mask = first & ~(1 << 1)
+    case.write(start[1] + 300, TARGET_ENABLE, mask, event=("enable", mask), note="target 1 leaves after chirp 1")
+
+    # Target 6 is enabled in chirp 2 after that chirp's first-segment slope has gone out, and
+    # target 10 leaves after chirp 7.
+    mask |= 1 << 6
+    case.write(start[2] + 300, TARGET_ENABLE, mask, event=("enable", mask), note="target 6 from chirp 3")
+    case.read(start[2] + 360, TARGET_ENABLE, mask)
+    mask &= ~(1 << 10)
+    case.write(start[7] + 300, TARGET_ENABLE, mask, event=("enable", mask), note="target 10 leaves after chirp 7")
+
+    # hresetn alone, then in the data phase of a write whose outcome does not change the run
+    at = start[4] + 200
+    case.operation(BUS_RESET, at, note="hresetn alone, bus idle")
+    case.operation(BUS_RELEASE, at + 24, note="hresetn released")
+    case.crossings = 0
+    case.read(at + 24, ID, ID_VALUE, flags=AFTER_RESET, deadline=at + 24 + COMMIT, note="ID in the first cycle after hresetn rises")
+    at = start[5] + 250
+    case.write(at, MIN_DWELL, 1030, flags=BUS_DURING, deadline=at + 80, crossing=False,
+               note="MIN_DWELL with hresetn asserted in its data phase").parameter = 1
+    case.operation(BUS_RELEASE, at + 40, note="hresetn released")
+    case.crossings = 0
+    item = case.operation(READ_EITHER, at + 40, MIN_DWELL, 1024, alternate=1030, flags=AFTER_RESET | WAITS,
+                          deadline=at + 40 + COMMIT, note="MIN_DWELL took the write once or not at all")
+    item.mask = 0xFFFFFFFF
+    case.crossings += 1
+
+    # AFTER RST_CORE_N
+    # Target 9 stands still and plays alone in chirps 0 to 3, and targets 2 and 13 join from chirp 4.
+    reset = start[9] + 300
+    release = reset + 200
+    resume = release + 620
+    case.operation(CORE_RESET, reset, note="rst_core_n asserted")
+    case.crossings = 0
+    case.end_epoch(reset)
+    case.silence(release - 2, resume + 24)
+    case.operation(CORE_RELEASE, release, note="rst_core_n released")
+    case.write(release + 60, MIN_DWELL, 1024, deadline=resume - 1, note="MIN_DWELL as its reset value")
+    alone = 1 << 9
+    case.write(release + 100, TARGET_ENABLE, alone, deadline=resume - 1, note="target 9 alone")
+    case.begin_epoch(resume, {"target_enable": alone})
+    start = predicted_starts(case, resume + 24)
+    everyone = alone | 1 << 2 | 1 << 13
+    case.write(start[3] + 300, TARGET_ENABLE, everyone, event=("enable", everyone), note="targets 2 and 13 from chirp 4")
+    case.read_status(start[4] + 300, STATUS, "after the core reset")
+    at = int(starts[21]) + 400
+    case.write(at, SEGMENT, 0x005, event=("config", "smooth_shift", 0), note="SEGMENT.smooth 0 for the false starts")
+    case.read(at + SPACING, SEGMENT, 0x005)
+    case.run_model()
+
+    chirp_starts = case.chirp_starts()
+    cells = [int(case.epochs[0].result["phase"][1, sample]) >> 12 for sample in range(chirp_starts[1] + SWITCH, chirp_starts[2] + SWITCH)]
+    if cells.count(corner >> 12) < 200:
+        raise ValueError(f"fraction: target 1 holds the correction corner for {cells.count(corner >> 12)} samples")
+
+    # Starts are declared on time and one sample late, both with the spanning sample's coarse
+    # fall within one step of the threshold.
+    marks = []
+    for epoch in case.epochs:
+        coarse = epoch.result["coarse"]
+        for local in epoch.result["starts"]:
+            if epoch.first + local in special and special[epoch.first + local] != "invalid":
+                continue
+            true = max(point for point in case.true_starts if point < epoch.first + local)
+            spanned = math.floor(true) + 1 - epoch.first
+            late = local - spanned
+            if late not in (0, 1):
+                raise ValueError(f"fraction: start {epoch.first + local} is declared {late} samples after the one spanning {true}")
+            marks.append((late, int(coarse[spanned - 1]) - int(coarse[spanned])))
+    if not any(late == 0 and spanned_fall <= threshold + 12 for late, spanned_fall in marks) \
+            or not any(late == 1 and spanned_fall >= threshold - 12 for late, spanned_fall in marks):
+        raise ValueError(f"fraction: no starts declared on time and late next to the threshold: {marks}")
+    print("fraction: coarse falls of the spanning samples, declared late " + " ".join(str(value) for late, value in marks if late)
+          + ", declared on time " + " ".join(str(value) for late, value in marks if not late) + f", threshold {threshold}")
+
+    # Chirp-to-chirp phase of target 9 seven samples after its start offset. The delay term
+    # must run from the true start, so the step follows the true starts and not the declared ones.
+    epoch = case.epochs[1]
+    result = epoch.result
+    delay = table[9][0][2] / 16
+    after = SWITCH + FRACTION_LATENCY + 7
+    tolerance = 0.01
+    for chirp in (1, 2):
+        points = []
+        for index in (chirp, chirp + 1):
+            local = result["starts"][index]
+            true = max(point for point in case.true_starts if point < epoch.first + local)
+            ramp = case.true_starts.index(true)
+            slope = fall / (case.true_starts[ramp + 1] - true)
+            points.append((epoch.first + local + after, slope * delay * (epoch.first + local - true), local + after))
+        expected = points[1][1] - points[0][1]
+        offsets = [egs_model.increment(result["chirps"][index]["fraction_slope"], table[9][index][2], 0) for index in (chirp, chirp + 1)]
+        phases = [int(result["phase"][9, point[2]]) for point in points]
+        model = ((phases[1] - phases[0]) & 0xFFFFFFFF) / 2 ** 32
+        without = ((phases[1] - offsets[1] - phases[0] + offsets[0]) & 0xFFFFFFFF) / 2 ** 32
+        if abs((model - expected + 0.5) % 1 - 0.5) > tolerance / 3 or abs((without - expected + 0.5) % 1 - 0.5) < 3 * tolerance:
+            raise ValueError(f"fraction: chirp {chirp} step {model:.4f} (without offsets {without:.4f}) against {expected:.4f}")
+        case.tone_step(points[0][0], points[1][0], expected, tolerance)
+
+    # the special starts give a fraction of 0 for an invalid estimate, for D <= 0 and for N < 0,
+    # and the limit for N >= 2 D
+    early, valid = result["early"], result["estimate_valid"]
+    seen = {}
+    for plan in result["chirps"]:
+        local = plan["start"]
+        numerator = 2 * int(early[local - 2]) - int(early[local - 1]) - int(early[local])
+        denominator = int(early[local - 2]) - int(early[local + 1])
+        kind = ("invalid" if not valid[local - 2:local + 2].all() else "D" if denominator <= 0
+                else "N" if numerator < 0 else "limit" if numerator >= 2 * denominator else "plain")
+        if kind != "plain":
+            seen[epoch.first + local] = (kind, plan["fraction"])
+    wanted = {at: (kind, egs_model.FRACTION_LIMIT if kind == "limit" else 0) for at, kind in special.items()}
+    if seen != wanted:
+        raise ValueError(f"fraction: special starts {seen}, not {wanted}")
+    limited = [plan for plan in result["chirps"] if plan["fraction"] == egs_model.FRACTION_LIMIT]
+    if [plan["fraction_slope"] for plan in limited] != [-(1 << 31)]:
+        raise ValueError(f"fraction: the limited fraction gives fraction slopes {[plan['fraction_slope'] for plan in limited]}")
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
-                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap)}
+                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction)}
 
 
 def main():

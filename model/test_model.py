@@ -46,12 +46,14 @@ def test_cordic_against_atan2():
     angle[:8] = [0, math.pi / 2, -math.pi / 2, math.pi - 1e-6, -math.pi + 1e-6, math.pi / 4, 3 * math.pi / 4, -3 * math.pi / 4]
     real = np.round(magnitude * np.cos(angle)).astype(np.int64)
     imaginary = np.round(magnitude * np.sin(angle)).astype(np.int64)
-    fine, coarse = egs_model.cordic(real, imaginary)
+    fine, coarse, early = egs_model.cordic(real, imaginary)
     truth = np.arctan2(imaginary, real) / (2 * math.pi)
     fine_error = (fine / 2.0**16 - truth + 0.5) % 1.0 - 0.5
     coarse_error = (coarse / 2.0**8 - truth + 0.5) % 1.0 - 0.5
+    early_error = (early / 2.0**16 - truth + 0.5) % 1.0 - 0.5
     assert np.abs(fine_error).max() <= 3 * 2.0**-16
     assert np.abs(coarse_error).max() <= 6 * 2.0**-8
+    assert np.abs(early_error).max() <= 24 * 2.0**-16
 
 
 def test_products_are_exact_and_gated():
@@ -268,7 +270,12 @@ def test_accumulators_at_chirp_start_and_enable():
     assert active[1, s2] and phase[1, s2] == 0 and dphase[1, s2] == 0
     assert np.all(result["scaled_cosine"][1, :s2] == 0)
     step = (phase[0, s1 + 1:s1 + 64] - phase[0, s1:s1 + 63]) & 0xFFFFFFFF
-    assert np.all(step == egs_model.increment(result["profiles"][0]["slopes"][0], 16 * 40, 1001))
+    first_increment = egs_model.increment(result["profiles"][0]["slopes"][0], 16 * 40, 1001)
+    offset = egs_model.increment(result["chirps"][1]["fraction_slope"], 16 * 40, 0)
+    late = model.latency["FRACTION_LATENCY"] - 1
+    assert offset != 0
+    assert np.all(np.delete(step, late) == first_increment)
+    assert step[late] == (first_increment + offset) & 0xFFFFFFFF
     boundary = s1 + 64
     assert (phase[0, boundary + 1] - phase[0, boundary]) & 0xFFFFFFFF == egs_model.increment(result["profiles"][0]["slopes"][1], 640, 1001)
 

@@ -7,6 +7,7 @@ module egs_partition
   input  logic [SLOPE_WIDTH-1:0]               seg_slope,
   input  logic                                 seg_slope_valid,
   input  logic                                 seg_first,
+  input  logic                                 seg_fraction,
   input  logic                                 seg_boundary,
   input  logic                                 chirp_start,
   input  logic [7:0]                           chirp_index,
@@ -34,6 +35,7 @@ module egs_partition
   logic [SLOPE_WIDTH-1:0]             seg_slope_q;
   logic                               seg_slope_valid_q;
   logic                               seg_first_q;
+  logic                               seg_fraction_q;
   logic                               seg_boundary_q;
   logic                               chirp_start_q;
   logic [7:0]                         chirp_index_q;
@@ -51,6 +53,7 @@ module egs_partition
     seg_slope_q <= seg_slope;
     seg_slope_valid_q <= seg_slope_valid;
     seg_first_q <= seg_first;
+    seg_fraction_q <= seg_fraction;
     seg_boundary_q <= seg_boundary;
     chirp_start_q <= chirp_start;
     chirp_index_q <= chirp_index;
@@ -65,10 +68,14 @@ module egs_partition
   // BROADCAST SLOPES
   logic                          segment_slope_update;
   logic                          first_slope_update;
+  logic                          fraction_update;
   logic signed [SLOPE_WIDTH-1:0] segment_slope;
   logic signed [SLOPE_WIDTH-1:0] first_slope;
 
-  assign segment_slope_update = seg_slope_valid_q & ~seg_first_q;
+  assign segment_slope_update = seg_slope_valid_q & ~seg_first_q & ~seg_fraction_q;
+
+  // The fraction slope is used from the input register, in the cycle it arrives
+  assign fraction_update = seg_slope_valid_q & seg_fraction_q;
 
   // A chirp start clears the first-segment slope for the chirp after it
   assign first_slope_update = (seg_slope_valid_q & seg_first_q) | chirp_start_q;
@@ -137,6 +144,8 @@ module egs_partition
       .segment_slope_update (segment_slope_update),
       .first_slope          (first_slope),
       .first_slope_update   (first_slope_update),
+      .fraction_slope       (seg_slope_q),
+      .fraction_update      (fraction_update),
       .chirp_start          (chirp_start_q),
       .chirp_enable         (chirp_enable_q[target]),
       .segment_boundary     (seg_boundary_q),

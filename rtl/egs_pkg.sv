@@ -17,6 +17,7 @@ package egs_pkg;
   localparam int ANGLE_WIDTH = 20;
   localparam int CORDIC_ITERATIONS = 14;
   localparam int COARSE_ITERATIONS = 4;
+  localparam int FRACTION_ITERATIONS = 10;
   localparam int FREQUENCY_WIDTH = 16;
   localparam int COARSE_WIDTH = 8;
   localparam int SLOPE_WIDTH = 32;
@@ -31,6 +32,7 @@ package egs_pkg;
   localparam int ENTRY_WIDTH = 64;
   localparam int TABLE_ADDRESS_WIDTH = 9;
   localparam int DWELL_WIDTH = 20;
+  localparam int FRACTION_WIDTH = 9;
 
   // FIXED LATENCIES, IN CYCLES
   localparam int PARTITION_SWITCH_LATENCY = 3;  // strobe at partition pins to accumulator sample
@@ -38,6 +40,7 @@ package egs_pkg;
   localparam int TOP_SWITCH_LATENCY = 11;       // ramp start at rx pins to chirp_start at partition pins
   localparam int TOP_TONE_LATENCY = 4;          // partition sum pins to tx pins
   localparam int SWITCH_LATENCY = TOP_SWITCH_LATENCY + PARTITION_SWITCH_LATENCY;
+  localparam int FRACTION_LATENCY = 17;         // first accumulator sample to the first with the start offset
   localparam int RX_TO_TX_LATENCY = PARTITION_TONE_LATENCY + TOP_TONE_LATENCY;
 
   // REGISTER MAP

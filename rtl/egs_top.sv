@@ -65,6 +65,8 @@ module egs_top
   // FREQUENCY AND RAMP START
   logic signed [COARSE_WIDTH-1:0]    coarse_frequency;
   logic                              coarse_valid;
+  logic signed [FREQUENCY_WIDTH-1:0] early_frequency;
+  logic                              early_valid;
   logic signed [FREQUENCY_WIDTH-1:0] frequency;
   logic                              frequency_valid;
   logic [15:0]                       target_enable;
@@ -74,6 +76,8 @@ module egs_top
   logic [2:0]                        smooth_shift;
   logic                              ramp_start;
   logic                              ramp_start_fine;
+  logic [FRACTION_WIDTH-1:0]         start_fraction;
+  logic                              start_fraction_valid;
   logic [3:0]                        ramp_shift;
   logic [2:0]                        ramp_smooth;
   logic                              ramp_seen;
@@ -88,26 +92,32 @@ module egs_top
     .sample_valid     (rx_valid_captured),
     .coarse_frequency (coarse_frequency),
     .coarse_valid     (coarse_valid),
+    .early_frequency  (early_frequency),
+    .early_valid      (early_valid),
     .frequency        (frequency),
     .frequency_valid  (frequency_valid)
   );
 
   ramp_detector u_ramp_detector (
-    .clk              (clk_core),
-    .rst              (rst),
-    .coarse_frequency (coarse_frequency),
-    .coarse_valid     (coarse_valid),
-    .detect_threshold (detect_threshold),
-    .min_dwell        (min_dwell),
-    .segment_shift    (segment_shift),
-    .smooth_shift     (smooth_shift),
-    .ramp_start       (ramp_start),
-    .ramp_start_fine  (ramp_start_fine),
-    .ramp_shift       (ramp_shift),
-    .ramp_smooth      (ramp_smooth),
-    .ramp_seen        (ramp_seen),
-    .ramp_count       (ramp_count),
-    .ramp_period      (ramp_period)
+    .clk                  (clk_core),
+    .rst                  (rst),
+    .coarse_frequency     (coarse_frequency),
+    .coarse_valid         (coarse_valid),
+    .early_frequency      (early_frequency),
+    .early_valid          (early_valid),
+    .detect_threshold     (detect_threshold),
+    .min_dwell            (min_dwell),
+    .segment_shift        (segment_shift),
+    .smooth_shift         (smooth_shift),
+    .ramp_start           (ramp_start),
+    .ramp_start_fine      (ramp_start_fine),
+    .start_fraction       (start_fraction),
+    .start_fraction_valid (start_fraction_valid),
+    .ramp_shift           (ramp_shift),
+    .ramp_smooth          (ramp_smooth),
+    .ramp_seen            (ramp_seen),
+    .ramp_count           (ramp_count),
+    .ramp_period          (ramp_period)
   );
 
   // SLOPE FIT AND PROFILE
@@ -189,6 +199,7 @@ module egs_top
   logic signed [SLOPE_WIDTH-1:0] seg_slope;
   logic                          seg_slope_valid;
   logic                          seg_first;
+  logic                          seg_fraction;
   logic                          seg_boundary;
   logic                          chirp_start;
   logic [7:0]                    chirp_index;
@@ -209,9 +220,12 @@ module egs_top
     .first_slope_written    (first_slope_written),
     .first_slope_buffer     (first_slope_buffer),
     .first_slope            (first_slope),
+    .start_fraction         (start_fraction),
+    .start_fraction_valid   (start_fraction_valid),
     .seg_slope              (seg_slope),
     .seg_slope_valid        (seg_slope_valid),
     .seg_first              (seg_first),
+    .seg_fraction           (seg_fraction),
     .seg_boundary           (seg_boundary),
     .chirp_start            (chirp_start),
     .chirp_index            (chirp_index),
@@ -345,6 +359,7 @@ module egs_top
     .seg_slope       (seg_slope),
     .seg_slope_valid (seg_slope_valid),
     .seg_first       (seg_first),
+    .seg_fraction    (seg_fraction),
     .seg_boundary    (seg_boundary),
     .chirp_start     (chirp_start),
     .chirp_index     (chirp_index),
@@ -371,6 +386,7 @@ module egs_top
     .seg_slope       (seg_slope),
     .seg_slope_valid (seg_slope_valid),
     .seg_first       (seg_first),
+    .seg_fraction    (seg_fraction),
     .seg_boundary    (seg_boundary),
     .chirp_start     (chirp_start),
     .chirp_index     (chirp_index),
@@ -397,6 +413,7 @@ module egs_top
     .seg_slope       (seg_slope),
     .seg_slope_valid (seg_slope_valid),
     .seg_first       (seg_first),
+    .seg_fraction    (seg_fraction),
     .seg_boundary    (seg_boundary),
     .chirp_start     (chirp_start),
     .chirp_index     (chirp_index),
@@ -423,6 +440,7 @@ module egs_top
     .seg_slope       (seg_slope),
     .seg_slope_valid (seg_slope_valid),
     .seg_first       (seg_first),
+    .seg_fraction    (seg_fraction),
     .seg_boundary    (seg_boundary),
     .chirp_start     (chirp_start),
     .chirp_index     (chirp_index),

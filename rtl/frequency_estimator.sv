@@ -9,6 +9,8 @@ module frequency_estimator
   input  logic                              sample_valid,
   output logic signed [COARSE_WIDTH-1:0]    coarse_frequency,
   output logic                              coarse_valid,
+  output logic signed [FREQUENCY_WIDTH-1:0] early_frequency,
+  output logic                              early_valid,
   output logic signed [FREQUENCY_WIDTH-1:0] frequency,
   output logic                              frequency_valid
 );
@@ -271,6 +273,8 @@ module frequency_estimator
   // OUTPUTS
   assign coarse_frequency = z_stage[COARSE_ITERATIONS][ANGLE_WIDTH-1 -: COARSE_WIDTH];
   assign coarse_valid = valid_stage[COARSE_ITERATIONS];
+  assign early_frequency = z_stage[FRACTION_ITERATIONS][ANGLE_WIDTH-1 -: FREQUENCY_WIDTH];
+  assign early_valid = valid_stage[FRACTION_ITERATIONS];
   assign frequency = z_stage[CORDIC_ITERATIONS][ANGLE_WIDTH-1 -: FREQUENCY_WIDTH];
   assign frequency_valid = valid_stage[CORDIC_ITERATIONS];
 

@@ -6,11 +6,13 @@ module increment_multiplier
   input  logic                          rst,
   input  logic                          launch,
   input  logic                          launch_chirp,
+  input  logic                          launch_fraction,
   input  logic signed [SLOPE_WIDTH-1:0] slope,
   input  logic [DELAY_WIDTH-1:0]        delay,
   input  logic [PHASE_WIDTH-1:0]        doppler,
   output logic                          result_valid,
   output logic                          result_chirp,
+  output logic                          result_fraction,
   output logic [PHASE_WIDTH-1:0]        result
 );
 
@@ -21,6 +23,7 @@ module increment_multiplier
   // STAGE 1: OPERANDS
   logic                          valid_1;
   logic                          chirp_1;
+  logic                          fraction_1;
   logic signed [SLOPE_WIDTH-1:0] slope_1;
   logic [DELAY_WIDTH-1:0]        delay_1;
   logic [PHASE_WIDTH-1:0]        doppler_1;
@@ -34,6 +37,7 @@ module increment_multiplier
 
   always_ff @(posedge clk) begin
     chirp_1 <= launch_chirp;
+    fraction_1 <= launch_fraction;
     slope_1 <= slope;
     delay_1 <= delay;
     doppler_1 <= doppler;
@@ -69,6 +73,7 @@ module increment_multiplier
 
   logic             valid_2;
   logic             chirp_2;
+  logic             fraction_2;
   logic [WIDTH-1:0] sum_2;
   logic [WIDTH-1:0] carry_2;
 
@@ -81,6 +86,7 @@ module increment_multiplier
 
   always_ff @(posedge clk) begin
     chirp_2 <= chirp_1;
+    fraction_2 <= fraction_1;
     sum_2 <= tree_sum;
     carry_2 <= tree_carry;
   end
@@ -94,6 +100,7 @@ module increment_multiplier
 
   assign result_valid = valid_2;
   assign result_chirp = chirp_2;
+  assign result_fraction = fraction_2;
   assign result = total[WIDTH-1:12];
 
 endmodule

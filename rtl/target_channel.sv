@@ -9,6 +9,8 @@ module target_channel
   input  logic                          segment_slope_update,
   input  logic signed [SLOPE_WIDTH-1:0] first_slope,
   input  logic                          first_slope_update,
+  input  logic signed [SLOPE_WIDTH-1:0] fraction_slope,
+  input  logic                          fraction_update,
   input  logic                          chirp_start,
   input  logic                          chirp_enable,
   input  logic                          segment_boundary,
@@ -103,8 +105,10 @@ module target_channel
   end
 
   // INCREMENT JOBS
-  // A job is due whenever one of its operands changes, and the segment job goes first.
-  // Operands are read when the job launches, so the last job launched sees the latest values.
+  // A job is due whenever one of its operands changes. The start offset job launches in the
+  // cycle its slope arrives, so that its sample is fixed, and the others wait for it. Then the
+  // segment job goes first. Operands are read when the job launches, so the last job launched
+  // sees the latest values.
   logic                          segment_due;
   logic                          chirp_due;
   logic                          launch_chirp;
@@ -113,43 +117,73 @@ module target_channel
   logic [PHASE_WIDTH-1:0]        job_doppler;
   logic                          result_valid;
   logic                          result_chirp;
+  logic                          result_fraction;
   logic [PHASE_WIDTH-1:0]        result;
   logic [PHASE_WIDTH-1:0]        increment_next_segment;
   logic [PHASE_WIDTH-1:0]        increment_next_chirp;
+  logic [PHASE_WIDTH-1:0]        increment_offset;
+  logic [PHASE_WIDTH-1:0]        increment;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       segment_due <= 1'b0;
       chirp_due <= 1'b0;
     end else begin
-      segment_due <= segment_slope_update | chirp_load;
-      chirp_due <= first_slope_update | fetch_land | write_through | (chirp_due & segment_due);
+      segment_due <= segment_slope_update | chirp_load | (segment_due & fraction_update);
+      chirp_due <= first_slope_update | fetch_land | write_through | (chirp_due & (segment_due | fraction_update));
     end
   end
 
-  assign launch_chirp = chirp_due & ~segment_due;
-  assign job_slope = launch_chirp ? first_slope : segment_slope;
+  // The offset job adds the running increment in place of Doppler, so its result is the
+  // increment plus the offset, ready for the one sample that takes both.
+  assign launch_chirp = chirp_due & ~segment_due & ~fraction_update;
+  assign job_slope = fraction_update ? fraction_slope : (launch_chirp ? first_slope : segment_slope);
   assign job_delay = launch_chirp ? next_entry[47:32] : current_entry[47:32];
-  assign job_doppler = launch_chirp ? next_entry[31:0] : current_entry[31:0];
+  assign job_doppler = fraction_update ? increment : (launch_chirp ? next_entry[31:0] : current_entry[31:0]);
 
   increment_multiplier u_increment_multiplier (
-    .clk          (clk),
-    .rst          (rst),
-    .launch       (segment_due | chirp_due),
-    .launch_chirp (launch_chirp),
-    .slope        (job_slope),
-    .delay        (job_delay),
-    .doppler      (job_doppler),
-    .result_valid (result_valid),
-    .result_chirp (result_chirp),
-    .result       (result)
+    .clk             (clk),
+    .rst             (rst),
+    .launch          (segment_due | chirp_due | fraction_update),
+    .launch_chirp    (launch_chirp),
+    .launch_fraction (fraction_update),
+    .slope           (job_slope),
+    .delay           (job_delay),
+    .doppler         (job_doppler),
+    .result_valid    (result_valid),
+    .result_chirp    (result_chirp),
+    .result_fraction (result_fraction),
+    .result          (result)
   );
 
   always_ff @(posedge clk) begin
     if (result_valid && result_chirp)
       increment_next_chirp <= result;
-    if (result_valid && !result_chirp)
+    if (result_valid && !result_chirp && !result_fraction)
       increment_next_segment <= result;
+  end
+
+  // START OFFSET
+  // The increment register swaps with increment_offset for one sample and takes its own value
+  // back in the next, so the accumulator adds only a register in every cycle.
+  logic offset_load;
+  logic offset_restore;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset_load <= 1'b0;
+      offset_restore <= 1'b0;
+    end else begin
+      offset_load <= result_valid & result_fraction;
+      offset_restore <= offset_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_fraction)
+      increment_offset <= result;
+    else if (offset_load)
+      increment_offset <= increment;
   end
 
   // OSCILLATOR CLOCK
@@ -172,7 +206,6 @@ module target_channel
   // ACCUMULATORS
   logic [PHASE_WIDTH-1:0] phase;
   logic [PHASE_WIDTH-1:0] doppler_phase;
-  logic [PHASE_WIDTH-1:0] increment;
   logic [PHASE_WIDTH-1:0] doppler_sum;
   logic [PHASE_WIDTH-1:0] start_phase;
 
@@ -201,6 +234,8 @@ module target_channel
       increment <= increment_next_chirp;
     else if (segment_load)
       increment <= increment_next_segment;
+    else if (offset_load || offset_restore)
+      increment <= increment_offset;
   end
 
   // TONE

@@ -170,9 +170,10 @@ module egs_tb;
       $finish;
 
     // The expected streams depend on the fixed latencies, so a changed package needs new cases.
-    end else if (int'(info[6]) != SWITCH_LATENCY || int'(info[7]) != RX_TO_TX_LATENCY || int'(info[8]) != TOP_SWITCH_LATENCY) begin
-      $display("BENCH FAIL case %s was made for latencies %0d, %0d, %0d, the package has %0d, %0d, %0d: run python3 model/generate_cases.py",
-               test_name, info[6], info[7], info[8], SWITCH_LATENCY, RX_TO_TX_LATENCY, TOP_SWITCH_LATENCY);
+    end else if (int'(info[6]) != SWITCH_LATENCY || int'(info[7]) != RX_TO_TX_LATENCY || int'(info[8]) != TOP_SWITCH_LATENCY
+                 || int'(info[9]) != FRACTION_LATENCY) begin
+      $display("BENCH FAIL case %s was made for latencies %0d, %0d, %0d, %0d, the package has %0d, %0d, %0d, %0d: run python3 model/generate_cases.py",
+               test_name, info[6], info[7], info[8], info[9], SWITCH_LATENCY, RX_TO_TX_LATENCY, TOP_SWITCH_LATENCY, FRACTION_LATENCY);
       $finish;
 
     end else begin

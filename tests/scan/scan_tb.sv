@@ -57,6 +57,7 @@ module scan_tb;
     .seg_slope       ('0),
     .seg_slope_valid (1'b0),
     .seg_first       (1'b0),
+    .seg_fraction    (1'b0),
     .seg_boundary    (1'b0),
     .chirp_start     (1'b0),
     .chirp_index     ('0),
