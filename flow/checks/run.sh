@@ -31,7 +31,7 @@ check() {
     result=FAIL
     status=1
   fi
-  printf "%-24s %-24s %s\n" "$key" "$result" "$(grep -E ': (PASS|FAIL)' "$log" | tail -1)" | tee -a "$summary"
+  printf "%-24s %-24s %s\n" "$key" "$result" "$(grep -E ': (PASS|FAIL)|reported only' "$log" | tail -1)" | tee -a "$summary"
 }
 
 # INPUTS
@@ -66,6 +66,25 @@ for mode in func scan_shift; do
       PARTITION_SPEF=build/signoff/egs_partition/parasitics/$extraction.spef \
       sta -no_init -exit flow/lib/flat_timing.tcl
   done
+done
+
+# SLACK AT 1000 PS
+# The ECO revision's period, reported for each level and flat with the base revision's constraints.
+# These only report: a figure below zero is no failure, but a run that cannot finish is.
+for block in egs_partition egs_top; do
+  results=build/$block/results/asap7/$block/base
+  macros="$nldm/fakeram_256x64.lib"
+  [ $block = egs_top ] && macros="$nldm/fakeram7_256x32.lib build/egs_partition/views/egs_partition_slow.lib"
+  check slack_1000ps_$block env BLOCK=$block DATABASE=$results/6_final.odb SPEF=build/signoff/$block/parasitics/SS.spef \
+    MACRO_LIBS="$macros" "${openroad_run[@]}" flow/reports/slack_1000ps.tcl
+done
+for corner in slow fast; do
+  extraction=$( [ $corner = slow ] && echo SS || echo FF )
+  check flat_timing_func_${corner}_1000ps env MODE=func CORNER=$corner PERIOD_PS=1000 \
+    TOP_NETLIST=build/signoff/egs_top/layout/final.v PARTITION_NETLIST=build/signoff/egs_partition/layout/final.v \
+    TOP_SPEF=build/signoff/egs_top/parasitics/$extraction.spef \
+    PARTITION_SPEF=build/signoff/egs_partition/parasitics/$extraction.spef \
+    sta -no_init -exit flow/lib/flat_timing.tcl
 done
 
 # NETLIST SIMULATIONS

@@ -8,3 +8,4 @@ export BLOCK_SDC = flow/egs_top/flow.sdc
 # The repairs after the tree and global routing hold slew and capacitance to 80% of their limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = flow/egs_top/long_wires.tcl

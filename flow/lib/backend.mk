@@ -14,9 +14,13 @@ export PRE_CTS_TCL = flow/lib/cts_prepare.tcl
 export POST_CTS_TCL = flow/lib/cts_finish.tcl
 
 # REPAIR MARGINS (ps)
-# Hold is repaired to 20 ps: a block's hold paths read a few ps worse in flat timing than alone.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# Setup is repaired 45 ps beyond the 1041.6 ps period, about as far as 1000 ps with the same
+# uncertainty and derating, so that the 1.0 GHz ECO finds few endpoints. Functional hold paths are
+# repaired to 20 ps, because a block's hold paths read a few ps worse in flat timing than alone.
+# The shift paths, and every path at the repair after global routing, are repaired to 8 ps.
+export SETUP_SLACK_MARGIN = 45
+export FUNCTIONAL_HOLD_MARGIN = 20
+export HOLD_SLACK_MARGIN = 8
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so repair finds nothing; it still runs, with

@@ -143,6 +143,7 @@ foreach net [$block getNets] {
   incr split
 }
 global_connect
+source flow/lib/scan_reorder.tcl
 
 # CONSTRAINTS WITH THE TREE BUILT
 set ::clock_tree_built 1
@@ -156,11 +157,73 @@ report_clock_skew -digits 1
 report_wns -digits 1
 report_tns -digits 1
 
+# HOLD CENSUS
+# Hold slack at the fast corner of every scan input (the shift paths) and every other register data
+# pin, in bins. A shift path is counted apart when its launching flop hangs on another leaf net of the
+# tree than the capturing one.
+proc hold_census {label} {
+  set bins {-1000000 0 8 20 50}
+  foreach kind {shift_same_leaf shift_other_leaf data} {
+    set counts($kind) [lrepeat [llength $bins] 0]
+  }
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack == "INF"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set driver_leaf ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set clock_pin [[$other getInst] findITerm CLK]
+        if {$clock_pin != "NULL"} {
+          set driver_leaf [$clock_pin getNet]
+        }
+      }
+    }
+    set kind [expr {$driver_leaf == [[$inst findITerm CLK] getNet] ? "shift_same_leaf" : "shift_other_leaf"}]
+    set bin [expr {[llength $bins] - 1}]
+    while {$bin > 0 && $slack < [lindex $bins $bin]} {
+      incr bin -1
+    }
+    lset counts($kind) $bin [expr {[lindex $counts($kind) $bin] + 1}]
+  }
+  foreach pin [get_pins -hierarchical */D] {
+    set slack [get_property $pin slack_min]
+    if {$slack == "INF"} {
+      continue
+    }
+    set bin [expr {[llength $bins] - 1}]
+    while {$bin > 0 && $slack < [lindex $bins $bin]} {
+      incr bin -1
+    }
+    lset counts(data) $bin [expr {[lindex $counts(data) $bin] + 1}]
+  }
+  foreach kind {shift_same_leaf shift_other_leaf data} {
+    utl::info FLW 24 "Hold census $label, $kind: [join [lmap count $counts($kind) bound {{below 0} 0-8 8-20 20-50 50+} {format "%s ps %d" $bound $count}] {, }]."
+  }
+}
+
 # REPAIR
+# Setup with scan_en held at 0. Hold first on the functional paths alone, at the margin that flat
+# timing and the routed parasitics need, with the scan flops' SI checks disabled (the kit's SDFH
+# checks SI whatever SE holds). Then hold with scan_en free at the flow's smaller margin, which only
+# the shift paths still miss. The kit's two smaller hold buffers (HB1xp67 and HB2xp67), which the
+# platform's list bars with every other xp cell, are free for both. HB4xp67 adds about 37 ps at FF
+# and 75 ps at SS, and in run 11 two of them on a partition input overshot its hold need and broke
+# its setup by 18.7 ps.
+hold_census "before repair"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+hold_census "after repair"
 detailed_placement
 optimize_mirroring
 utl::info FLW 22 "Placement violations [check_placement -verbose]."

@@ -22,6 +22,22 @@ if {![file readable $sdc]} {
   fail "no constraints $sdc"
 }
 
+# A clk_core period other than the constraints' own (PERIOD_PS) reads a copy of them with only that
+# period changed, and the run then reports its slack without judging it.
+set judged 1
+if {[info exists ::env(PERIOD_PS)] && $::env(PERIOD_PS) != ""} {
+  set text [read [open $sdc]]
+  if {[regsub {create_clock -name clk_core -period [0-9.]+ } $text "create_clock -name clk_core -period $::env(PERIOD_PS) " text] != 1} {
+    fail "no clk_core period in $sdc"
+  }
+  set sdc build/checks/egs_top.$::env(MODE)_$::env(PERIOD_PS)ps.sdc
+  file mkdir build/checks
+  set file [open $sdc w]
+  puts $file $text
+  close $file
+  set judged 0
+}
+
 # LIBRARIES
 # The corner's cells in every threshold voltage, of the releases that the flow reads (the kit's
 # later SIMPLE_RVT_FF file of 2025 is left out); the memories have a typical view only.
@@ -98,6 +114,11 @@ set hold [worst_slack -min]
 report_tns -digits 1
 report_check_types -violators
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+if {!$judged} {
+  puts [format "flat_timing %s %s at %s ps: setup %.1f ps, hold %.1f ps, reported only" $::env(MODE) $::env(CORNER) \
+    $::env(PERIOD_PS) $setup $hold]
+  exit 0
+}
 if {$setup < 0 || $hold < 0} {
   puts "flat_timing $::env(MODE) $::env(CORNER): FAIL, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
   exit 1
