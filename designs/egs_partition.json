@@ -70,7 +70,7 @@
       "+test=gaps",
       "+test=ahb",
       "+test=chirp_wrap",
-      "+test=bus_reset +scan_mode=1"
+      "+test=scan_reset +scan_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

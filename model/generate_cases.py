@@ -49,6 +49,7 @@ CORE_RESET = 8
 CORE_RELEASE = 9
 BUS_RESET = 10
 BUS_RELEASE = 11
+CORE_PULSE = 12
 ERROR = 1 << 8
 PIPELINED = 1 << 9
 SEQUENTIAL = 1 << 10
@@ -383,7 +384,7 @@ class Case:
             if head.flags & SETUP:
                 continue
             if previous is not None and head.start < previous[0].start + SPACING * len(previous) \
-                    and head.code not in (CORE_RELEASE, BUS_RELEASE):
+                    and head.code not in (CORE_RELEASE, BUS_RELEASE) and previous[0].code != CORE_PULSE:
                 raise ValueError(f"{self.name}: {head.note} at {head.start} follows {previous[0].note} "
                                  f"at {previous[0].start} too closely")
             for item in group:
@@ -1206,8 +1207,97 @@ def chirp_wrap():
     return case
 
 
+def scan_reset():
+    case = Case("scan_reset", 22, "for scan_mode high: hresetn alone in traffic, rst_core_n low for one cycle in "
+                                   "mid-chirp with rx live and a chirp right after, ramps of 20 segments and 10 samples")
+    period = 650.37
+    standard_train(case, 7600, period)
+    case.silence(0, 16)
+    power_on(case)
+    table = {target: moving_target(8, 60.3 + 27.1 * target, 0.05, 0.3 if target in (2, 7, 8, 13) else 0.04, period)
+             for target in range(TARGETS)}
+    load_targets(case, table)
+    mask = sum(1 << target for target in (2, 7, 8, 13))
+    config = {"target_enable": mask, "min_dwell": 450}
+    case.setup_write(MIN_DWELL, 450)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, config)
+    start = predicted_starts(case)
+
+    # hresetn alone, then a write in the first cycle after it and a pipelined read back
+    at = start[1] + 220
+    case.operation(BUS_RESET, at, note="hresetn alone, bus idle")
+    case.operation(BUS_RELEASE, at + 24, note="hresetn released")
+    case.crossings = 0
+    second = sum(1 << target for target in (2, 7, 13))
+    case.write(at + 24, TARGET_ENABLE, second, event=("enable", second), flags=AFTER_RESET, deadline=at + 24 + COMMIT,
+               note="TARGET_ENABLE in the first cycle after hresetn rises")
+    case.read(at + 24, TARGET_ENABLE, second, flags=PIPELINED, deadline=at + 24 + COMMIT + 40, note="read back, pipelined")
+    everyone = (1 << TARGETS) - 1
+    case.write(start[2] + 300, TARGET_ENABLE, everyone, event=("enable", everyone), note="every target from chirp 3")
+    case.read_entry(start[3] + 200, 8, 3, "before the pulse")
+
+    # With scan_mode high rst_core_n reaches the flops directly, so a pulse of one cycle resets
+    # the top for one edge and the partitions for one edge two cycles later, and rx sample
+    # pulse + 1 is the first one taken. A tone still in the partitions' pipelines would meet it.
+    # hclk may miss the pulse, so the access count is kept even and the bus idle.
+    if case.crossings % 2 == 1:
+        case.read(start[3] + 300, ID, ID_VALUE, note="parity of the access count")
+    pulse = case.ramp_start(5) - 6
+    case.operation(CORE_PULSE, pulse, parameter=1, note="rst_core_n low for one cycle, targets playing")
+    case.end_epoch(pulse)
+    case.begin_epoch(pulse + 1, {})
+    case.read_entry(pulse + 16, 13, 0, "first access after the pulse")
+    start = predicted_starts(case, pulse)
+    case.write(start[0] + 150, MIN_DWELL, 450, event=("config", "min_dwell", 450), note="MIN_DWELL after the pulse")
+    case.write(start[0] + 200, TARGET_ENABLE, mask, event=("enable", mask), note="TARGET_ENABLE after the pulse")
+    case.run_model()
+
+    # A ramp of 20 x 32 + 10 samples ends its last fit in the cycle in which the sequencer reads
+    # the next ramp's first boundary slope from the same buffer, so the tracker's write waits.
+    for epoch in range(2):
+        starts = case.chirp_starts(epoch)
+        lengths = [second - first for first, second in zip(starts[1:], starts[2:])]
+        if 650 not in lengths:
+            raise ValueError(f"scan_reset: no ramp of 650 samples after the first two in epoch {epoch}: {lengths}")
+    if case.chirp_starts(1)[0] > pulse + 12:
+        raise ValueError(f"scan_reset: the first chirp after the pulse starts at {case.chirp_starts(1)[0]}")
+    return case
+
+
+def two_segments():
+    case = Case("two_segments", 24, "ramps of two segments of 64 samples and tails of 5 to 15 samples, so that a "
+                                     "ramp's last fit lands near the next ramp's read of its only boundary slope")
+    length = 1 << 6
+    extra = [2 * length + tail + 0.37 for tail in range(5, 15) for _ in range(2)]
+    # A sweep of 0.2 cycle per sample keeps the slopes of these short ramps below saturation
+    standard_train(case, 3500, 2 * length + 40.3, first=-100.2, low=-0.1, high=0.1, extra=extra)
+    case.silence(0, 10)
+    power_on(case)
+    used = (2, 9)
+    table = {target: moving_target(26, 40.4 + 29.2 * target, 0.01, 0.4, 2 * length + 10) for target in used}
+    load_targets(case, table)
+    mask = sum(1 << target for target in used)
+    case.setup_write(DETECT, 0x14)
+    case.setup_write(MIN_DWELL, 100)
+    case.setup_write(SEGMENT, 0x106)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, {"target_enable": mask, "detect_threshold": 0x14, "min_dwell": 100, "segment_shift": 6,
+                         "smooth_shift": 1})
+    case.run_model()
+
+    # The tail after a ramp's last fit window decides whether that fit is written before the
+    # sequencer reads it for the next chirp's boundary 1, 12 samples after the next start.
+    starts = case.chirp_starts()
+    tails = {second - first - 2 * length for first, second in zip(starts, starts[1:])}
+    if not {9, 10, 11, 12} <= tails:
+        raise ValueError(f"two_segments: tails {sorted(tails)} do not reach 9 to 12")
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
-                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap)}
+                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap, scan_reset,
+                                                       two_segments)}
 
 
 def main():

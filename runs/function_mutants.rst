@@ -63,23 +63,160 @@ New tests
 - ``chirp_wrap``: one ramp is steep enough to saturate its slopes, and one
   target plays that profile.
 
+Reset pulses and the last survivors
+-----------------------------------
+
+The first round left four survivors and one coverage item that looked
+reachable. We ran both levels before and after the work below, each with
+``signoff run --only lock,design,bench,mutants,coverage -j 3``. Lock fails in
+all four runs only because ``signoff/egs_top.limits.toml`` and
+``signoff/egs_partition.limits.toml`` lack the ``die_area_um2`` goal of their
+locked copies. Every other check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, before
+     - top, after
+     - partition, before
+     - partition, after
+   * - mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+     - 19 of 20
+     - 20 of 20
+   * - line coverage
+     - 99.74% (1144 of 1147)
+     - 99.74% (1144 of 1147)
+     - 100% (486 of 486)
+     - 100% (486 of 486)
+   * - branch coverage
+     - 99.36% (621 of 625)
+     - 99.52% (622 of 625)
+     - 100% (334 of 334)
+     - 100% (334 of 334)
+   * - simulation of the twelve runs
+     - 5.4 s
+     - 5.6 s
+     - 5.9 s
+     - 5.8 s
+
+Bench and cases
+~~~~~~~~~~~~~~~
+
+The bus master can now hold ``rst_core_n`` low for a given number of samples
+from an exact sample (script code 12), so a pulse of one cycle is possible.
+The bench already has the twelve runs that signoff allows, so the new run
+``scan_reset +scan_mode=1`` takes the place of ``bus_reset +scan_mode=1``.
+It repeats hresetn alone with a write in the first cycle after it and a
+pipelined read back, with scan_mode high. The scan-path mutant that the old
+run caught (``reset_synchronizer.sv``, ``!reset_n`` inverted in the handshake's
+synchronizer) is caught by the new run. The case takes 7,600 samples and
+0.27 s.
+
+- ``rst_core_n`` low for one cycle in mid-chirp, with all sixteen targets
+  playing and rx live. With scan_mode high the top's flops see the reset on
+  one edge and the partitions' two cycles later, and the next rx sample is
+  taken. The model starts from reset at that sample, so tx is valid and zero
+  until the targets are enabled again. A tone left in the partitions'
+  pipelines meets the first two samples. This catches the tone valid pipeline
+  without reset (partition, ``target_channel.sv:213``). On a scratch copy of
+  the RTL with that reset removed, the run gives 2 tx mismatches (samples
+  2847 and 2848), and the design passes.
+- The first chirp after the pulse starts 6 samples after it, and a table read
+  follows 16 samples after it, as the first access.
+- Ramps of 650 samples (20 segments of 32 and 10 samples). The last fit of
+  each such ramp is written in the cycle in which the sequencer reads the next
+  ramp's first boundary slope from the same buffer, so the tracker's write
+  waits one cycle. This covers ``ramp_tracker.sv:165``. A scratch copy with a
+  print at that branch shows five such waits in the run, all at entry 19.
+  Lengths of 648 and 651 samples do not meet the read.
+
+Sine and cosine proof
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/sine_cosine/run.sh`` builds ``rtl/sine_cosine.sv`` in Verilator
+beside a copy in which bit 15 of ``-sine_first`` (the quadrant 2 sine) is
+stuck at 1, and feeds both every code of phase bits 31:12, with random low
+bits, which are not read. Each output is compared with the model and with the
+mutant. The module is a four-stage pipeline without feedback, so each output
+depends only on the phase four edges earlier, and the sweep covers every
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - bit 15 stuck at 1 (the survivor)
+     - PASS, 1,048,576 codes, first-order values 1 to 32766, none differ
+   * - bit 14 stuck at 1 (``run.sh 14 1``)
+     - FAIL, 174,754 codes differ from the mutant
+   * - bit 16 stuck at 0 (``run.sh 16 0``)
+     - FAIL, 262,144 codes differ from the mutant
+   * - one model value changed by hand
+     - FAIL, 1 code differs from the model
+
+The survivor is therefore equivalent on the RTL itself. Signoff's own proof
+still does not finish, so its count keeps it as a survivor.
+
 Survivors left
 --------------
 
-- Top, ``sine_cosine.sv``, bit 15 of the negated first-order sine stuck at 1.
-  The model over all 2^18 address and residue codes keeps ``s1`` and ``c1``
-  between 1 and 32766, so that bit is always set. This rests on the RTL
-  matching the model, which the bench shows only where it runs.
-- Partition, ``target_channel.sv``, ``chirp_due`` stuck at 1 (two draws). The
-  multiplier then recomputes ``inc_next_chirp`` in every idle cycle from
-  operands that have not changed, so only the switching changes. The tool's
-  proof ran out of time and we have not proved it otherwise.
-- Partition, ``table_port.sv``, ``table_ready`` reset to 1, and
-  ``target_channel.sv``, the tone valid pipeline without reset. Both show
-  only at the partition's pins. At the top the register file ignores
-  ``table_ready`` until it waits for one, and a stale tone after a short reset
-  meets rx samples taken in reset, so tx stays zero. A partition bench of its
-  own would catch both, and none exists yet.
+- Top, ``sine_cosine.sv``, bit 15 of ``-sine_first`` stuck at 1. Proved
+  equivalent by the exhaustive run above.
+- Partition, ``table_port.sv``, ``table_ready`` reset to 1. The mutant
+  differs only in the cycles that follow an edge with the partition's ``rst``
+  high. The partitions leave reset two cycles after the top, and the
+  register file reads ``table_ready`` only while ``table_waiting`` is set.
+  That flag is cleared by the top's reset and set only by an access, and the
+  handshake holds every access for 31 cycles after the top's reset ends. No
+  run can show it at tx or on the bus. We argue this from the RTL and have
+  not proved it with a tool.
+- Partition, ``target_channel.sv``, ``chirp_due`` stuck at 1 (draws 2 and
+  18). It is not equivalent at the partition's pins. A scratch bench of
+  ``egs_partition`` against a mutated copy, with the first-segment slope set
+  and the entry's delay non-zero, then ``rst_n`` low for one cycle and
+  ``chirp_start`` with every target enabled, shows different sums for 29
+  cycles when ``chirp_start`` comes 3 to 5 cycles after ``rst_n`` rises. The
+  design then plays the increment formed before the reset, and the mutant the
+  one formed after it. At the top ``chirp_start`` comes no earlier than 12
+  cycles after ``rst_n`` rises, because the detector needs three valid samples
+  after the reset and the top adds 11 cycles. A scratch run with a ramp start
+  just after a pulse gives exactly 12. ``chirp_enable`` also stays low for at
+  least 31 cycles, because ``TARGET_ENABLE`` resets to 0 and no access is
+  taken sooner. So no top-level run can show it, and no proof at the
+  partition's pins exists.
+
+Both partition survivors would need a bench of the partition alone, which we
+do not have.
+
+Open
+----
+
+- The case ``two_segments`` (not among the twelve runs) plays ramps of exactly
+  two segments of 64 samples with tails of 5 to 15 samples after the last fit
+  window. After a tail of 10 samples or less, the sequencer reads ``F[1]``
+  for the next chirp's only boundary, 12 samples after that chirp's start,
+  before the tracker has written it, finds its valid bit still low and sends
+  0. The specification and the model use the fitted slope. The run gives 716 tx
+  mismatches, in boundary 1 of each chirp after such a ramp. Tails of 11 and
+  more pass, and segments of 128 samples give the same limit. Ramps of at
+  least 2^k + 64 samples are within the specification, so the design or the
+  specification must change. The run is not in the bench, because the
+  twelve runs are taken and a failing run stops the mutant check.
+- With scan_mode high, a one-cycle ``rst_core_n`` pulse that no hclk edge
+  sees, after an odd access count, lets the clk_core side of the handshake run
+  the last access again after the reset. A scratch case shows it at 6 of 8
+  pulse positions. In functional mode the hclk side's reset synchronizer
+  clears asynchronously, so it cannot miss a pulse. ``scan_reset`` keeps its
+  count even.
 
 Not covered
 -----------
@@ -87,9 +224,8 @@ Not covered
 - ``register_file.sv``, the empty default of the write decode, which the bus
   side never reaches because it refuses unmapped and read-only writes.
 - ``ramp_tracker.sv``, a fit arriving outside the wait state and the tracker's
-  read denied a grant, which the fixed pipeline timing does not produce.
-- ``ramp_tracker.sv``, the tracker's write denied a grant. This is probably
-  reachable when a ramp's last fit finishes as the next ramp's first slope
-  read starts. No run sweeps ramp lengths for it yet.
+  read denied a grant. The tracker's read and the fit come at fixed offsets
+  from the sequencer's reads of the same buffer, so we expect neither, and
+  none of the twelve runs reaches them.
 
 Not run: gate-level simulation, which needs the routed netlists.

@@ -32,6 +32,7 @@ module ahb_master (
   localparam int OP_CORE_RELEASE = 9;
   localparam int OP_BUS_RESET = 10;
   localparam int OP_BUS_RELEASE = 11;
+  localparam int OP_CORE_PULSE = 12;     // rst_core_n low for parameter samples
 
   // FLAGS
   localparam int FLAG_ERROR = 8;         // response must be a two-cycle ERROR
@@ -100,6 +101,7 @@ module ahb_master (
   int release_stamp;          // hclk negedges since the last release
   int hclk_count;
   int core_reset_at;          // sample of a pending rst_core_n change, -1 when none
+  int core_release_at;        // sample that ends a pending rst_core_n pulse, -1 when none
   logic core_reset_level;
   logic force_not_ready;
   logic started;
@@ -129,6 +131,7 @@ module ahb_master (
     release_stamp = 1000;
     hclk_count = 0;
     core_reset_at = -1;
+    core_release_at = -1;
     core_reset_level = 1'b1;
     started = 1'b0;
   end
@@ -153,6 +156,13 @@ module ahb_master (
         release_stamp = 0;
       core_reset_at = -1;
     end
+    if (core_release_at >= 0 && core_reset_at < 0 && sample >= core_release_at) begin
+      if (sample != core_release_at)
+        fail($sformatf("rst_core_n release for sample %0d came late", core_release_at));
+      rst_core_n = 1'b1;
+      release_stamp = 0;
+      core_release_at = -1;
+    end
   end
 
   function automatic bit start_due(int index);
@@ -162,7 +172,7 @@ module ahb_master (
       return release_stamp >= 1;
     if (flag(index, FLAG_SETUP))
       return 1'b1;
-    if (code == OP_CORE_RESET || code == OP_CORE_RELEASE)
+    if (code == OP_CORE_RESET || code == OP_CORE_RELEASE || code == OP_CORE_PULSE)
       return sample >= int'(field(index, 0)) - 12;
     return sample >= int'(field(index, 0));
   endfunction
@@ -298,7 +308,7 @@ module ahb_master (
         force_not_ready = 1'b0;
         if (address_operation < 0) begin
           drive_idle();
-          if (next_operation < operations && core_reset_at < 0 && start_due(next_operation)) begin
+          if (next_operation < operations && core_reset_at < 0 && core_release_at < 0 && start_due(next_operation)) begin
             code = opcode(next_operation);
             if (flag(next_operation, FLAG_AFTER_RESET) && release_stamp == 2)
               fail($sformatf("operation %0d missed the first cycle after the reset release", next_operation));
@@ -325,6 +335,11 @@ module ahb_master (
                 OP_CORE_RELEASE: begin
                   core_reset_at = int'(field(next_operation, 0));
                   core_reset_level = 1'b1;
+                end
+                OP_CORE_PULSE: begin
+                  core_reset_at = int'(field(next_operation, 0));
+                  core_reset_level = 1'b0;
+                  core_release_at = int'(field(next_operation, 0)) + int'(field(next_operation, 7));
                 end
                 OP_BUS_RESET: begin
                   hresetn = 1'b0;
@@ -376,7 +391,8 @@ module ahb_master (
     if (started && !configured && hresetn && address_operation < 0 && data_operation < 0
         && (next_operation >= operations || !flag(next_operation, FLAG_SETUP)))
       configured = 1'b1;
-    if (started && next_operation >= operations && address_operation < 0 && data_operation < 0 && core_reset_at < 0)
+    if (started && next_operation >= operations && address_operation < 0 && data_operation < 0 && core_reset_at < 0
+        && core_release_at < 0)
       finished = 1'b1;
   end
 
