@@ -81,7 +81,7 @@
       "+test=gaps",
       "+test=ahb",
       "+test=chirp_wrap",
-      "+test=fraction +scan_mode=1"
+      "+test=fraction"
     ]
   },
   "spec": "doc/specification.rst",

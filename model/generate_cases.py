@@ -50,6 +50,7 @@ CORE_RESET = 8
 CORE_RELEASE = 9
 BUS_RESET = 10
 BUS_RELEASE = 11
+CORE_PULSE = 12
 ERROR = 1 << 8
 PIPELINED = 1 << 9
 SEQUENTIAL = 1 << 10
@@ -384,7 +385,7 @@ class Case:
             if head.flags & SETUP:
                 continue
             if previous is not None and head.start < previous[0].start + SPACING * len(previous) \
-                    and head.code not in (CORE_RELEASE, BUS_RELEASE):
+                    and head.code not in (CORE_RELEASE, BUS_RELEASE) and previous[0].code != CORE_PULSE:
                 raise ValueError(f"{self.name}: {head.note} at {head.start} follows {previous[0].note} "
                                  f"at {previous[0].start} too closely")
             for item in group:
@@ -1393,8 +1394,117 @@ def fraction():
     return case
 
 
+def scan_reset():
+    case = Case("scan_reset", 22, "for scan_mode high: hresetn alone in traffic, rst_core_n low for one cycle in "
+                                   "mid-chirp with rx live and a chirp right after, ramps of 20 segments and 10 samples")
+    period = 650.37
+    standard_train(case, 7600, period)
+    case.silence(0, 16)
+    power_on(case)
+    table = {target: moving_target(8, 60.3 + 27.1 * target, 0.05, 0.3 if target in (2, 7, 8, 13) else 0.04, period)
+             for target in range(TARGETS)}
+    load_targets(case, table)
+    mask = sum(1 << target for target in (2, 7, 8, 13))
+    config = {"target_enable": mask, "min_dwell": 450}
+    case.setup_write(MIN_DWELL, 450)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, config)
+    start = predicted_starts(case)
+
+    # hresetn alone, then a write in the first cycle after it and a pipelined read back
+    at = start[1] + 220
+    case.operation(BUS_RESET, at, note="hresetn alone, bus idle")
+    case.operation(BUS_RELEASE, at + 24, note="hresetn released")
+    case.crossings = 0
+    second = sum(1 << target for target in (2, 7, 13))
+    case.write(at + 24, TARGET_ENABLE, second, event=("enable", second), flags=AFTER_RESET, deadline=at + 24 + COMMIT,
+               note="TARGET_ENABLE in the first cycle after hresetn rises")
+    case.read(at + 24, TARGET_ENABLE, second, flags=PIPELINED, deadline=at + 24 + COMMIT + 40, note="read back, pipelined")
+    everyone = (1 << TARGETS) - 1
+    case.write(start[2] + 300, TARGET_ENABLE, everyone, event=("enable", everyone), note="every target from chirp 3")
+    case.read_entry(start[3] + 200, 8, 3, "before the pulse")
+
+    # With scan_mode high rst_core_n reaches the flops directly, so a pulse of one cycle resets
+    # the top for one edge and the partitions for one edge two cycles later, and rx sample
+    # pulse + 1 is the first one taken. A tone still in the partitions' pipelines would meet it.
+    # hclk may miss the pulse, so the access count is kept even and the bus idle.
+    if case.crossings % 2 == 1:
+        case.read(start[3] + 300, ID, ID_VALUE, note="parity of the access count")
+    pulse = case.ramp_start(5) - 6
+    case.operation(CORE_PULSE, pulse, parameter=1, note="rst_core_n low for one cycle, targets playing")
+    case.end_epoch(pulse)
+    case.begin_epoch(pulse + 1, {})
+    case.read_entry(pulse + 16, 13, 0, "first access after the pulse")
+    start = predicted_starts(case, pulse)
+    case.write(start[0] + 150, MIN_DWELL, 450, event=("config", "min_dwell", 450), note="MIN_DWELL after the pulse")
+    case.write(start[0] + 200, TARGET_ENABLE, mask, event=("enable", mask), note="TARGET_ENABLE after the pulse")
+    case.run_model()
+
+    # A ramp of 20 x 32 + 10 samples ends its last fit in the cycle in which the sequencer reads
+    # the next ramp's first boundary slope from the same buffer, so the tracker's write waits.
+    for epoch in range(2):
+        starts = case.chirp_starts(epoch)
+        lengths = [second - first for first, second in zip(starts[1:], starts[2:])]
+        if 650 not in lengths:
+            raise ValueError(f"scan_reset: no ramp of 650 samples after the first two in epoch {epoch}: {lengths}")
+    if case.chirp_starts(1)[0] > pulse + 12:
+        raise ValueError(f"scan_reset: the first chirp after the pulse starts at {case.chirp_starts(1)[0]}")
+    return case
+
+
+def two_segments():
+    case = Case("two_segments", 24, "ramps of two segments of 64 samples and tails of 1 to 14 samples, so that a "
+                                     "ramp's last fit lands near the next ramp's read of its only boundary slope, "
+                                     "then a change to segments of 32 samples after a ramp of 2 x 64 + 12 samples")
+    length = 1 << 6
+    # The ramp in progress at sample 0 places the later starts in their samples so that the
+    # first two chirps are declared 129 samples long.
+    extra = [2 * length + 0.95] + [2 * length + tail + 0.37 for tail in range(1, 15) for _ in range(2)]
+    extra += [2 * length + 12.37, 120.37, 120.37]
+    # A sweep of 0.2 cycle per sample keeps the slopes of these short ramps below saturation
+    standard_train(case, 4600, 2 * length + 40.3, first=-100.2, low=-0.1, high=0.1, extra=extra)
+    case.silence(0, 10)
+    power_on(case)
+    used = (2, 9)
+    table = {target: moving_target(36, 40.4 + 29.2 * target, 0.01, 0.4, 2 * length + 10) for target in used}
+    load_targets(case, table)
+    mask = sum(1 << target for target in used)
+    case.setup_write(DETECT, 0x14)
+    case.setup_write(MIN_DWELL, 100)
+    case.setup_write(SEGMENT, 0x106)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, {"target_enable": mask, "detect_threshold": 0x14, "min_dwell": 100, "segment_shift": 6,
+                         "smooth_shift": 1})
+
+    # The ramp of 2 x 64 + 12 samples writes F[1] 10 cycles after the next start, in time for a
+    # ramp of 32-sample segments, which reads it two cycles later.
+    changed = len(extra) - 3
+    start = predicted_starts(case)
+    at = start[changed - 1] + 30
+    case.write(at, SEGMENT, 0x105, event=("config", "segment_shift", 5), note="SEGMENT for 32-sample segments")
+    case.read(at + SPACING, SEGMENT, 0x105)
+    case.run_model()
+
+    # The tail after a ramp's last fit window decides whether that fit is written before the
+    # sequencer reads it for the next chirp's boundary 1. A ramp of 2 x 64 + 1 samples writes
+    # it last, 21 cycles after the next start.
+    result = case.epochs[0].result
+    starts = case.chirp_starts()
+    lengths = [second - first for first, second in zip(starts, starts[1:])]
+    tails = {length_ - 2 * length for length_, profile in zip(lengths[1:], result["profiles"][1:]) if profile["shift"] == 6}
+    if not {1, 9, 10, 11, 12} <= tails:
+        raise ValueError(f"two_segments: tails {sorted(tails)} after the first chirp do not reach 1 and 9 to 12")
+    shifts = [profile["shift"] for profile in result["profiles"]]
+    if shifts[changed - 1:changed + 1] != [6, 5] or not 2 * length + 11 <= lengths[changed - 1] <= 3 * length:
+        raise ValueError(f"two_segments: shifts {shifts}, lengths {lengths} around the change to 32-sample segments")
+    if result["warnings"]:
+        raise ValueError(f"two_segments: model warnings {result['warnings']}")
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
-                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction)}
+                                                       core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction,
+                                                       scan_reset, two_segments)}
 
 
 def main():
