@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was shown with
 a failing case. A second review of the plan added DR-13 to DR-18, and the
-testbench found DR-19. The "covered by" column names the test or run that
+testbench found DR-19. A review of the changes after the first full pass,
+the fractional ramp start and the partition's supply pins, added DR-20 to
+DR-24. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -173,3 +175,56 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        the start sample's estimate.
      - ``model/test_model.py`` (fit windows skip the start sample); bench
        runs ``phase`` and ``segments``
+   * - DR-20
+     - A start whose spanning sample falls by less than the threshold is
+       declared one sample late. With a fall of 0.8 cycle per sample, a
+       threshold of 0.2 and a ramp period of 1,000.5 samples, every other
+       start lies 1.1 samples before its declared sample but would load 0.1
+       sample of offset.
+     - serious
+     - The fraction is measured from the declared sample over 0 to 2
+       samples, from the estimates of samples ``n0 - 2`` to ``n0 + 1``, which
+       gives the right value for both marks.
+     - bench run ``fraction`` (starts declared on time and one sample late,
+       periods of x.0, x.25, x.5 and x.75 samples);
+       ``model/test_fractional_start.py``
+   * - DR-21
+     - A fraction predicted from the tracker is sent before the estimate
+       that spans the start exists, and at the second chirp after reset or
+       the first after a change of ramp period there is no period to
+       predict from.
+     - serious
+     - No prediction. Every chirp takes its fraction from its own start
+       after detection, the product is formed on each target's increment
+       multiplier, and the offset is added at ``s0 + 17``, 31 cycles from the
+       ramp start at the pins.
+     - bench run ``fraction`` (first chirps after reset and after a change
+       of period); FIGURE ``ramp_to_increment_cycles`` 31
+   * - DR-22
+     - A target enabled after the first slope's broadcast plays the next
+       chirp with stale values.
+     - medium
+     - The offset is formed whatever the enable, from the broadcast values
+       in ungated registers, and enables apply at chirp start.
+     - bench run ``fraction`` (a target enabled after the first-slope
+       broadcast of a chirp with a fractional start)
+   * - DR-23
+     - With 0.288 um M6 straps and the same count, the top's VSS drop is
+       still about 1.57% against its 1.5% share.
+     - serious
+     - 0.544 um straps, VDD and VSS side by side, one pair every 2.88 um
+       with a band of 15 tracks for the top; the top's M8 and M9 at 10.8 um
+       instead of 21.6 um.
+     - floorplan check (strap widths, pairs, band share); signoff ``ir`` at
+       both levels and ``flow/reports/ir_sum.py`` (run 12)
+   * - DR-24
+     - The partition was 137.573 um high, so a copy mirrored about the x
+       axis with its origin on the 0.064 um pitch has its M6 tracks 0.002 um
+       off the top's, and a top wire in a band comes 0.030 um from a
+       partition wire beside it.
+     - medium
+     - The partition is 137.568 um high, 0.032 + 0.064 k um.
+     - floorplan check (``m6_height`` and ``m6_band_grid`` in all four
+       orientations, which fail on the 137.573 um floorplan); the top's
+       routing and drc checks (run 12)
+
