@@ -6,7 +6,7 @@ and saw only the requirements and the plan. Each finding below was shown with
 a failing case. A second review of the plan added DR-13 to DR-18, and the
 testbench found DR-19. A review of the changes after the first full pass,
 the fractional ramp start and the partition's supply pins, added DR-20 to
-DR-24. The "covered by" column names the test or run that
+DR-24, and the testbench found DR-25. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -227,4 +227,18 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - floorplan check (``m6_height`` and ``m6_band_grid`` in all four
        orientations, which fail on the 137.573 um floorplan); the top's
        routing and drc checks (run 12)
+   * - DR-25
+     - Found by the testbench (``two_segments``), not by a review. After a
+       ramp of exactly two segments of 64 samples or more whose tail after
+       the last fit window is 10 samples or less, the sequencer read the
+       next chirp's only boundary slope before the tracker wrote it, and
+       sent 0.
+     - serious
+     - With segments of 64 samples or more, the first boundary slope is read
+       at position 21, after the latest write. A 32-sample ramp right after
+       such a ramp cannot meet the 16-cycle lead, so its first boundary
+       slope is free and the model warns.
+     - extra bench run ``two_segments`` (tails of 1 to 14 samples, ramps of
+       129 samples, a change to 32-sample segments);
+       ``model/test_model.py`` (the warning)
 

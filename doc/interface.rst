@@ -233,6 +233,11 @@ Collisions
        returns the entry as it is when it is read
    * - sequencer and tracker reading the front buffer in one cycle
      - the sequencer goes first and the tracker reads in the next free cycle
+   * - tracker writing a ramp's last fit, which is ``F[1]`` of the next ramp
+       after a ramp of two complete segments, and the sequencer reading it
+     - with k of 6 or more the read comes after the write for every ramp
+       length. With k = 5 after a ramp of ``2N + 1`` to ``2N + 10`` samples
+       the read can come first, and boundary 1 then gets ``F[1]`` or 0
    * - fraction slope and a boundary or first-segment slope on the broadcast
        in one cycle
      - the fraction slope goes at its fixed cycle. The boundary slope goes

@@ -217,6 +217,13 @@ a ramp's last segment, which finishes after the next start, still lands in
 that ramp's buffer. The tracker also measures the ramp period (samples between
 the last two starts, shown in ``RAMP_PERIOD``).
 
+The tracker writes ``B[j]`` at most 13 cycles after the last sample of the
+fit window reaches the fitter, nine for the fit and four for the read of
+``F[j]`` and the smoothing. The last fit of a ramp of ``mN + 1`` samples with
+``m`` complete segments is therefore written up to 20 cycles after the next
+``chirp_start``, and each further sample of the ramp moves that write one
+cycle earlier.
+
 Sequencing and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -244,6 +251,23 @@ last slope it received. A ramp of exactly ``m N`` samples has ``m - 1``
 complete segments, so in the next chirp segment ``m - 1`` holds the slope of
 segment ``m - 2``. A ramp that follows one with no complete segment runs on
 Doppler alone throughout.
+
+When the previous ramp has two complete segments, its last fit is ``F[1]``,
+and the tracker can write it after the next start. With k of 6 or more the
+sequencer reads ``F[j]`` 21 cycles after ``chirp_start`` (``j = 1``) or after
+the strobe of boundary ``j - 1``, so ``F[1]`` is always written first, and the
+slope reaches the partitions ``N - 24`` cycles (at least 40) before its
+boundary. With k = 5 a read that late would leave only 8 cycles, so the
+sequencer reads 11 cycles after, and the slope arrives 18 cycles before its
+boundary (17 for ``j = 1``, which yields to the fraction slope).
+
+A ramp with k = 5 must therefore not follow a ramp of ``2N + 1`` to
+``2N + 10`` samples, with ``N`` of that earlier ramp. Its ``F[1]`` can be
+written after the read, and the slope of boundary 1 in the next chirp is
+free (``F[1]`` or 0). The reference model warns for such a ramp. When both
+ramps have k = 5 these lengths are already below ``2^k + 64``, so the limit
+matters only when ``SEGMENT.shift`` drops to 5 after a ramp with k of 6 or
+more.
 
 Trajectory entries
 ~~~~~~~~~~~~~~~~~~
@@ -385,9 +409,9 @@ The steps run at fixed cycles, counted from ``n0`` at the rx pins:
      - 31 (``n0 + SWITCH_LATENCY + FRACTION_LATENCY``)
 
 ``P`` has the broadcast bus in its cycle. A boundary slope that the profile
-returns in that cycle goes out one cycle later, which happens to the first
-boundary slope of every chirp, and it still reaches the partitions 17 cycles
-before its boundary. A first-segment slope waits for a free cycle, as it
+returns in that cycle goes out one cycle later. That happens to the first
+boundary slope of every chirp with 32-sample segments, which still reaches
+the partitions 17 cycles before its boundary. A first-segment slope waits for a free cycle, as it
 does for boundary slopes. In a target the offset job launches in the cycle
 its slope arrives, and a segment or chirp job due in that cycle waits one
 cycle. The job adds the running increment in place of Doppler, so its result
@@ -633,7 +657,7 @@ south edge at the channel between partitions 2 and 3.
      - (6,945 + 2,809) um2 / 0.52 at the flat synthesis, square
    * - partition die
      - 137.57 x 137.57 um
-     - core plus a 1.08 um margin
+     - core plus a 1.08 um margin, the height set to 0.032 + 0.064 k um
    * - spine height
      - 50.46 um
      - profile memory (42 um), four 2 um halos and two rail widths
@@ -656,7 +680,7 @@ synthesis (Yosys, Liberty areas at SS), which the outline follows:
      - standard cells at synthesis
      - macros
    * - ``egs_partition``
-     - (0, 0) to (137.573, 137.573)
+     - (0, 0) to (137.573, 137.568)
      - (1.080, 1.080) to (136.458, 136.350)
      - 52,921 cells, 6,726.2 um2
      - 4 ``fakeram_256x64``, 2,751.9 um2
@@ -674,24 +698,46 @@ corner, which faces the die centre in every orientation.
 
 Layers and supply:
 
-- Partitions route on M1 to M6. On M6 one track in three (pitch 0.192 um
-  groups) is kept free of partition metal for the top. The partition's
-  supply pins are single-track 0.032 um M6 wires on the two free tracks of a
-  group, VDD and VSS side by side, every 15 groups (2.88 um), as DR-10 asks.
-- Partition grid: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, the
-  M6 supply pins above.
+- Partitions route on M1 to M6. M6 tracks lie at y = 0.016 + 0.064 k um,
+  and the partition plans them in periods of 45 tracks (2.88 um). Each
+  period holds a VDD and a VSS strap of 0.544 um, centred on its tracks 5 and
+  15, whose 0.072 um spacing blocks tracks 0 to 20, then a band of 15
+  tracks (21 to 35) for the top, and 9 tracks (36 to 44) for the partition's
+  own signals (``flow/egs_partition/m6_plan.tcl``). The 47 strap pairs are
+  the partition's supply pins, and a routing blockage over each band keeps
+  partition metal off it (DR-23).
+- The partition is 137.568 um high, 0.032 + 0.064 k um, so that a copy
+  mirrored about the x axis keeps its bands on the top's M6 tracks. The
+  outline is otherwise the one fixed at RTL freeze (DR-24).
+- Partition grid: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, and
+  the M6 straps above, joined at each crossing by two bar cuts of the kit's
+  0.024 x 0.544 um class, 0.096 um apart.
 - Top grid: M1 and M2 rails, M5 and M6 straps in the spine and channels,
   M7 pairs of 0.544 um straps every 7.2 um (two pairs always lie wholly over
   a 16.72 um memory column; at 14.4 um, in run 7, the partition's VDD drop
-  at a trajectory memory was 1.41%), and M8 and M9 straps of 1.6 um every 21.6 um.
+  at a trajectory memory was 1.41%), and M8 and M9 straps of 1.6 um every 10.8 um.
   M9 carries the block's supply pins. M6 to M7 cuts are 0.078 um apart and
   M8 to M9 cuts 0.114 um, for the deck's cut spacing.
-- Top signals use M1 to M7, over partitions only M7 and the reserved M6
-  tracks. M8 and M9 carry power only.
+- Top signals use M1 to M7, over partitions only M7 and the M6 bands. M8
+  and M9 carry power only.
 - Static IR drop, 2.5% per rail, is shared 1.0% to the partition and 1.5%
   to the top. The partition's check feeds its supplies where the top's M7
-  pairs cross its M6 pins, so the drop along the thin M6 wires falls in the
-  partition's share (DR-11).
+  pairs cross its M6 pins, so the drop along the M6 straps between crossings
+  falls in the partition's share (DR-11).
+
+The strap width comes from the top's VSS drop. In run 10, with 0.032 um M6
+pins, the top dropped 22.2 mV on VDD and 27.0 mV on VSS at the partitions.
+signoff's solver ties each partition's current to its M6 pins on the
+partition's centre line, 2.5 to 4.1 um from the nearest M7 crossing, and
+halving M6's resistance took 7.4 mV off VDD, so about 15 mV (VDD) and 18 mV
+(VSS) lay on the pins. With the same 47 pairs that part scales with
+0.032 um over the strap width, to about 1 mV on VSS at 0.544 um. The rest,
+about 7.4 mV (VDD) and 9.0 mV (VSS), lay mostly on the top's M7 and M8 runs
+between crossings (halving M7 took 2.1 mV off VDD and halving M8 1.7 mV).
+Halving the M8 and M9 pitch to 10.8 um roughly quarters those runs' drop,
+so we expect the top near 0.7% on each rail, against the 1.3% that leaves
+room for the ECO revision's buffers. These are estimates until the
+per-segment files of a run show where the drop lies.
 
 Clock trees and routing
 -----------------------
@@ -722,16 +768,37 @@ of 20), since nets along the spine came out of routing slower than the
 repair's estimate.
 
 After the tree the constraints are read again with propagated clocks, so the
-port budgets count from the built tree's mean arrival. Setup is repaired to
-10 ps with ``scan_en`` held at 0 and hold to 20 ps with ``scan_en`` free, so
-that the shift paths get hold repair too. Hold is repaired with a margin
-because a partition's hold paths read a few picoseconds worse in flat timing
-than in the partition alone.
+port budgets count from the built tree's mean arrival. Setup is repaired 45
+ps beyond the 1041.6 ps period with ``scan_en`` held at 0, which with the
+same uncertainty and derating is about 1000 ps, so that the 1.0 GHz ECO
+finds few endpoints. Functional hold is repaired to 20 ps, because a
+partition's hold paths read a few picoseconds worse in flat timing than in
+the partition alone and the routed parasitics take some more. The scan flops'
+SI checks are disabled for that pass, since the kit's SDFH checks SI whatever
+SE holds. Then hold is repaired with ``scan_en`` free to 8 ps, which only the
+shift paths still miss, and so is every path at the repair after global
+routing. Both passes may use the kit's hold buffers ``HB1xp67`` and
+``HB2xp67``, which the platform's list bars with the other xp cells.
+``HB4xp67`` stays barred: in run 11 two of them on a partition input
+overshot its hold need and broke its setup by 18.7 ps.
+
+The stitch orders each chain by location before the tree exists. Once the
+tree is built each chain keeps its flops, its first and its last, and the
+flops in between are taken leaf by leaf: the nearest flop left on the
+current leaf net, else the nearest on any other leaf, whose leaf becomes the
+current one (``flow/lib/scan_reorder.tcl``). Shift paths between flops of
+one leaf have no skew. In run 11 the reorder cut the partition's shift paths
+between leaf nets from 2,094 to 528, and before repair every shift path
+below 8 ps of hold slack was one of those.
+
+At the top, wires longer than 100 um are split by a buffer before global
+routing (``flow/egs_top/long_wires.tcl``), because in run 10 three AHB nets
+of 130 to 135 um came out of routing at 0.371 ns of slew against 0.32 after
+the repair at global routing had passed them on its estimate.
 
 Signals route on M2 to M6 in the partition and on M2 to M7 at the top.
-The partition keeps one M6 track in three free by routing obstructions, and
-its abstract leaves those tracks open to the top. M8 and M9 carry power
-only.
+The partition's abstract leaves its M6 bands open to the top and obstructs
+every other M6 track that no supply pin covers. M8 and M9 carry power only.
 
 The partition's views for the top (LEF abstract and a Liberty model at the
 slow, typical and fast corners) are written from its routed database with

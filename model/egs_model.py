@@ -380,6 +380,12 @@ class EgsModel:
             complete = (end - start - 1) // length
             if ramp + 1 < len(starts) and end - start < length + 64:
                 warnings.append(f"ramp {ramp} at {start} is {end - start} samples, shorter than 2^k + 64")
+            # The last fit of a ramp of 2N + 1 to 2N + 10 samples is F[1] of the next, which a
+            # ramp with k = 5 reads before the tracker writes it.
+            if ramp + 1 < len(starts) and 2 * length < end - start <= 2 * length + 10 \
+                    and int(timeline["segment_shift"][end]) == 5:
+                warnings.append(f"ramp {ramp} at {start} is {end - start} samples, within 2N + 10, "
+                                f"and the next ramp has k = 5")
             # Each fit window starts one sample after its segment, so no fit holds the start
             # sample's estimate, which usually spans the radar's reset.
             # The last fit of a ramp can land after the next start. It still uses this ramp's

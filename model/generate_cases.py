@@ -1476,8 +1476,8 @@ def two_segments():
     case.begin_epoch(0, {"target_enable": mask, "detect_threshold": 0x14, "min_dwell": 100, "segment_shift": 6,
                          "smooth_shift": 1})
 
-    # The ramp of 2 x 64 + 12 samples writes F[1] 10 cycles after the next start, in time for a
-    # ramp of 32-sample segments, which reads it two cycles later.
+    # The ramp of 2 x 64 + 12 samples writes F[1] 9 cycles after the next chirp_start, in time
+    # for a ramp of 32-sample segments, which reads it 11 cycles after.
     changed = len(extra) - 3
     start = predicted_starts(case)
     at = start[changed - 1] + 30
@@ -1485,9 +1485,9 @@ def two_segments():
     case.read(at + SPACING, SEGMENT, 0x105)
     case.run_model()
 
-    # The tail after a ramp's last fit window decides whether that fit is written before the
+    # The tail after a ramp's last fit window decides when that fit is written, and the
     # sequencer reads it for the next chirp's boundary 1. A ramp of 2 x 64 + 1 samples writes
-    # it last, 21 cycles after the next start.
+    # it last, 20 cycles after the next chirp_start and one cycle before the read.
     result = case.epochs[0].result
     starts = case.chirp_starts()
     lengths = [second - first for first, second in zip(starts, starts[1:])]

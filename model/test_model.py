@@ -299,3 +299,17 @@ def test_sums_and_top_level_mix():
     c, s = int(result["combined_cosine"][sample]), int(result["combined_sine"][sample])
     expected_i = (int(rx_i[sample]) * c + int(rx_q[sample]) * s + 2**16) >> 17
     assert result["tx_i"][sample] == max(-8192, min(8191, expected_i))
+
+
+def test_two_segment_ramp_before_a_change_to_32_samples_warns():
+    flagged = []
+    for period in (133.0, 140.0):
+        rx_i, rx_q = sawtooth(1200, period, -0.4, 0.8 / period, first_start=100.5)
+        model = EgsModel({"detect_threshold": 64, "min_dwell": 100, "segment_shift": 6, "target_enable": 1})
+        result = model.run(rx_i, rx_q, np.ones(1200, dtype=bool), [(int(100.5 + 2.5 * period), "config", "segment_shift", 5)])
+        starts = result["starts"]
+        assert [profile["shift"] for profile in result["profiles"][:5]] == [6, 6, 6, 5, 5]
+        assert {second - first for first, second in zip(starts, starts[1:])} == {int(period)}
+        flagged.append([warning for warning in result["warnings"] if "next ramp has k = 5" in warning])
+    assert flagged[0] == [f"ramp 2 at {101 + 2 * 133} is 133 samples, within 2N + 10, and the next ramp has k = 5"]
+    assert flagged[1] == []

@@ -30,10 +30,14 @@ module segment_sequencer
 
   localparam int POSITION_WIDTH = 10;
 
-  // The tracker swaps the front buffer nine samples after the start, so the first read of a
-  // ramp is decided at sample 11 and issued at sample 12. The slope still reaches the
-  // partitions 18 cycles before the boundary with the shortest segment.
-  localparam logic [POSITION_WIDTH-1:0] READ_POSITION = 10'd11;
+  // The read for boundary j is issued 12 cycles after boundary j - 1 (after the start for
+  // j = 1), behind the buffer swap at cycle 9. With k above 5 it waits until cycle 22, because
+  // the tracker writes the last fit of a two-segment ramp, which is F[1], up to 21 cycles
+  // after the next start. With k = 5 the slope must leave earlier, so a ramp of 2N + 1 to
+  // 2N + 10 samples before such a ramp is outside the allowed range.
+  localparam logic [3:0]                SHORTEST_SHIFT = 4'd5;
+  localparam logic [POSITION_WIDTH-1:0] SHORT_READ_POSITION = 10'd11;
+  localparam logic [POSITION_WIDTH-1:0] LONG_READ_POSITION = 10'd21;
 
   // SAMPLE COUNT
   logic                      running;
@@ -72,15 +76,17 @@ module segment_sequencer
   end
 
   // BOUNDARIES AND SLOPE READS
-  logic boundary_now;
+  logic                      boundary_now;
+  logic [POSITION_WIDTH-1:0] read_position;
 
   assign boundary_now = counting && current_position == '0 && current_segment != '0 && current_segment < front_count;
+  assign read_position = (ramp_shift == SHORTEST_SHIFT) ? SHORT_READ_POSITION : LONG_READ_POSITION;
 
   always_ff @(posedge clk) begin
     if (rst)
       slope_read_valid <= 1'b0;
     else
-      slope_read_valid <= counting && current_position == READ_POSITION && next_segment < front_count;
+      slope_read_valid <= counting && current_position == read_position && next_segment < front_count;
   end
 
   always_ff @(posedge clk) begin

@@ -241,17 +241,17 @@ do not have.
 Open
 ----
 
-- The case ``two_segments`` (not among the twelve runs) plays ramps of exactly
-  two segments of 64 samples with tails of 5 to 15 samples after the last fit
-  window. After a tail of 10 samples or less, the sequencer reads ``F[1]``
-  for the next chirp's only boundary, 12 samples after that chirp's start,
-  before the tracker has written it, finds its valid bit still low and sends
-  0. The specification and the model use the fitted slope. The run gives 716 tx
-  mismatches, in boundary 1 of each chirp after such a ramp. Tails of 11 and
-  more pass, and segments of 128 samples give the same limit. Ramps of at
-  least 2^k + 64 samples are within the specification, so the design or the
-  specification must change. The run is not in the bench, because the
-  twelve runs are taken and a failing run stops the mutant check.
+- The case ``two_segments`` plays ramps of exactly two segments of 64
+  samples with short tails after the last fit window. After a tail of 10
+  samples or less, the sequencer read ``F[1]`` for the next chirp's only
+  boundary, 12 samples after that chirp's start, before the tracker had
+  written it, found its valid bit still low and sent 0, where the
+  specification and the model use the fitted slope (716 tx mismatches). The
+  sequencer now reads ``F[1]`` at position 21 when segments are 64 samples or
+  longer, after the latest write, and the case passes as an extra bench run.
+  A 32-sample ramp that follows such a two-segment ramp of 64 samples or more
+  cannot be served within the 16-cycle lead, so the specification leaves
+  its first boundary slope free and the model warns.
 - With scan_mode high, a one-cycle ``rst_core_n`` pulse that no hclk edge
   sees, after an odd access count, lets the clk_core side of the handshake run
   the last access again after the reset. A scratch case shows it at 6 of 8

@@ -13,8 +13,9 @@ gds = "$results/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# A thirteenth run: the bench takes twelve, so this one counts for mutants and coverage but not at a
-# release. It holds rst_core_n low for one cycle with scan_mode high, which only a reset bypass passes.
+# Runs beyond the bench's twelve count for mutants and coverage but not at a release. scan_reset holds
+# rst_core_n low for one cycle with scan_mode high, and two_segments plays ramps of two segments whose
+# last fit lands after the next ramp's start.
 [[extra_bench]]
 top = "egs_tb"
 files = ["rtl/access_handshake.sv", "rtl/ahb_slave.sv", "rtl/cordic_iteration.sv", "rtl/echo_mixer.sv", "rtl/frequency_estimator.sv", "rtl/profile_ram.sv", "rtl/ramp_detector.sv", "rtl/ramp_tracker.sv", "rtl/register_file.sv", "rtl/reset_synchronizer.sv", "rtl/rx_capture.sv", "rtl/segment_sequencer.sv", "rtl/slope_fitter.sv", "rtl/sum_combiner.sv", "rtl/synchronizer.sv", "rtl/egs_top.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]

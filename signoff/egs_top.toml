@@ -26,8 +26,9 @@ lef = "$views/egs_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$views/egs_partition_slow.lib", typical = "$views/egs_partition_typ.lib", fast = "$views/egs_partition_fast.lib" }
 
-# A thirteenth run: the bench takes twelve, so this one counts for mutants and coverage but not at a
-# release. It holds rst_core_n low for one cycle with scan_mode high, which only a reset bypass passes.
+# Runs beyond the bench's twelve count for mutants and coverage but not at a release. scan_reset holds
+# rst_core_n low for one cycle with scan_mode high, and two_segments plays ramps of two segments whose
+# last fit lands after the next ramp's start.
 [[extra_bench]]
 top = "egs_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
