@@ -6,7 +6,9 @@ and saw only the requirements and the plan. Each finding below was shown with
 a failing case. A second review of the plan added DR-13 to DR-18, and the
 testbench found DR-19. A review of the changes after the first full pass,
 the fractional ramp start and the partition's supply pins, added DR-20 to
-DR-24, and the testbench found DR-25. The "covered by" column names the test or run that
+DR-24, and the testbench found DR-25. One fresh reviewer then worked cases
+through those changes as built, with the requirements and the
+specification, and added DR-26 to DR-34. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -241,4 +243,76 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - extra bench run ``two_segments`` (tails of 1 to 14 samples, ramps of
        129 samples, a change to 32-sample segments);
        ``model/test_model.py`` (the warning)
+   * - DR-26
+     - A fresh review of DR-20 to DR-25 as built found that the freeze point
+       and the recorded figures no longer described the design: the RTL
+       freeze still named f0b6e32, and the outline, a pin and the switch
+       latency had changed.
+     - medium
+     - The specification and the README name the new RTL freeze (12b09a9)
+       and say that the netlist freeze comes with the closing run; run 11 is
+       recorded.
+     - ``runs/third_routing.rst``; the closing run (not yet run)
+   * - DR-27
+     - On a ramp of about 55 samples the top's copy of the first slope takes
+       a slope that reaches the partitions too late for the chirp's own
+       increment, and the target adds an offset to a chirp played on
+       Doppler alone (a 0.195 cycle phase step in the reviewer's case).
+     - minor
+     - The offset is free below ``2^k + 64`` samples, where the model
+       already warns.
+     - specification (Fractional ramp start)
+   * - DR-28
+     - A start declared one sample late has its first sample at ``n0 - 1``,
+       so its offset lands exactly 32 cycles later, while the bench's
+       figure counts from ``n0`` and reads 31.
+     - minor
+     - The specification states 32 cycles for the late case. The bench's
+       figure still counts from ``n0``.
+     - specification (Fractional ramp start); not measured by the bench
+   * - DR-29
+     - ``P`` saturates at 2^31 on ramps falling 0.63 cycle per sample in
+       fewer than about 450 samples, so their offset is short (11% at 400
+       samples).
+     - minor
+     - The limit is stated. No wider bus.
+     - specification (Fractional ramp start); bench run ``fraction`` (the
+       saturated case)
+   * - DR-30
+     - The fraction assumes the radar's phase is continuous at its reset.
+       A phase step of 0.05 cycle moves it by 0.08 sample without a flag.
+     - minor
+     - The assumption and its error are stated.
+     - specification (Fractional ramp start)
+   * - DR-31
+     - The IR estimate said halving the M8 and M9 pitch quarters the M8
+       runs' drop, but at the partition's worst point the nearest M9 straps
+       stay in place, so only the current per M8 strap halves.
+     - minor
+     - Estimate corrected to about 0.56% (VDD) and 0.67% (VSS) at the top.
+     - specification (Floorplan and power); signoff ``ir`` of run 12
+   * - DR-32
+     - Over the whole height the top had 712 of the partition's 2,150 M6
+       tracks, just under a third, because no band lay below the first and
+       above the last strap pair.
+     - minor
+     - Every track below the first and above the last strap pair is the
+       top's: 740 tracks. The floorplan check tests the total too.
+     - floorplan check ``m6_band_total`` (fails on run 12's floorplan,
+       passes on the new one)
+   * - DR-33
+     - The hold margins contradicted each other: functional paths got 20 ps
+       for effects that apply to shift paths too, which got 8 ps.
+     - minor
+     - The specification gives the measured reasons: the functional margin
+       covers the drift from the tree's estimate to sign-off (16.7 to 8.9 ps
+       in run 8), and flat timing showed no penalty in run 10.
+     - sign-off and flat timing of run 12
+   * - DR-34
+     - Stale statements: the one-cycle yield of every chirp's first boundary
+       slope (now only with 32-sample segments), the top die height, and
+       the serpentine chain order in the integration notes.
+     - minor
+     - Corrected in the specification and the integration notes.
+     - documents
 

@@ -425,7 +425,24 @@ other chirp alike, there is no lock state to get wrong or to verify, and the
 offset still lands within the 32-cycle switch budget. The first chirp after
 reset has ``S_first = 0`` and so no offset.
 
-For a ramp shorter than 32 samples the outcome of the offset is free.
+The design meets the budget with no cycle to spare. A start declared one
+sample late has its first sample at ``n0 - 1``, so its offset lands 32 cycles
+after that sample. The bench's FIGURE ``ramp_to_increment_cycles`` counts
+from ``n0`` and reads 31.
+
+Limits of the offset:
+
+- For a ramp shorter than ``2^k + 64`` samples, where the model warns, the
+  outcome of the offset is free. On a ramp of about 55 samples the top's copy
+  of ``S_first`` can take a first slope that reaches the partitions too late
+  for the chirp's own increment.
+- ``P`` saturates once ``S_first x frac`` passes 2^31, which a ramp falling
+  0.63 cycle per sample in fewer than about 450 samples can reach. Its offset
+  is then short, by about 11% on a ramp of 400 samples.
+- The derivation assumes that the radar's phase is continuous at its ramp
+  reset. A phase step of ``dphi`` cycle in the spanning interval moves
+  ``frac`` by ``-dphi / D`` sample without any flag, so a step of 0.05 cycle
+  on a fall of 0.63 cycle per sample gives 0.08 sample.
 
 Sine and cosine
 ~~~~~~~~~~~~~~~
@@ -706,6 +723,9 @@ Layers and supply:
   own signals (``flow/egs_partition/m6_plan.tcl``). The 47 strap pairs are
   the partition's supply pins, and a routing blockage over each band keeps
   partition metal off it (DR-23).
+- Below the first strap pair and above the last one, where no strap fits,
+  every M6 track belongs to the top, so the top has 740 of the partition's
+  2,150 M6 tracks.
 - The partition is 137.568 um high, 0.032 + 0.064 k um, so that a copy
   mirrored about the x axis keeps its bands on the top's M6 tracks. The
   outline is otherwise the one fixed at RTL freeze (DR-24).
@@ -734,10 +754,14 @@ halving M6's resistance took 7.4 mV off VDD, so about 15 mV (VDD) and 18 mV
 0.032 um over the strap width, to about 1 mV on VSS at 0.544 um. The rest,
 about 7.4 mV (VDD) and 9.0 mV (VSS), lay mostly on the top's M7 and M8 runs
 between crossings (halving M7 took 2.1 mV off VDD and halving M8 1.7 mV).
-Halving the M8 and M9 pitch to 10.8 um roughly quarters those runs' drop,
-so we expect the top near 0.7% on each rail, against the 1.3% that leaves
-room for the ECO revision's buffers. These are estimates until the
-per-segment files of a run show where the drop lies.
+Halving the M8 and M9 pitch to 10.8 um shortens the M7 runs to the M8
+crossings by half, which quarters their drop, to about 1.05 mV. At the
+partition's worst point the nearest M9 straps stay where they were, so the
+M8 runs keep their length and only the current in each strap halves, to
+about 1.7 mV. With the pins' 0.9 to 1.1 mV and the vias' 0.3 mV we expect
+about 3.9 mV (0.56%) on VDD and 4.7 mV (0.67%) on VSS at the top, against
+the 1.3% that leaves room for the ECO revision's buffers. These are
+estimates until the per-segment files of a run show where the drop lies.
 
 Clock trees and routing
 -----------------------
@@ -771,13 +795,18 @@ After the tree the constraints are read again with propagated clocks, so the
 port budgets count from the built tree's mean arrival. Setup is repaired 45
 ps beyond the 1041.6 ps period with ``scan_en`` held at 0, which with the
 same uncertainty and derating is about 1000 ps, so that the 1.0 GHz ECO
-finds few endpoints. Functional hold is repaired to 20 ps, because a
-partition's hold paths read a few picoseconds worse in flat timing than in
-the partition alone and the routed parasitics take some more. The scan flops'
-SI checks are disabled for that pass, since the kit's SDFH checks SI whatever
-SE holds. Then hold is repaired with ``scan_en`` free to 8 ps, which only the
-shift paths still miss, and so is every path at the repair after global
-routing. Both passes may use the kit's hold buffers ``HB1xp67`` and
+finds few endpoints. Functional hold is repaired to 20 ps. In run 8 the
+partition's worst hold slack fell from 16.7 ps at the tree's estimate to
++8.9 ps at sign-off, on paths with long wires and several cells, so the
+margin covers the routed parasitics. The scan flops' SI checks are disabled
+for that pass, since the kit's SDFH checks SI whatever SE holds. Then hold is
+repaired with ``scan_en`` free to 8 ps, which only the shift paths still
+miss, and so is every path at the repair after global routing. A shift path
+is one flop's output to the next one's SI a few micrometres away, and after
+the reorder mostly on one leaf net, so it moves less from the estimate to
+sign-off. Flat timing showed no penalty over the blocks alone in run 10
+(+12.3 ps at FF, the top's own figure). Run 12's sign-off and flat timing
+are the test of both margins. Both passes may use the kit's hold buffers ``HB1xp67`` and
 ``HB2xp67``, which the platform's list bars with the other xp cells.
 ``HB4xp67`` stays barred: in run 11 two of them on a partition input
 overshot its hold need and broke its setup by 18.7 ps.
@@ -925,6 +954,14 @@ flops would otherwise see no edge during reset and keep their old state.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f0b6e32, from which both levels were routed and
-signed off in run 7. A later change to ``rtl/`` needs a reason from a report,
-a review finding or a failing test, and its commit names that reason.
+The RTL is frozen at commit 12b09a9. Two changes followed the first freeze
+(f0b6e32, from which runs 6 to 10 were built), each with its reason in its
+commit: the fractional ramp start (DR-13, DR-20 to DR-22) and the first
+boundary slope's read after a two-segment ramp (DR-25). They add the
+partition port ``seg_fraction``, and the switch with the start offset now
+takes 31 cycles. A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
+
+The netlist freeze, after which only the ECO's changes are allowed, comes
+with the run that closes the base revision at both levels. No routed
+database of the frozen RTL has signed off yet.

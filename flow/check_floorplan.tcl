@@ -250,6 +250,11 @@ if {$block_name == "egs_partition"} {
   check m6_band_share [expr {[llength $vdd_straps] > 1 && [llength $short] == 0}] \
     "[expr {[llength $vdd_straps] - 1}] strap periods, [llength $short] without one band of a third of their tracks [lrange $short 0 2]"
 
+  # Over the whole height too, the top has at least one M6 track in three.
+  set all_tracks [expr {([$die yMax] - $half_track - $track_offset) / $track_pitch + 1}]
+  check m6_band_total [expr {3 * [llength $band_tracks] >= $all_tracks}] \
+    "[llength $band_tracks] of $all_tracks M6 tracks in the top's bands"
+
   # Partition metal on M6 keeps its spacing from a top wire on any band track: 0.032 um, or 0.072 um
   # from a shape wider than 0.032 um. A via is judged by its M6 part.
   set clash {}

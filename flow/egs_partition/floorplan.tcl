@@ -103,25 +103,33 @@ if {$x < ([$core xMin] + [$core xMax]) / 2} {
 }
 
 # M6 BANDS
-# The top routes over the partition on one band of M6 tracks in each strap period. A blockage over
+# The top routes over the partition on one band of M6 tracks in each strap period. Below the first
+# strap pair and above the last one, where no strap fits, every track is the top's. A blockage over
 # each band keeps the router, wrong-way jogs included, off it.
 source flow/egs_partition/m6_plan.tcl
 set m6 [$tech findLayer M6]
 set track_pitch [expr {round($m6_track_pitch * $dbu)}]
 set track_offset [expr {round($m6_track_offset * $dbu)}]
 set half_width [expr {round(0.016 * $dbu)}]
+set half_strap [expr {round($m6_strap_width * $dbu) / 2}]
 set last_track [expr {([$die yMax] - $half_width - $track_offset) / $track_pitch}]
 
-set bands 0
-for {set first [expr {$m6_first_track + $m6_band_first - $m6_period}]} {$first <= $last_track} {incr first $m6_period} {
-  set bottom_track [expr {max($first, 0)}]
-  set top_track [expr {min($first + $m6_band_last - $m6_band_first, $last_track)}]
-  if {$bottom_track > $top_track} {
-    continue
-  }
+# The last period whose VSS strap fits below the core's top, as supply_pins.tcl draws them
+set last_period $m6_first_track
+while {$track_offset + ($last_period + $m6_period + [lindex $m6_strap_tracks end]) * $track_pitch + $half_strap <= [$core yMax]} {
+  incr last_period $m6_period
+}
+
+set bands [list [list 0 [expr {$m6_first_track - 1}]] [list [expr {$last_period + $m6_period}] $last_track]]
+for {set first $m6_first_track} {$first <= $last_period} {incr first $m6_period} {
+  lappend bands [list [expr {$first + $m6_band_first}] [expr {$first + $m6_band_last}]]
+}
+set band_tracks 0
+foreach band $bands {
+  lassign $band bottom_track top_track
   set bottom [expr {$track_offset + $bottom_track * $track_pitch - $half_width}]
   set top [expr {$track_offset + $top_track * $track_pitch + $half_width}]
   odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
-  incr bands
+  incr band_tracks [expr {$top_track - $bottom_track + 1}]
 }
-puts "Partition: $bands M6 bands for the top"
+puts "Partition: [llength $bands] M6 bands for the top, $band_tracks of [expr {$last_track + 1}] tracks"

@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 7.2 -offset 2.0
 
 # M8 and M9 straps repeat every 10.8 um. At 21.6 um (run 10) the M7 and M8 runs between crossings held
-# about 8 mV of the top's drop, and halving both pitches quarters the drop along each run.
+# about 8 mV of the top's drop. The halved pitch quarters the drop along the M7 runs and halves the
+# current in each M8 strap.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
