@@ -206,6 +206,31 @@ Every run used 4 threads.
      - 39.2% of the core outside macros
      - 1.17%
      - ``second_routing.rst``
+   * - 11
+     - partition trial: run 10 RTL, 0.544 um M6 straps, hold repair by path
+       kind, scan reorder, 45 ps setup margin
+     - global routing
+     - +45.1 ps beyond 1041.6 ps at the repair's estimate, so about +3 ps at 1000
+     - 0
+     - +7.6 ps (estimate after the tree)
+     - 0 (global routing)
+     - not routed
+     - 53,255, 7,169 um2
+     - 51.76% at floorplan (synthesis)
+     - not read
+     - ``third_routing.rst``
+   * - 12
+     - both levels, fractional start (commit 968d9df)
+     - partition in detailed routing, stopped
+     - not read
+     - not read
+     - +7.5 ps (estimate after the tree)
+     - not reached
+     - not routed
+     - 9,573 um2 at synthesis
+     - 52.28% at floorplan
+     - not read
+     - ``third_routing.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8

@@ -1,0 +1,113 @@
+Third routing
+=============
+
+Runs 11 to 13 carry the changes after run 10: the partition's wide M6
+supply straps and the top's denser M8 and M9 (DR-23, DR-24), hold repair by
+path kind with the scan chains reordered by clock leaf, setup repaired 45 ps
+beyond the period, the top's 100 um wire limit, and from run 12 on the
+fractional ramp start (DR-13, DR-20 to DR-22). Placement ran at 4 threads
+and the tree onwards at 8, as before.
+
+The machine was replaced before this work, so run 10's databases were gone.
+The top's per-segment IR files of run 10 were therefore not read. Where run
+10's drop lay rests on the layer-halving trials of its record
+(``second_routing.rst``). A rebuild of the run 10 design from its commit
+(fd98631) ran beside these runs for its top IR files.
+
+Run 11: partition trial to global routing
+-----------------------------------------
+
+Run 11 took the partition of the run 10 RTL through the new floorplan and
+the new tree and repair scripts, to global routing. The floorplan check
+passed with the new M6 checks (47 strap pairs of 0.544 um, 712 band tracks,
+none off the top's grid in any orientation), and fails on the run 10
+floorplan (height 137.573 um, single-track pins).
+
+The hold census before repair (``FLW-0024`` in the tree stage's log) showed
+where run 8's 4,140 hold buffers came from. Of 4,322 shift paths, 2,224 ran
+between flops of one leaf net and none of those was below 8 ps. The 2,098
+between leaf nets held every shift path below 8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, hold slack before repair
+     - below 0
+     - 0 to 8 ps
+     - 8 to 20 ps
+     - 20 ps and more
+   * - shift, one leaf net
+     - 0
+     - 0
+     - 854
+     - 1,370
+   * - shift, two leaf nets
+     - 424
+     - 237
+     - 960
+     - 477
+   * - functional data pins
+     - 114
+     - 58
+     - 274
+     - 4,250
+
+With a 20 ps margin on every path, 2,475 shift paths went to repair, 1,814
+of them only for the margin. The causes were the margin used on shift paths
+and the chain order against the leaves, and each BUFx2 adds only 14 to
+21 ps at FF. The fixes: functional hold to 20 ps with the SI checks disabled,
+then shift paths to 8 ps, the hold buffers ``HB1xp67`` and ``HB2xp67`` free,
+and each chain reordered leaf by leaf after the tree (2,094 shift paths
+between leaf nets before, 528 after).
+
+A first try allowed ``HB4xp67`` as well. Two of them on the input
+``table_address[6]`` added 229 ps at SS and broke its setup by 18.7 ps,
+because that path has only the third of the period that the port budget
+leaves. ``HB4xp67`` was barred again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, tree stage
+     - run 8
+     - run 11
+     - run 12
+   * - hold buffers after the tree
+     - 4,140 (BUFx2)
+     - 917 (759 functional, 158 shift)
+     - 507 (346 functional, 161 shift)
+   * - shift paths between leaf nets
+     - 2,094 (no reorder)
+     - 528
+     - 543 of 4,464
+   * - hold buffers at global routing
+     - 63
+     - 4
+     - not reached
+   * - worst hold slack after repair (estimate)
+     - 16.7 ps
+     - 7.6 ps
+     - 7.5 ps
+
+Global routing of run 11 had no overflow (M2 32.6%, M3 31.6%, M6 1.88% of
+the tracks left to the partition). The repair after it found 44 endpoints
+short of the 45 ps margin, all partition inputs behind hold buffers, and
+mended them by Vt swaps to +45.1 ps. The partition had 53,255 cells and
+7,169 um2 at that stage.
+
+Run 12: both levels with the fractional start, stopped
+------------------------------------------------------
+
+Run 12 built the fractional start's RTL (commit 968d9df) with the same
+scripts. Synthesis gave 9,573 um2 for the partition (9,478 um2 without the
+fractional start), 52.28% of the fixed core. The tree stage's census is in
+the table above. We stopped it in detailed routing once the review had moved
+the first boundary slope's read (DR-25) and added the top band (DR-32), so
+that the next run would carry the frozen RTL.
+
+Run 13: the closing run
+-----------------------
+
+Run 13 is ``make signoff`` from a clean checkout of commit debb128, the
+frozen RTL with every script change above. Its figures follow below as they
+come.
