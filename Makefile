@@ -223,3 +223,4 @@ clean:
 
 FORCE:
 include flow/egs_top/top.mk
+include flow/handoff.mk

@@ -65,6 +65,10 @@ if {$view == "lef"} {
     }
   }
 
+  if {$band_tracks == 0} {
+    error "no M6 track of the partition's grid lies inside its bands"
+  }
+
   set file [open $output]
   set lines [split [read $file] "\n"]
   close $file
