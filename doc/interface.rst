@@ -373,6 +373,10 @@ accumulator sample ``t + PARTITION_SWITCH_LATENCY``. The tone of accumulator
 sample ``s`` is at ``sum_i`` and ``sum_q`` in cycle
 ``s + PARTITION_TONE_LATENCY``. A slope broadcast must reach the pins at least
 16 cycles before its boundary strobe. There is one table request at a time.
+After ``rst_n`` rises, ``chirp_start`` must not come within 6 cycles, since
+the first chirp's increment is formed in those cycles; for a sooner start the
+increment is free. The top leaves at least 12 cycles, because its detector
+needs three valid samples after the reset and the switch adds 11 cycles.
 
 The fraction slope of each chirp reaches the pins 14 cycles after its
 ``chirp_start``, in a cycle that carries no other slope. Every target starts

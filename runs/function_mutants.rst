@@ -212,31 +212,121 @@ Survivors left
 
 - Top, ``sine_cosine.sv``, bit 15 of ``-sine_first`` stuck at 1. Proved
   equivalent by the exhaustive run above.
-- Partition, ``table_port.sv``, ``table_ready`` reset to 1. The mutant
-  differs only in the cycles that follow an edge with the partition's ``rst``
-  high. The partitions leave reset two cycles after the top, and the
-  register file reads ``table_ready`` only while ``table_waiting`` is set.
-  That flag is cleared by the top's reset and set only by an access, and the
-  handshake holds every access for 31 cycles after the top's reset ends. No
-  run can show it at tx or on the bus. We argue this from the RTL and have
-  not proved it with a tool.
+- Partition, ``table_port.sv``, ``table_ready`` reset to 1. No top-level run
+  can show it, because the register file reads ``table_ready`` only while an
+  access waits, and the handshake holds every access for 31 cycles after the
+  top's reset. The partition bench below now catches it.
 - Partition, ``target_channel.sv``, ``chirp_due`` stuck at 1 (draws 2 and
-  18). It is not equivalent at the partition's pins. A scratch bench of
-  ``egs_partition`` against a mutated copy, with the first-segment slope set
-  and the entry's delay non-zero, then ``rst_n`` low for one cycle and
-  ``chirp_start`` with every target enabled, shows different sums for 29
-  cycles when ``chirp_start`` comes 3 to 5 cycles after ``rst_n`` rises. The
-  design then plays the increment formed before the reset, and the mutant the
-  one formed after it. At the top ``chirp_start`` comes no earlier than 12
-  cycles after ``rst_n`` rises, because the detector needs three valid samples
-  after the reset and the top adds 11 cycles. A scratch run with a ramp start
-  just after a pulse gives exactly 12. ``chirp_enable`` also stays low for at
-  least 31 cycles, because ``TARGET_ENABLE`` resets to 0 and no access is
-  taken sooner. So no top-level run can show it, and no proof at the
-  partition's pins exists.
+  21). It shows only when ``chirp_start`` comes 3 to 5 cycles after ``rst_n``
+  rises, and there the mutated target plays what the specification asks and
+  the design does not (see below). It is not a fault, and no test written
+  from the specification can catch it. At the top ``chirp_start`` comes no
+  earlier than 12 cycles after ``rst_n`` rises.
+- Partition, ``clock_gate.sv``, the oscillator gate's enable stuck at 1,
+  which changes only power.
 
-Both partition survivors would need a bench of the partition alone, which we
-do not have.
+Partition bench
+---------------
+
+``tb/partition_tb.sv`` drives ``egs_partition`` alone at its pins. Its
+expected sums come from the reference model's increment, sine and cosine and
+RCS scaling (``model/generate_partition_cases.py``, case
+``tests/cases/partition_reset``), placed by ``PARTITION_SWITCH_LATENCY``,
+``PARTITION_TONE_LATENCY`` and ``FRACTION_LATENCY``. It runs as a second extra
+bench of the partition's sign-off configuration. Verilator reports 0.001 s
+of wall time for each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``table_reset``
+     - ``table_ready`` only in answer to a request, in every cycle from the
+       release of the power-on reset on, through two more resets. Entries written before a
+       reset read back by a request in the first cycle after it. A low word
+       staged before a reset no longer matches, so its high word ends with
+       ``table_error``.
+   * - ``chirp_reset +spacing=12``
+     - a first-segment broadcast and rewrites of entry 0, then ``rst_n`` low
+       for one cycle and ``chirp_start`` (entry 0, every target enabled) 12
+       cycles after it rises. The sums must show entry 0 as rewritten, with the
+       first-segment slope at 0, then a boundary slope 40 cycles in, for 96
+       samples.
+
+The interface document does not give ``table_ready`` a reset value. It
+defines it only as the one-cycle response to a request, with one request at
+a time, so the bench requires it low whenever no request is open. The
+``table_ready`` mutant is caught by both runs. It holds ``table_ready`` high
+from two cycles after ``rst_n`` falls until one cycle after it rises, so a
+one-cycle reset shows for one cycle.
+
+For the first chirp after the partition's reset the specification is
+definite. A chirp start selects ``inc_next_chirp``, which is the
+first-segment slope with the entry fetched after the reset (entry 0). The
+reset clears the slope to 0, as the first chirp after reset has
+``S_first = 0``. The interface document sets a 16-cycle margin before a
+boundary strobe for a slope broadcast, and before ``chirp_start`` for a
+table write, but gives no margin between ``rst_n`` rising and
+``chirp_start``. So the chirp must play Doppler alone at any spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - ``table_ready`` reset to 1
+     - ``chirp_due`` stuck at 1 in target 2
+   * - ``table_reset``
+     - PASS
+     - FAIL (8 errors)
+     - PASS
+   * - ``chirp_reset +spacing=12``
+     - PASS
+     - FAIL (2 errors)
+     - PASS
+   * - ``chirp_reset +spacing=3``, ``4`` or ``5``
+     - FAIL (95 of 96 samples)
+     - FAIL
+     - FAIL (95 of 96 samples)
+
+The mutants were applied by hand to a scratch copy of the RTL. With
+``chirp_start`` 0 to 5 cycles after ``rst_n`` rises, the design's sums match
+those of every target on ``round(S x delay / 2^12) + doppler``, with ``S``
+the slope broadcast before the reset and the rewritten entry. That slope
+survives the reset in ``inc_next_chirp``. From 6 cycles on the design
+passes. The mutated target plays Doppler alone from 3 cycles on, and the
+other three targets still play the old slope. The runs at 3 to 5 cycles
+were a miss of the design against the interface document as it stood. The
+document now asks for at least 6 cycles from ``rst_n`` rising to
+``chirp_start`` and leaves the first chirp's increment free for a sooner
+start. The top leaves at least 12 cycles (its detector needs three valid
+samples after the reset, and the switch adds 11), so the runs at 3 to 5
+cycles are outside the interface and are not in the sign-off configuration.
+``chirp_due`` stuck at 1 differs from the design only in that window, so it
+is not a fault at the partition's specified pins; no proof of that is run.
+
+We ran ``signoff run --only lock,design,bench,mutants,coverage -j 3`` on the
+partition with the new bench. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, previous section
+     - partition, with the partition bench
+   * - mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%; 86.7% by the twelve runs alone)
+   * - mutants caught, control logic
+     - 20 of 20 (100%)
+     - 20 of 20 (100%; 95% by the twelve runs alone)
+   * - line coverage
+     - 100%
+     - 100% (503 of 503)
+   * - branch coverage
+     - 100%
+     - 100% (344 of 344)
 
 Open
 ----

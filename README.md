@@ -19,47 +19,53 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-Figures are from run 10 (`runs/table.rst`, record `runs/second_routing.rst`):
-the partition of run 8, built from commit af43c17, and the top of run 10 on
-that partition's views, built from commit 4584ec6. Later commits change
-constraints of the shift mode, signoff's configuration, the IR sum script and documents only;
-but `make` on them redoes both levels from global placement, because the
-stitch and tree scripts that run 8's partition used have changed since (see
-the record). Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
+The last complete figures are those of runs 8 and 10 (`runs/table.rst`,
+record `runs/second_routing.rst`): the partition of run 8, built from commit
+af43c17, and the top of run 10 on that partition's views, built from commit
+4584ec6. They predate the frozen RTL (below) and the partition's wide M6
+supply straps. Run 13, `make signoff` from a clean checkout of commit
+debb128, is the closing run of the frozen RTL; its figures are added to
+`runs/third_routing.rst` as it goes, and the table below says where it has
+reached. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
 setup uncertainty, over both modes and the slow and fast corners.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
 | clk_core, base revision | 1041.6 ps | partition: setup +36.9 ps, hold +8.9 ps; top: setup +29.2 ps, hold +12.3 ps in both modes; flat across both levels +29.2 ps setup and +12.3 ps hold | runs 8 and 10, signoff |
-| clk_core, ECO revision | 1000 ps | not run on the routed databases | |
-| output samples per cycle | at least 1.0 | 1.0 | bench `workload` |
-| rx pin to tx pin | at most 20 cycles | 12 | bench `workload` |
-| ramp start to new increment | at most 32 cycles | 14 | bench `workload` |
+| clk_core, ECO revision | 1000 ps | not run on a routed database of the frozen RTL | |
+| output samples per cycle | at least 1.0 | 1.0 | bench `workload`, commit 12b09a9 |
+| rx pin to tx pin | at most 20 cycles | 12 | bench `workload`, commit 12b09a9 |
+| ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | bench `workload`, commit 12b09a9 |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst | `model/test_spurs.py` |
-| SLVT share | at most 28% per level | partition 0.34%; top 1.17% | `flow/reports/vt_share.tcl` |
-| partition utilization | 52% at floorplan | 56.1% routed, memories included | run 8 |
+| SLVT share | at most 28% per level | partition 0.34%; top 1.17% | runs 8 and 10, `flow/reports/vt_share.tcl` |
+| partition utilization | 52% at floorplan | 52.28% of the fixed core at synthesis | run 13, `flow/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 11.92 um | run 10, `flow/reports/utilization.tcl` |
-| static IR drop, partition | 1.0% per rail | VDD 0.92%, VSS 0.69%, fed at the top's M7 crossings | run 8, signoff `ir` |
-| static IR drop, top | 1.5% per rail | VDD 3.17%, VSS 3.86%, at the partitions (see below) | run 10, signoff `ir` |
+| static IR drop, partition | 1.0% per rail | VDD 0.92%, VSS 0.69% with single-track M6 pins | run 8, signoff `ir` |
+| static IR drop, top | 1.5% per rail | VDD 3.17%, VSS 3.86% with single-track M6 pins (see below) | run 10, signoff `ir` |
 | partition cells (estimate) | about 26,000 | 52,921 at synthesis, 56,534 routed | run 8 |
 | top cells (estimate) | about 15,000 | 40,672 at synthesis, 44,529 routed | run 10 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | pass at both levels | signoff `mutants`, `coverage` |
+| mutants, coverage | bars of signoff's `mutants` and `coverage` | top 28 of 30 mutants, lines 99.76%; partition 26 of 30, lines 100%; both pass | signoff, commit 12b09a9 |
 
 Sign-off verdicts:
 
 | level | run | verdict | open items (`signoff/pending`) |
 | --- | --- | --- | --- |
-| `egs_partition` | 8 | SIGNOFF PASS, 27 checks passed | none |
-| `egs_top` | 10 | SIGNOFF OPEN, 27 checks passed, 2 open | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
+| `egs_partition` | 8 (RTL before the freeze) | SIGNOFF PASS, 27 checks passed | none |
+| `egs_top` | 10 (RTL before the freeze) | SIGNOFF OPEN, 27 checks passed, 2 open | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
+| both | 13 (frozen RTL) | in progress | |
 
-The top's IR check joins each partition to the grid at one node on the
-partition's centre line, tied to its single-track M6 supply pins there, so
-each partition's whole 36.6 mW runs along those pins to the nearest M7
-crossings. With M6 at half its resistance the figure of run 8's trial fell
-from 22.2 to 14.8 mV: two thirds of it lie on the partition's own pins,
-inside the partition. Run 7's top figure (0.92%) had no partition power in it.
+No level of the frozen RTL has signed off yet.
 
-The project's own checks on the routed netlists (`flow/checks/run.sh`,
+The top's IR drop of run 10 lay mostly on the partitions' single-track M6
+supply pins: signoff's solver ties each partition's current to those pins on
+the partition's centre line, and halving M6's resistance took the VDD figure
+from 22.2 to 14.8 mV. The partition's supply pins are now 0.544 um M6 straps,
+VDD and VSS side by side, with bands of M6 tracks for the top between them,
+and the top's M8 and M9 straps are twice as dense. The specification
+(Floorplan and power) derives the expected figures, about 0.56% (VDD) and
+0.67% (VSS) at the top. Run 13 measures them.
+
+The project's own checks on run 10's routed netlists (`flow/checks/run.sh`,
 summary in `build/checks/summary.txt`):
 
 | check | result |
@@ -70,16 +76,26 @@ summary in `build/checks/summary.txt`):
 | flat timing in OpenSTA, both modes, slow and fast | pass: func setup +29.2 ps and hold +38.5 ps at SS, +217.6 and +12.3 ps at FF; scan_shift hold +38.5 ps at SS and +12.3 ps at FF |
 | SLVT share, utilization and channels, clock tree | pass at both levels |
 | two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | open: VDD 0.918% + 3.174% = 4.092%, VSS 0.689% + 3.858% = 4.547%, with the top's figure (above) |
+| slack at 1000 ps, per level and flat | added after run 10, not yet run |
 
 The drc check runs the kit's deck on a sample of windows: 40 of the
-partition's 196 and 192 of the top's 957 in these runs.
+partition's 196 and 192 of the top's 957 in those runs.
+
+`make` on commit fd98631, the last of the run 10 design, rebuilt the
+partition to exactly run 8's figures (setup +36.9 ps, hold +8.9 ps, 36.64 mW,
+IR 0.918%, 7,408 um2); its signoff run failed only on `lock`, because that
+commit's copies of the limits lacked the die area goal. Its top was not
+rebuilt.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f0b6e32, the last that changed `rtl/`, and runs
-6 and 7 were built from it. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit 12b09a9. Two changes followed the first freeze
+(f0b6e32, from which runs 6 to 10 were built), each with its reason in its
+commit: the fractional ramp start (DR-13, DR-20 to DR-22) and the read of the
+first boundary slope after a two-segment ramp (DR-25, found by the bench
+case `two_segments`). The netlist freeze, after which only the ECO may
+change the design, comes with the run that closes the base revision.
 
 What is closed and what is open
 -------------------------------
@@ -87,41 +103,51 @@ What is closed and what is open
 Closed:
 
 - specification, interface and review table (`doc/`), with every review
-  finding mapped to a test or run;
-- the bit-exact reference model and its spur test;
-- the full RTL at both levels, with `TARGETS_PER_PARTITION = 4`, now frozen;
-- the testbench: twelve runs, passing at both levels and on the routed
-  netlists, with the three FIGUREs inside their limits, mutants and coverage
-  above the bars;
-- both levels scanned, clock trees built, routed with no router marker,
-  filled and streamed to GDS, and run through `signoff` in full;
-- the partition: SIGNOFF PASS (run 8);
-- the top's misses of run 7 (slew on `scan_mode`, clock slew on hclk, hold
-  and removal between the clocks in scan_shift, the shift crossing entry, the
-  partitions' scan inputs against the netlist and the RTL, the undecided
-  registers), each passing in run 10.
+  finding mapped to a test or run, the review of the changes after the
+  first full pass (DR-20 to DR-24) and one fresh review of them as built
+  (DR-26 to DR-34);
+- the bit-exact reference model, its spur test and the fractional start
+  test (`model/test_fractional_start.py`, now passing);
+- the full RTL at both levels with the fractional ramp start, frozen at
+  12b09a9;
+- the testbench: twelve runs and two extra ones (`scan_reset`,
+  `two_segments`), passing at both levels, with the three FIGUREs inside
+  their limits, mutants and coverage above the bars;
+- hold repair by path kind and the scan reorder by clock leaf: 507 hold
+  buffers after the tree in the partition of runs 12 and 13, against 4,140
+  in run 8 (`runs/third_routing.rst`);
+- the partition's M6 plan: 0.544 um supply straps, bands of M6 tracks for
+  the top (740 of 2,150 tracks), height 137.568 um, checked by the floorplan
+  check in all four orientations.
 
 Open:
 
-- each item of `signoff/pending`:
-  - the top's IR drop at the partitions (VDD 3.17%, VSS 3.86% against 1.5%), most of it
-    on the partitions' own single-track M6 pins as signoff's solver joins
-    them, and with it the two-level sum (`ir_sum`). Wider M6 supply pins in
-    the partition would lower both levels' figures and take M6 tracks from
-    the top's routes over the partitions;
+- run 13, the closing run of the frozen RTL: both levels to GDS, `signoff`
+  on each, and the own checks;
+- each item of `signoff/pending`, all measured on the run 10 design:
+  - the top's IR drop and with it the two-level sum (`ir_sum`), which the
+    wide straps and the denser M8 and M9 are to mend;
   - slew on three AHB nets of 130 to 135 um at the top (0.371 ns against
-    0.32 at SS), to be mended by an ECO buffer on each;
-  - the fractional ramp start (`fractional_start`), whose test is an
-    expected failure in `model/test_fractional_start.py`;
-- the clock raise to 1.0 GHz by timing ECO, not yet started;
-- `make` on the present commit redoes both levels from global placement, and
-  that rebuild has not been run to its end (`runs/second_routing.rst`);
+    0.32 at SS), which the 100 um wire limit before global routing is to
+    mend;
+- the clock raise to 1.0 GHz by timing ECO: scripts, configurations and
+  checks are in `eco/`, tried only on a rebuild of the run 8 partition;
+- the hand-off target and the integration notes (`flow/handoff.mk`,
+  `doc/integration.rst`), not yet built from a run of the frozen RTL;
+- mutant survivors that show only at the partition's pins (`table_ready`
+  reset to 1, `chirp_due` stuck at 1) need a bench of the partition alone,
+  which does not exist (`runs/function_mutants.rst`);
+- the bench does not test the 16-cycle lead of boundary slopes with
+  32-sample segments: reading them 10 cycles later still passes every run;
+- the bench's `ramp_to_increment_cycles` counts from the declared start, so
+  it reads 31 where a start declared one sample late takes 32 (DR-28);
+- with scan_mode high, a one-cycle core reset that no hclk edge sees, after
+  an odd number of accesses, lets the last access run again after the reset
+  (`runs/function_mutants.rst`); functional mode is not affected;
 - the cell counts, about twice the estimates at both levels
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
-  `tests/gatesim/README.md`);
-- hold repair adds about one buffer a scan flop (4,140 in the partition),
-  mostly on shift paths.
+  `tests/gatesim/README.md`).
 
 Building and testing
 --------------------
