@@ -682,7 +682,7 @@ south edge at the channel between partitions 2 and 3.
      - 11.92 um
      - at most 12 um, wires and buffers only
    * - top die
-     - 289.31 x 327.80 um
+     - 289.31 x 327.79 um
      - two partitions and a channel wide, two partitions and the spine high
 
 The outlines as built, in each level's own coordinates (um), and the areas at
@@ -702,7 +702,7 @@ synthesis (Yosys, Liberty areas at SS), which the outline follows:
      - 52,921 cells, 6,726.2 um2
      - 4 ``fakeram_256x64``, 2,751.9 um2
    * - ``egs_top``
-     - (0, 0) to (289.306, 327.796)
+     - (0, 0) to (289.306, 327.786)
      - (1.080, 1.080) to (288.198, 326.700)
      - 40,672 cells, 4,866 um2
      - 2 ``fakeram7_256x32``, 688.0 um2, and 4 ``egs_partition``
