@@ -65,11 +65,16 @@ foreach {net_name strap_track} $m6_strap_tracks {
     $shape setPlacementStatus FIRM
     incr straps
 
+    set cuts 0
     foreach column $columns {
       lassign $column x bottom top
       if {$y - $half_width >= $bottom && $y + $half_width <= $top} {
         odb::dbSBox_create $wire $via $x $y STRIPE
+        incr cuts
       }
+    }
+    if {$cuts == 0} {
+      error "the $net_name strap at y [expr {$y / double($dbu)}] um crosses no M5 strap of its net wholly"
     }
   }
   puts "Partition: $straps M6 straps of $net_name"
