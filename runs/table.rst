@@ -231,6 +231,18 @@ Every run used 4 threads.
      - 52.28% at floorplan
      - not read
      - ``third_routing.rst``
+   * - 13
+     - both levels, frozen RTL (commit debb128)
+     - partition routed; final report stopped on an unconnected VDD strap
+     - not read / +32.8 ps (flow's extraction, SS)
+     - 0
+     - +7.5 ps (estimate after the tree)
+     - 0 (global routing)
+     - 0 router violations
+     - not read
+     - 52.28% at floorplan
+     - not read
+     - ``third_routing.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8

@@ -105,9 +105,32 @@ the table above. We stopped it in detailed routing once the review had moved
 the first boundary slope's read (DR-25) and added the top band (DR-32), so
 that the next run would carry the frozen RTL.
 
-Run 13: the closing run
------------------------
+Run 13: a floating strap
+------------------------
 
-Run 13 is ``make signoff`` from a clean checkout of commit debb128, the
-frozen RTL with every script change above. Its figures follow below as they
-come.
+Run 13 was ``make signoff`` from a clean checkout of commit debb128, the
+frozen RTL with every script change above. The partition's tree stage
+matched run 12 (507 hold buffers). Global routing had no overflow (M2 32.7%,
+M3 32.5%), and its repair brought 8 inputs behind hold buffers to the 45 ps
+margin by Vt swaps and added 8 hold buffers. Detailed routing ended with no
+violation after 77 minutes on a loaded machine. At 1000 ps, with the
+flow's extracted parasitics at SS, the partition's worst setup slack was
++32.8 ps, on its inputs (``flow/reports/slack_1000ps.tcl``).
+
+The final report then stopped on the supply check::
+
+    [WARNING PSM-0038] Unconnected shape on net VDD at (1.080um, 1.088um) - (136.458um, 1.632um), layer: M6.
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+CI's supply check found the same on the placed partition. The first VDD
+strap spanned y = 1.088 to 1.632 um, and the M5 VDD straps begin at the
+first VDD rail, 1.327 um, so no bar cut joined it. The plan now starts four
+tracks higher (track 20), the strap script fails on a strap without cuts,
+and the partition's IR feeds were regenerated for the moved straps. The
+top's band count stays 740.
+
+Run 14
+------
+
+Run 14 is ``make signoff`` from a clean checkout of commit 887c1d0, with the
+strap fix. Its figures follow as it goes.
