@@ -23,10 +23,11 @@ The last complete figures are those of runs 8 and 10 (`runs/table.rst`,
 record `runs/second_routing.rst`): the partition of run 8, built from commit
 af43c17, and the top of run 10 on that partition's views, built from commit
 4584ec6. They predate the frozen RTL (below) and the partition's wide M6
-supply straps. Run 13, `make signoff` from a clean checkout of commit
-debb128, is the closing run of the frozen RTL; its figures are added to
-`runs/third_routing.rst` as it goes, and the table below says where it has
-reached. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
+supply straps. Run 13 routed the frozen RTL's partition with no violation
+and +32.8 ps of setup slack at 1000 ps (flow's extraction), and its final
+report stopped on a floating M6 strap, now fixed. Run 14, `make signoff`
+from a clean checkout of commit 887c1d0, is the closing run; its figures are
+added to `runs/third_routing.rst` as it goes. Timing is signoff's, with extracted parasitics, 5% OCV and 30 ps
 setup uncertainty, over both modes and the slow and fast corners.
 
 | target | limit | measured | from |
@@ -38,7 +39,7 @@ setup uncertainty, over both modes and the slow and fast corners.
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | bench `workload`, commit 12b09a9 |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst | `model/test_spurs.py` |
 | SLVT share | at most 28% per level | partition 0.34%; top 1.17% | runs 8 and 10, `flow/reports/vt_share.tcl` |
-| partition utilization | 52% at floorplan | 52.28% of the fixed core at synthesis | run 13, `flow/check_floorplan.tcl` |
+| partition utilization | 52% at floorplan | 52.28% of the fixed core at synthesis | runs 12 and 13, `flow/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 11.92 um | run 10, `flow/reports/utilization.tcl` |
 | static IR drop, partition | 1.0% per rail | VDD 0.92%, VSS 0.69% with single-track M6 pins | run 8, signoff `ir` |
 | static IR drop, top | 1.5% per rail | VDD 3.17%, VSS 3.86% with single-track M6 pins (see below) | run 10, signoff `ir` |
@@ -52,7 +53,7 @@ Sign-off verdicts:
 | --- | --- | --- | --- |
 | `egs_partition` | 8 (RTL before the freeze) | SIGNOFF PASS, 27 checks passed | none |
 | `egs_top` | 10 (RTL before the freeze) | SIGNOFF OPEN, 27 checks passed, 2 open | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
-| both | 13 (frozen RTL) | in progress | |
+| both | 14 (frozen RTL) | in progress | |
 
 No level of the frozen RTL has signed off yet.
 
@@ -63,7 +64,7 @@ from 22.2 to 14.8 mV. The partition's supply pins are now 0.544 um M6 straps,
 VDD and VSS side by side, with bands of M6 tracks for the top between them,
 and the top's M8 and M9 straps are twice as dense. The specification
 (Floorplan and power) derives the expected figures, about 0.56% (VDD) and
-0.67% (VSS) at the top. Run 13 measures them.
+0.67% (VSS) at the top. Run 14 measures them.
 
 The project's own checks on run 10's routed netlists (`flow/checks/run.sh`,
 summary in `build/checks/summary.txt`):
@@ -122,7 +123,7 @@ Closed:
 
 Open:
 
-- run 13, the closing run of the frozen RTL: both levels to GDS, `signoff`
+- run 14, the closing run of the frozen RTL: both levels to GDS, `signoff`
   on each, and the own checks;
 - each item of `signoff/pending`, all measured on the run 10 design:
   - the top's IR drop and with it the two-level sum (`ir_sum`), which the
