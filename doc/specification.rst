@@ -875,7 +875,7 @@ bit-exactly in every cycle. The partitions are tested where they stand.
    * - ``chirp_wrap``
      - the chirp index wrapping past entry 255, saturated slopes and
        fraction slopes
-   * - ``fraction`` (with ``scan_mode`` high)
+   * - ``fraction``
      - ramps of 1100.25, 1100.75, 1100.5 and 1100.0 samples with 32-sample
        segments, the first chirps after power-on, after ``rst_core_n`` and
        after a change of period, starts declared on time and late with the
@@ -886,8 +886,26 @@ bit-exactly in every cycle. The partitions are tested where they stand.
        saturated at -2^31, a Doppler-only target held at a rounding step of
        the cosine correction, ``hresetn`` alone and during a write
 
-The ``fraction`` run holds ``scan_mode`` high, so its resets also pass the
-bypassed reset synchronizers.
+Three more runs are extra benches in the sign-off configurations, which
+count for mutants and coverage but not at a release, because the bench takes
+twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``scan_reset`` (with ``scan_mode`` high)
+     - ``hresetn`` alone with a write in the first cycle after it, and a
+       one-cycle ``rst_core_n`` in mid-chirp, which only the bypassed reset
+       synchronizers pass
+   * - ``two_segments``
+     - ramps of exactly two segments whose last fit lands after the next
+       start, and a change to 32-sample segments (DR-25)
+   * - ``table_reset``, ``chirp_reset`` (``tb/partition_tb.sv``, partition
+       alone)
+     - ``table_ready`` only in answer to a request across resets, and the
+       first chirp 12 cycles after the partition's reset
 
 Outside the bench: ``model/test_spurs.py`` (spur level),
 ``model/test_model.py`` (arithmetic against hand-worked cases),

@@ -61,13 +61,15 @@ runs=(
   "workload"
   "core_reset"
   "bus_reset"
-  "bus_reset +scan_mode=1"
+  "scan_reset +scan_mode=1"
   "tables +hclk_locked=1"
   "segments"
   "long_ramp"
   "gaps"
   "ahb"
   "chirp_wrap"
+  "fraction"
+  "two_segments"
 )
 
 for file in "$top_netlist" "$partition_netlist" "${libraries[@]}" "${hooks[@]}" "$here/start_state.cpp" "${bench[@]}"; do

@@ -25,9 +25,11 @@ tests/gatesim/run.sh TOP_NETLIST PARTITION_NETLIST
 
 For sign-off the two netlists are the `6_final.v` of `egs_top` and
 `egs_partition`. The script needs `verilator` (5.046 was used), `make`, `g++`
-and `FLOW_HOME`. It compiles once with 4 jobs and then runs the twelve bench
-cases listed in `designs/egs_top.json` from a random start and from an
-all-ones start, one after the other on one thread. These variables can be set:
+and `FLOW_HOME`. It compiles once with 4 jobs and then runs fourteen bench
+cases, the twelve of `designs/egs_top.json` and the extra benches
+`scan_reset +scan_mode=1` and `two_segments` (in place of the earlier
+`bus_reset +scan_mode=1`), from a random start and from an all-ones start,
+one after the other on one thread. These variables can be set:
 
 | variable | default | meaning |
 | --- | --- | --- |
@@ -69,7 +71,11 @@ the three `bind` statements in `start_census.sv`.
 
 ## Results
 
-The final netlists do not exist yet. We ran the script on netlists written
+The results below are from the RTL before its freeze at 12b09a9, with the
+earlier twelve cases; the run list has changed since and has not been run on
+a netlist of the frozen RTL.
+
+The final netlists did not exist then. We ran the script on netlists written
 from the placed databases (`3_place.odb` of both levels, by `write_verilog`
 with the physical-only masters removed), which hold 20,868 flops (3,580 in
 the top and 4,322 in each partition), 26 clock gates and 18 memories with
