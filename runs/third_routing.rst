@@ -72,10 +72,11 @@ leaves. ``HB4xp67`` was barred again.
      - run 8
      - run 11
      - run 12
-   * - hold buffers after the tree
+   * - hold buffers after the tree, counted in the database
      - 4,140 (BUFx2)
-     - 917 (759 functional, 158 shift)
-     - 507 (346 functional, 161 shift)
+     - 917 (915 HB2xp67); the repair logged 759 functional and 158 shift
+     - 919 (897 HB2xp67, 22 BUFx2); the repair logged 346 functional and
+       161 shift, fewer than it placed
    * - shift paths between leaf nets
      - 2,094 (no reorder)
      - 528
@@ -110,7 +111,7 @@ Run 13: a floating strap
 
 Run 13 was ``make signoff`` from a clean checkout of commit debb128, the
 frozen RTL with every script change above. The partition's tree stage
-matched run 12 (507 hold buffers). Global routing had no overflow (M2 32.7%,
+matched run 12 (919 hold cells in the database). Global routing had no overflow (M2 32.7%,
 M3 32.5%), and its repair brought 8 inputs behind hold buffers to the 45 ps
 margin by Vt swaps and added 8 hold buffers. Detailed routing ended with no
 violation after 77 minutes on a loaded machine. At 1000 ps, with the
@@ -133,4 +134,12 @@ Run 14
 ------
 
 Run 14 is ``make signoff`` from a clean checkout of commit 887c1d0, with the
-strap fix. Its figures follow as it goes.
+strap fix. The partition's tree stage matched runs 12 and 13. Detailed
+routing ended with no violation after 63 minutes, and the final report's
+supply check passed. The routed partition has 54,291 cells and 7,295 um2,
+928 hold cells (890 HB2xp67, 38 BUFx2), and 0.36% SLVT. At 1000 ps its
+worst setup slack is +34.0 ps with the flow's extraction at SS
+(``flow/reports/slack_1000ps.tcl``). The flow's own IR report, which feeds
+the partition its own way and not as signoff does, read 3.41% (VDD) against
+4.04% for run 8's rebuild; signoff's figure is what counts. The partition's
+signoff run and the top were still to come when this record was written.

@@ -114,9 +114,11 @@ Closed:
 - the testbench: twelve runs and two extra ones (`scan_reset`,
   `two_segments`), passing at both levels, with the three FIGUREs inside
   their limits, mutants and coverage above the bars;
-- hold repair by path kind and the scan reorder by clock leaf: 507 hold
-  buffers after the tree in the partition of runs 12 and 13, against 4,140
-  in run 8 (`runs/third_routing.rst`);
+- hold repair by path kind and the scan reorder by clock leaf: 919 hold
+  cells after the tree in the partition of runs 12 to 14 and 928 routed in
+  run 14, against 4,140 and 4,203 in run 8 (`runs/third_routing.rst`);
+- the partition of the frozen RTL routed with no violation (run 14), with
+  +34.0 ps of setup slack at 1000 ps (flow's extraction);
 - the partition's M6 plan: 0.544 um supply straps, bands of M6 tracks for
   the top (740 of 2,150 tracks), height 137.568 um, checked by the floorplan
   check in all four orientations.
