@@ -243,6 +243,19 @@ Every run used 4 threads.
      - 52.28% at floorplan
      - not read
      - ``third_routing.rst``
+   * - 14
+     - both levels, frozen RTL with the strap fix (commit 887c1d0)
+     - partition routed and reported; its signoff run and the top were
+       still to come
+     - not read / +34.0 ps (flow's extraction, SS)
+     - 0
+     - not read
+     - 0 (global routing)
+     - 0 router violations
+     - 54,291, 7,295 um2
+     - 52.28% at floorplan
+     - 0.36%
+     - ``third_routing.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
