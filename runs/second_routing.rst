@@ -236,7 +236,7 @@ tree at both levels, and flat timing in both modes (func +29.2 ps setup and
 +12.3 ps). ``ir_sum`` adds the two levels' worst drops to 4.09% (VDD) and
 4.55% (VSS) against 2.5%, and is listed with the top's IR.
 
-Pictures: ``partition_routed.png`` (run 8) and ``top_routed.png`` (run 10).
+Pictures: ``top_routed.png`` (run 10). ``partition_routed.png`` now shows run 14.
 
 Not checked in these runs
 -------------------------

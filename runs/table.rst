@@ -273,6 +273,6 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
-``partition_routed.png`` (run 8) and ``top_routed.png`` (run 10), metal layers only,
+``partition_routed.png`` (run 14) and ``top_routed.png`` (run 10), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

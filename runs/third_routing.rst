@@ -143,3 +143,6 @@ worst setup slack is +34.0 ps with the flow's extraction at SS
 the partition its own way and not as signoff does, read 3.41% (VDD) against
 4.04% for run 8's rebuild; signoff's figure is what counts. The partition's
 signoff run and the top were still to come when this record was written.
+
+Picture: ``partition_routed.png`` (run 14, metal layers of the final GDS),
+with the 0.544 um M6 straps across the partition.
