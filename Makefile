@@ -224,3 +224,4 @@ clean:
 FORCE:
 include flow/egs_top/top.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -1,0 +1,419 @@
+# The level's script sets level, macro_libraries, signal_layers, clock_layers, setup_margin and
+# hold_margin (ps) before it sources this file.
+foreach name {INPUT_DB SPEF_SLOW SPEF_FAST SDC OUTPUT ROUND FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    error "$name is not set"
+  }
+}
+set output $::env(OUTPUT)
+set round $::env(ROUND)
+file mkdir $output
+set move_limit_um 5.0
+set start_time [clock seconds]
+
+# LIBRARIES
+# Both corners in one session, as the flow repairs them: SS with its extracted parasitics for setup,
+# FF for hold. The memories and the partition have their own views.
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set libraries $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  set cell_libraries [lsort [glob -nocomplain $libraries/asap7sc7p5t_*VT_${tag}_nldm_2\[12\]*.lib*]]
+  if {[llength $cell_libraries] != 15} {
+    error "expected 15 cell libraries at $tag, found [llength $cell_libraries]"
+  }
+  foreach library [concat $cell_libraries [dict get $macro_libraries $corner]] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+if {[$block getName] != $level} {
+  error "$::env(INPUT_DB) holds [$block getName], not $level"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# As the flow routes: its layers and the platform's derating of every layer's tracks
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The flow's list of cells that repair may not use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# PARASITICS
+# Extracted parasitics for every net as routed. Nets that the repair changes are estimated from the
+# incremental global route, with the flow's layer values.
+source flow/lib/set_rc.tcl
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk_core] period]
+puts "clk_core period $period ps"
+
+# FROZEN CELLS
+# Registers and the clock tree stay as built, so that the tree's cells, places and sinks are unchanged.
+# The flag is taken off again before the database is written, except where the base had set it.
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getType] == "CORE"} {
+      dict set frozen [$inst getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    dict set frozen [$inst getName] 1
+  }
+}
+set frozen_here {}
+foreach name [dict keys $frozen] {
+  set inst [$block findInst $name]
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend frozen_here $inst
+  }
+}
+puts "dont_touch: [dict size $frozen] clock cells and registers, [llength $frozen_here] of them set here"
+
+# TIMING REPORTS
+proc report_round {stage} {
+  global output
+  report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew cap fanout} -digits 1 \
+    > $output/${stage}_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout} -digits 1 \
+    > $output/${stage}_hold_paths.rpt
+  set setup [sta::worst_slack -scene slow -max]
+  set hold_fast [sta::worst_slack -scene fast -min]
+  set hold_slow [sta::worst_slack -scene slow -min]
+  set tns [sta::total_negative_slack -scene slow -max]
+  set failing [sta::endpoint_violation_count max]
+  set line [format "%s: setup slack %.1f ps, TNS %.1f ps, %d failing endpoints (SS); hold slack %.1f ps (FF), %.1f ps (SS)" \
+    $stage $setup $tns $failing $hold_fast $hold_slow]
+  puts $line
+  report_checks -path_delay max -group_path_count 5 -scenes slow -format end -digits 1
+  return [list $setup $hold_fast $hold_slow $tns $failing $line]
+}
+
+# BEFORE
+set before [report_round before]
+
+# SNAPSHOT
+# Every instance's master, place and connections, and every net's pins, before any change.
+proc instance_state {inst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $connections]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc is_physical {inst} {
+  set type [[$inst getMaster] getType]
+  return [expr {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]}]
+}
+
+array set start {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "CORE_SPACER"} {
+    set start([$inst getName]) [instance_state $inst]
+  }
+}
+array set start_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set start_pins([$net getName]) [net_pins $net]
+  }
+}
+set logic_instances 0
+foreach inst [$block getInsts] {
+  if {![is_physical $inst]} {
+    incr logic_instances
+  }
+}
+puts "$logic_instances instances without fill and taps"
+
+# REPAIR
+# Fill comes out so that sized and added cells have room, and the global router follows every net
+# that the repair changes.
+remove_fillers
+global_route -start_incremental
+
+# Setup at SS with scan_en held, Vt swaps first: a swap keeps the footprint, so its wires stay.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap,buffer" \
+  -skip_buffer_removal -verbose
+
+# Hold at FF with scan_en free, as the flow repairs it, so that shift paths keep their hold too.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_case_analysis 0 [get_ports scan_en]
+report_round repaired
+
+# LEGALIZE
+# Cells that kept their place and footprint (a Vt swap or a pin swap keeps both) are locked, so that
+# only sized and added cells move, and no further than the limit.
+proc base_master {name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {} base
+  return $base
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists start($name)] || [$inst getPlacementStatus] != "PLACED"} {
+    continue
+  }
+  lassign $start($name) master x y orient
+  if {[base_master [[$inst getMaster] getName]] == [base_master $master] && [$inst getLocation] == [list $x $y]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# The placer bounds each axis in whole microns, and 3 um across with 2 um up or down keeps every
+# move within 5 um Manhattan.
+set window_x [expr {3 * $dbu}]
+set window_y [expr {2 * $dbu}]
+if {[catch {detailed_placement -max_displacement {3 2}} message]} {
+  # A grown cell with no room within reach: the unchanged cells in that reach of a changed cell
+  # are freed too, so that the placer can shift them aside. Those that move are counted as moved.
+  utl::warn FLW 33 "$message: the changed cells' neighbours are freed."
+  set tile [expr {10 * $dbu}]
+  set reach {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] != "PLACED" || [is_physical $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $window_x}]
+    set y0 [expr {[$box yMin] - $window_y}]
+    set x1 [expr {[$box xMax] + $window_x}]
+    set y1 [expr {[$box yMax] + $window_y}]
+    for {set i [expr {$x0 / $tile - 1}]} {$i <= $x1 / $tile} {incr i} {
+      for {set j [expr {$y0 / $tile - 1}]} {$j <= $y1 / $tile} {incr j} {
+        dict lappend reach $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set freed 0
+  set still_locked {}
+  foreach inst $locked {
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]
+    set near 0
+    if {[dict exists $reach $key]} {
+      foreach area [dict get $reach $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend still_locked $inst
+    }
+  }
+  set locked $still_locked
+  utl::info FLW 34 "$freed neighbours freed."
+  detailed_placement -max_displacement {3 2}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 31 "Placement violations [check_placement -verbose]."
+
+# TOUCHED INSTANCES
+# Each instance that was added, removed, sized, swapped to another Vt, rewired or moved, with the
+# distance of its move (Manhattan).
+set log [open $output/touched.tsv w]
+puts $log "round\tinstance\tchange\tmaster_before\tmaster_after\tx_before\ty_before\tx_after\ty_after\tmove_um"
+set touched 0
+set moved_far {}
+set reroute {}
+set counts {added 0 removed 0 resized 0 swapped 0 rewired 0 moved 0}
+array set now {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "CORE_SPACER"} {
+    continue
+  }
+  set now([$inst getName]) [instance_state $inst]
+}
+foreach name [lsort [array names now]] {
+  lassign $now($name) master x y orient connections
+  if {![info exists start($name)]} {
+    set changes added
+    lassign {- - - -} master_before x_before y_before move
+  } else {
+    lassign $start($name) master_before x_before y_before orient_before connections_before
+    set changes {}
+    if {$master != $master_before} {
+      lappend changes [expr {[base_master $master] == [base_master $master_before] ? "swapped" : "resized"}]
+    }
+    # A swap of like pins moves the same nets between pins. A load that a new buffer now drives is
+    # not counted: the buffer is.
+    if {$connections != $connections_before &&
+        [lsort [dict values $connections]] == [lsort [dict values $connections_before]]} {
+      lappend changes rewired
+    }
+    set move [expr {(abs($x - $x_before) + abs($y - $y_before)) / double($dbu)}]
+    if {$move > 0 || $orient != $orient_before} {
+      lappend changes moved
+    }
+    if {[llength $changes] == 0} {
+      continue
+    }
+    if {$move > $move_limit_um} {
+      lappend moved_far $name
+    }
+    set move [format %.3f $move]
+    set x_before [format %.3f [expr {$x_before / double($dbu)}]]
+    set y_before [format %.3f [expr {$y_before / double($dbu)}]]
+  }
+  foreach change $changes {
+    dict incr counts $change
+  }
+  incr touched
+  puts $log [join [list $round $name [join $changes ,] $master_before $master $x_before $y_before \
+    [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] $move] "\t"]
+
+  # A Vt swap in place keeps its footprint and wires; any other change reroutes the nets on the cell.
+  if {$changes != "swapped"} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [lsort [array names start]] {
+  if {![info exists now($name)]} {
+    lassign $start($name) master_before x_before y_before
+    puts $log [join [list $round $name removed $master_before - [format %.3f [expr {$x_before / double($dbu)}]] \
+      [format %.3f [expr {$y_before / double($dbu)}]] - - -] "\t"]
+    dict incr counts removed
+    incr touched
+  }
+}
+close $log
+
+# Nets whose pins changed lose their wires as well, removed cells' nets among them.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists start_pins($name)] || [net_pins $net] != $start_pins($name)} {
+    dict set reroute $name 1
+  }
+}
+set touched_pct [expr {100.0 * $touched / $logic_instances}]
+puts [format "round %d touched %d of %d instances (%.2f%%): %s" $round $touched $logic_instances $touched_pct $counts]
+if {[llength $moved_far] > 0} {
+  error "[llength $moved_far] instances moved more than $move_limit_um um: [lrange $moved_far 0 4]"
+}
+
+# REROUTE
+# The touched nets lose their wires and are routed again from the incremental global route.
+set rerouted 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    continue
+  }
+  if {[$net getSigType] == "CLOCK"} {
+    utl::warn FLW 32 "Clock net $name changed."
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "[dict size $reroute] nets to route again, $rerouted of them still with wires"
+global_route -end_incremental -congestion_report_file $output/congestion.rpt
+
+# The detailed router passes over the whole block, however few nets changed, so a round whose
+# only changes are Vt swaps in place leaves the wires as they are.
+if {[dict size $reroute] > 0} {
+  detailed_route -output_drc $output/route_drc.rpt -output_maze $output/maze.log -verbose 1
+}
+check_antennas -report_file $output/antennas.log
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+# FILL AND SUPPLIES
+# The platform's fill cells in the flow's three Vt flavours, as the flow's fill step places them
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# OUTPUTS
+foreach inst $frozen_here {
+  $inst setDoNotTouch 0
+}
+write_db $output/6_final.odb
+write_sdc -no_timestamp $output/6_final.sdc
+# The netlist leaves out fill and taps, as the flow's final step does with its own procedure.
+set ::env(REPORTS_DIR) $output
+source $::env(FLOW_HOME)/scripts/util.tcl
+write_verilog -remove_cells [find_physical_only_masters] $output/6_final.v
+
+# The GDS is streamed from the DEF, which, as in the flow's final step, has no routing obstructions.
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $output/6_final.def
+
+# EXTRACTION AND TIMING AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $output/6_final.spef
+read_spef -corner slow $output/6_final.spef
+read_spef -corner fast $output/6_final.spef
+set after [report_round after]
+
+# SUMMARY
+set closed [expr {[lindex $after 0] >= 0 && [lindex $after 1] >= 0 && [lindex $after 2] >= 0}]
+set summary [open $output/summary.txt w]
+puts $summary [lindex $before end]
+puts $summary [lindex $after end]
+puts $summary [format "touched %d of %d instances (%.2f%%): %s" $touched $logic_instances $touched_pct $counts]
+puts $summary "routed again [dict size $reroute] nets"
+puts $summary [format "run time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
+close $summary
+puts "eco round $round: [expr {$closed ? "closed" : "open"}]"

@@ -1,0 +1,235 @@
+1.0 GHz ECO rounds
+==================
+
+The 1.0 GHz revision takes clk_core from 1041.6 ps to 1000 ps by a timing
+ECO on each level's routed database. ``make eco-partition`` runs the rounds
+of ``eco/egs_partition.tcl`` on the partition, ``make eco-partition-views``
+writes its LEF and Liberty views from the result, and ``make eco-top`` runs
+``eco/egs_top.tcl`` on the top against those views. All of it lands in
+``ECO_OUT`` (default ``build/eco``), with one folder for each round under
+``LEVEL/rounds/``.
+
+A round does the following, in one OpenROAD session on 8 threads:
+
+- reads the database, SS and FF Liberty with the memories' and the
+  partition's views, the parasitics of the previous round (the first round
+  takes the base revision's ``6_final.spef``) and the functional SDC with
+  clk_core at 1000 ps;
+- marks registers and clock tree cells dont_touch, so that the tree keeps
+  its cells, places and sinks;
+- repairs setup at SS with ``scan_en`` held at 0, Vt swaps first, then
+  sizing, pin swaps and buffering, to a margin of 10 ps;
+- repairs hold at FF with ``scan_en`` free, as the flow does, to 5 ps;
+- legalizes with every cell of unchanged place and footprint locked, and
+  each axis bounded to 3 um and 2 um, so no move exceeds 5 um. If a grown
+  cell finds no room, unchanged cells within that reach of a changed cell
+  are freed as well and the placement is repeated;
+- logs every added, removed, resized, swapped, rewired or moved instance
+  with its move in ``touched.tsv``;
+- routes the changed nets again (incremental global route, then detailed
+  route), unless the only changes are Vt swaps in place, then places fill
+  and joins the supplies;
+- writes ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, and ``.spef``
+  from a fresh extraction, and reports timing again on that extraction.
+
+Rounds stop at the first one that closes setup and hold at both corners,
+or after ``ECO_ROUNDS`` (3). The last round's database is streamed by the
+flow's own GDS step.
+
+Trial on a baseline rebuild
+---------------------------
+
+The rounds that count run later, on the closing run's databases. This
+trial ran on a copy of a rebuild of the design as committed before the
+flow's 45 ps setup margin was introduced (setup repaired to 10 ps at
+1041.6 ps), to check the scripts. Only the partition was available: that
+rebuild stopped at the partition's sign-off, so it has no routed top.
+
+``make eco-partition eco-partition-views`` with ``ECO_BASE`` set to the
+copy ran one round. Nothing fails at 1000 ps on this database, so the round
+changed nothing and kept the routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - before
+     - after
+   * - setup slack, SS
+     - +22.9 ps
+     - +22.9 ps
+   * - TNS, SS
+     - 0
+     - 0
+   * - failing endpoints, SS
+     - 0
+     - 0
+   * - hold slack, FF / SS
+     - +9.6 / +28.3 ps
+     - +9.6 / +28.3 ps
+   * - instances touched
+     -
+     - 0 of 56,538
+   * - SLVT share of cells
+     - 0.34%
+     - 0.34%
+   * - run time
+     -
+     - 4.3 min, 7.4 min with the GDS and views
+
+The worst five setup paths at SS, the same before and after::
+
+  scan_out[2] (output)                                  22.9 (MET)
+  table_address_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)     27.3 (MET)
+  table_address_q[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)     31.7 (MET)
+  chirp_index_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)       37.1 (MET)
+  table_address_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)     45.9 (MET)
+
+All five are port paths, whose budgets are two thirds of the period, so
+their slack falls by only 13.9 ps from 1041.6 ps. The register paths have
+more than 50 ps.
+
+``signoff run signoff/egs_partition_eco.toml --only timing,frozen`` on the
+result passed all 9 checks (``setup_slack_ns=0.023022``,
+``hold_slack_ns=0.008866``, ``period_ns=1``). The base revision's own
+sign-off of this rebuild gave +36.9 ps on the same path at 1041.6 ps, which
+is +23.0 ps at 1000 ps, so the round's timing agrees with sign-off's on
+setup. On hold the round reads 0.7 ps more than sign-off.
+
+An earlier version of the round ran the detailed router even when nothing
+had changed. That took 48 minutes on this block, of which 43 in the router
+(47 markers after its first pass, none after its third), and moved setup
+slack by 0.4 ps. The round now leaves the wires as they are when only Vt
+swaps in place, or nothing, changed.
+
+The views: the three Liberty views were written. The LEF view failed with
+``no M6 track of the partition's grid lies inside its bands``, because the
+present ``flow/lib/write_views.tcl`` expects the M6 bands of the present
+floorplan, which the rebuilt database predates. The top's round has not run.
+
+Stress round on the same database
+---------------------------------
+
+To give the round endpoints to repair, we ran ``eco/egs_partition.tcl``
+once more on the same copy, with the functional SDC's setup uncertainty
+raised from 30 to 110 ps (a scratch copy, not in the repository), which
+removes 80 ps from every path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps, 110 ps uncertainty)
+     - before
+     - after
+   * - setup slack, SS
+     - -57.1 ps
+     - -14.3 ps
+   * - TNS, SS
+     - -930.6 ps
+     - -14.3 ps
+   * - failing endpoints, SS
+     - 54
+     - 1
+   * - hold slack, FF / SS
+     - +9.6 / +28.3 ps
+     - +10.5 / +28.8 ps
+   * - instances touched
+     -
+     - 150 of 56,538 (0.27%)
+   * - largest move
+     -
+     - 3.618 um
+   * - SLVT share of cells
+     - 0.34%
+     - 0.56%
+   * - run time
+     -
+     - 41.4 min, 30.7 of them in detailed routing
+
+Worst five setup paths at SS before::
+
+  scan_out[2] (output)                                 -57.1 (VIOLATED)
+  table_address_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)    -52.7 (VIOLATED)
+  table_address_q[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)    -48.3 (VIOLATED)
+  chirp_index_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)      -42.9 (VIOLATED)
+  table_address_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)    -34.1 (VIOLATED)
+
+and after::
+
+  scan_out[2] (output)                                 -14.3 (VIOLATED)
+  seg_slope_q[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)         4.7 (MET)
+  seg_first_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)             9.2 (MET)
+  seg_slope_q[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)         9.2 (MET)
+  seg_slope_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)         9.5 (MET)
+
+The repair resized 155 cells (129 Vt swaps, 26 larger drives) and left
+``scan_out[2]`` short: its path starts at a register, which the round does
+not size, and runs through three buffers to the port, where the budget
+leaves no room. Legalization with only the grown cells free failed on
+``input35``, ``hold8471`` and ``hold8489``, a port buffer and two hold
+buffers in the crowded corner by the scan ports, so the round freed 1,146
+neighbours and placed again. Of the 150 instances touched, 113 are Vt swaps,
+14 are resized and 23 only moved; 41 moved in all. The detailed router's
+markers went from 332 to 73, 60 and 0. Of the 86 nets routed again, 47 had
+already lost their wires to the repair before the round removed them.
+
+``signoff run signoff/egs_partition_eco.toml --only frozen,equiv``, with
+``results`` set to this round's folder, passed both checks: the six kept
+items of ``[frozen]`` (logic, ports, pins, pin_order, outline, clock_tree)
+and all six items of equiv, with ``cells_resized=127``, ``cells_moved=41``
+and ``nets_rerouted=271``. The router moved more nets than the 86 that the
+round sent to it.
+
+The in-session estimate after repair (-14.2 ps) and the figure from the
+fresh extraction (-14.3 ps) agree. The round ended open, so a second round
+would follow under make; it would end the same way, since the last path
+needs a larger register. An earlier version of the round, which left Vt
+swapped cells free in the first placement, touched 133 instances, 55 of
+them moved (up to 4.374 um), and took 48.8 minutes.
+
+Own checks on bad inputs
+------------------------
+
+Each of the ECO's own checks was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - outcome
+   * - ``eco/checks/disturbance.sh``
+     - a copy of the trial's database with one cell moved 6 um, the move logged
+     - ``eco_disturbance: FAIL 1 moves over 5 um, largest _50702_ 6.000 um``
+   * - ``eco/checks/disturbance.sh``
+     - a copy with 2,262 RVT cells (4.0%) swapped to SLVT, each logged
+     - ``eco_disturbance: FAIL 2262 instances touched, 4.00% of 56538``
+   * - ``eco/checks/disturbance.sh``
+     - the stress round's database with one line (``input35``) cut from its log
+     - ``eco_disturbance: FAIL 1 touched instances missing from the log, first ['input35']``
+   * - ``flow/reports/vt_share.tcl`` on the ECO database
+     - a copy with every RVT cell swapped to SLVT
+     - ``vt_share: FAIL SLVT 76.53% of cells, limit 28%``
+   * - ``eco/checks/design_copy.py``
+     - ``designs/egs_partition_eco.json`` after the base file's bench runs changed
+     - ``design_copy: FAIL designs/egs_partition_eco.json differs from designs/egs_partition.json with clk_core at 1.0 ns in: bench``
+   * - ``flow/lib/flat_timing.tcl`` in the ECO's constraints
+     - no ECO sign-off runs yet
+     - ``flat_timing func slow: FAIL, no file .../signoff/egs_top_eco/layout/final.v``
+   * - ``flow/reports/ir_sum.py`` on the ECO sign-off runs
+     - no ECO sign-off runs yet
+     - ``ir_sum: FAIL no IR run for egs_partition: .../signoff/egs_partition_eco/ir is missing``
+
+On the stress round's database, with its full log, the disturbance check
+found the same 150 instances in the comparison of the two databases as in
+the log, with the same largest move, and passed. The flat timing and IR checks have failed only on
+missing inputs so far, not on a figure.
+
+Not run
+-------
+
+- No round on the closing run's databases, and no round on a top.
+- ``make eco-signoff`` and ``make eco-checks``: they need the top's round.
+  Sign-off of the ECO partition ran only the timing and frozen groups, on
+  the unchanged trial database, and not equiv.
+- The LEF view of the ECO partition (see above).
