@@ -33,7 +33,7 @@ setup uncertainty, over both modes and the slow and fast corners.
 | target | limit | measured | from |
 | --- | --- | --- | --- |
 | clk_core, base revision | 1041.6 ps | partition: setup +36.9 ps, hold +8.9 ps; top: setup +29.2 ps, hold +12.3 ps in both modes; flat across both levels +29.2 ps setup and +12.3 ps hold | runs 8 and 10, signoff |
-| clk_core, ECO revision | 1000 ps | not run on a routed database of the frozen RTL | |
+| clk_core, ECO revision | 1000 ps | not run on a routed database of the frozen RTL; a trial round on the rebuilt run 8 partition found +22.9 ps and changed nothing | `runs/eco_rounds.rst` |
 | output samples per cycle | at least 1.0 | 1.0 | bench `workload`, commit 12b09a9 |
 | rx pin to tx pin | at most 20 cycles | 12 | bench `workload`, commit 12b09a9 |
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | bench `workload`, commit 12b09a9 |
@@ -133,8 +133,12 @@ Open:
   - slew on three AHB nets of 130 to 135 um at the top (0.371 ns against
     0.32 at SS), which the 100 um wire limit before global routing is to
     mend;
-- the clock raise to 1.0 GHz by timing ECO: scripts, configurations and
-  checks are in `eco/`, tried only on a rebuild of the run 8 partition;
+- the clock raise to 1.0 GHz by timing ECO: the round scripts, the 1000 ps
+  constraints, the sign-off configurations with their `[frozen]` tables and
+  the own disturbance checks are in `eco/` and `signoff/*_eco.toml`, tried
+  only on a rebuild of the run 8 partition (`runs/eco_rounds.rst`);
+  `make signoff` does not build the ECO revision yet, and its configurations
+  lack the base ones' extra benches;
 - the hand-off target and the integration notes (`flow/handoff.mk`,
   `doc/integration.rst`), not yet built from a run of the frozen RTL;
 - mutant survivors that show only at the partition's pins (`table_ready`
