@@ -182,6 +182,8 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
 | `make timing`, `make top-timing` | worst paths of each placed level at SS, against 1041.6 and 1000 ps |
 | `make images` | placed and routed layout pictures |
+| `make handoff` | the hand-off views of both revisions and levels, with a manifest each (`flow/handoff.mk`, variable `HANDOFF_OUT`) |
+| `make eco-partition`, `eco-partition-views`, `eco-top`, `eco-signoff`, `eco-checks` | the 1.0 GHz ECO rounds, views, sign-off and own checks (`eco/eco.mk`, variables `ECO_BASE` and `ECO_OUT`) |
 | `python3 model/generate_cases.py` | the bench's cases in `tests/cases`, from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
