@@ -144,5 +144,30 @@ the partition its own way and not as signoff does, read 3.41% (VDD) against
 4.04% for run 8's rebuild; signoff's figure is what counts. The partition's
 signoff run and the top were still to come when this record was written.
 
+The partition's signoff run had these results when this record was written
+(the drc, gate-level, mutant and level checks were still running):
+
+- passed: lock, placement, size, grid, structure, design, lvs, equiv,
+  crossings, parasitics, corners, power, macros, exceptions, constrained,
+  clocks, sdc, routing, bench, coverage, rtl and ir;
+- ``ir``: VDD 0.31% (2.14 mV) and VSS 0.35% (2.45 mV), fed at the top's M7
+  crossings, against 0.92% and 0.69% with the single-track pins (run 8);
+- ``electrical`` failed on ``port_buffers``: ``scan_in[3]`` meets the first
+  flop of its chain with no buffer;
+- ``slack`` failed on hold from ``scan_in[3]`` to
+  ``g_target[0].u_target_channel.current_entry[44]$_DFFE_PP_/SI``: -10.5 ps
+  at SS, -2.8 ps at TT and -1.1 ps at FF, in both modes, one endpoint of
+  9,230.
+
+The partition's ``scan_in`` ports have no load in the RTL, so the flow's
+port buffering, which runs before the stitch, leaves them bare, and the
+stitch joins each chain's first flop straight to its port. In run 8 the
+20 ps hold repair put a hold buffer behind every ``scan_in`` port, which also
+served as its port buffer. At 8 ps it did so for three of the four, and the
+fourth path, an input with a minimum delay of 0 from the mean clock arrival,
+lost 18 ps from the repair's estimate to sign-off. The stitch must give each
+``scan_in`` port a buffer, as it does for ``scan_out``, and the paths from
+the ports want the functional margin.
+
 Picture: ``partition_routed.png`` (run 14, metal layers of the final GDS),
 with the 0.544 um M6 straps across the partition.

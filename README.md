@@ -118,7 +118,9 @@ Closed:
   cells after the tree in the partition of runs 12 to 14 and 928 routed in
   run 14, against 4,140 and 4,203 in run 8 (`runs/third_routing.rst`);
 - the partition of the frozen RTL routed with no violation (run 14), with
-  +34.0 ps of setup slack at 1000 ps (flow's extraction);
+  +34.0 ps of setup slack at 1000 ps (flow's extraction), and its static IR
+  drop at 0.31% (VDD) and 0.35% (VSS) in signoff's `ir`, against 0.92% and
+  0.69% with the single-track pins;
 - the partition's M6 plan: 0.544 um supply straps, bands of M6 tracks for
   the top (740 of 2,150 tracks), height 137.568 um, checked by the floorplan
   check in all four orientations.
@@ -127,7 +129,10 @@ Open:
 
 - run 14, the closing run of the frozen RTL: both levels to GDS, `signoff`
   on each, and the own checks;
-- each item of `signoff/pending`, all measured on the run 10 design:
+- the partition's signoff run of run 14 failed `electrical` and `slack` on
+  one path from `scan_in[3]`, which has no port buffer (hold -10.5 ps at
+  SS); both stand in `signoff/pending` with their cause and fix;
+- each other item of `signoff/pending`, measured on the run 10 design:
   - the top's IR drop and with it the two-level sum (`ir_sum`), which the
     wide straps and the denser M8 and M9 are to mend;
   - slew on three AHB nets of 130 to 135 um at the top (0.371 ns against
