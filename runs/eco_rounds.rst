@@ -75,7 +75,7 @@ changed nothing and kept the routing.
      - 0.34%
    * - run time
      -
-     - 4.3 min, 7.4 min with the GDS and views
+     - 4.6 min, 8.4 min with the GDS and views
 
 The worst five setup paths at SS, the same before and after::
 
@@ -86,8 +86,8 @@ The worst five setup paths at SS, the same before and after::
   table_address_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)     45.9 (MET)
 
 All five are port paths, whose budgets are two thirds of the period, so
-their slack falls by only 13.9 ps from 1041.6 ps. The register paths have
-more than 50 ps.
+their slack falls by only 13.9 ps from 1041.6 ps. The worst path between
+registers has 56.1 ps.
 
 ``signoff run signoff/egs_partition_eco.toml --only timing,frozen`` on the
 result passed all 9 checks (``setup_slack_ns=0.023022``,
@@ -97,9 +97,9 @@ is +23.0 ps at 1000 ps, so the round's timing agrees with sign-off's on
 setup. On hold the round reads 0.7 ps more than sign-off.
 
 An earlier version of the round ran the detailed router even when nothing
-had changed. That took 48 minutes on this block, of which 43 in the router
-(47 markers after its first pass, none after its third), and moved setup
-slack by 0.4 ps. The round now leaves the wires as they are when only Vt
+had changed. That took 48 minutes on this block, about 40 of them in the
+router (47 markers after its first two passes, none after the third), and
+moved setup slack by 0.4 ps. The round now leaves the wires as they are when only Vt
 swaps in place, or nothing, changed.
 
 The views: the three Liberty views were written. The LEF view failed with
@@ -162,23 +162,25 @@ and after::
   seg_slope_q[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)         9.2 (MET)
   seg_slope_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)         9.5 (MET)
 
-The repair resized 155 cells (129 Vt swaps, 26 larger drives) and left
-``scan_out[2]`` short: its path starts at a register, which the round does
-not size, and runs through three buffers to the port, where the budget
-leaves no room. Legalization with only the grown cells free failed on
+The repair made 155 changes of cell (129 Vt swaps, 26 larger drives) on
+127 cells and left ``scan_out[2]`` short: its path starts at a register,
+which the round does not size, and runs through four buffers to the port. Legalization with only the grown cells free failed on
 ``input35``, ``hold8471`` and ``hold8489``, a port buffer and two hold
 buffers in the crowded corner by the scan ports, so the round freed 1,146
 neighbours and placed again. Of the 150 instances touched, 113 are Vt swaps,
 14 are resized and 23 only moved; 41 moved in all. The detailed router's
 markers went from 332 to 73, 60 and 0. Of the 86 nets routed again, 47 had
-already lost their wires to the repair before the round removed them.
+no wires left by the time the round came to remove them.
 
 ``signoff run signoff/egs_partition_eco.toml --only frozen,equiv``, with
 ``results`` set to this round's folder, passed both checks: the six kept
 items of ``[frozen]`` (logic, ports, pins, pin_order, outline, clock_tree)
 and all six items of equiv, with ``cells_resized=127``, ``cells_moved=41``
 and ``nets_rerouted=271``. The router moved more nets than the 86 that the
-round sent to it.
+round sent to it. Its timing group, which reads the committed uncertainty
+of 30 ps, passed with ``setup_slack_ns=0.065562`` and
+``hold_slack_ns=0.010747``, against +23.0 ps and +8.9 ps on the unchanged
+database.
 
 The in-session estimate after repair (-14.2 ps) and the figure from the
 fresh extraction (-14.3 ps) agree. The round ended open, so a second round
@@ -190,7 +192,9 @@ them moved (up to 4.374 um), and took 48.8 minutes.
 Own checks on bad inputs
 ------------------------
 
-Each of the ECO's own checks was run once on a bad input and failed:
+Each of the ECO's own checks was run once on a bad input and failed. The
+disturbance comparison ran on listings that ``eco/checks/instances.tcl``
+wrote from the databases, as ``eco/checks/disturbance.sh`` does.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +202,13 @@ Each of the ECO's own checks was run once on a bad input and failed:
    * - check
      - bad input
      - outcome
-   * - ``eco/checks/disturbance.sh``
+   * - ``eco/checks/disturbance.py``
      - a copy of the trial's database with one cell moved 6 um, the move logged
      - ``eco_disturbance: FAIL 1 moves over 5 um, largest _50702_ 6.000 um``
-   * - ``eco/checks/disturbance.sh``
+   * - ``eco/checks/disturbance.py``
      - a copy with 2,262 RVT cells (4.0%) swapped to SLVT, each logged
      - ``eco_disturbance: FAIL 2262 instances touched, 4.00% of 56538``
-   * - ``eco/checks/disturbance.sh``
+   * - ``eco/checks/disturbance.py``
      - the stress round's database with one line (``input35``) cut from its log
      - ``eco_disturbance: FAIL 1 touched instances missing from the log, first ['input35']``
    * - ``flow/reports/vt_share.tcl`` on the ECO database
@@ -222,14 +226,18 @@ Each of the ECO's own checks was run once on a bad input and failed:
 
 On the stress round's database, with its full log, the disturbance check
 found the same 150 instances in the comparison of the two databases as in
-the log, with the same largest move, and passed. The flat timing and IR checks have failed only on
-missing inputs so far, not on a figure.
+the log, with the same largest move, and passed. The flat timing and IR
+checks have failed only on missing inputs so far, not on a figure.
 
 Not run
 -------
 
-- No round on the closing run's databases, and no round on a top.
-- ``make eco-signoff`` and ``make eco-checks``: they need the top's round.
-  Sign-off of the ECO partition ran only the timing and frozen groups, on
-  the unchanged trial database, and not equiv.
-- The LEF view of the ECO partition (see above).
+- No round on the closing run's databases, and no round on a top, so
+  ``eco/egs_top.tcl`` has not run at all.
+- ``make eco-signoff`` and ``make eco-checks`` as a whole: they need the
+  top's round. Sign-off of the ECO partition ran only its timing, frozen
+  and equiv checks, none of its function, layout or deck checks.
+- The LEF view of the ECO partition (see above), and so no ECO GDS of a
+  top.
+- Flat timing at 1000 ps and the summed IR drop, beyond their failures on
+  missing inputs.
