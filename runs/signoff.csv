@@ -1,21 +1,21 @@
 name,figure,value
-egs_partition,bench_ramp_to_increment_cycles,14
+egs_partition,bench_ramp_to_increment_cycles,31
 egs_partition,bench_rx_to_tx_cycles,12
 egs_partition,bench_samples_per_cycle,1
 egs_partition,bench_traffic_end_ns,27153
 egs_partition,bench_traffic_start_ns,14088
-egs_partition,cell_area_um2,7408.05
+egs_partition,cell_area_um2,7294.61
 egs_partition,core_area_um2,18312.6
-egs_partition,die_area_um2,18926.3
+egs_partition,die_area_um2,18925.6
 egs_partition,excepted_endpoints,0
 egs_partition,exceptions,2
-egs_partition,hold_slack_ns,0.008866
+egs_partition,hold_slack_ns,-0.010527
 egs_partition,period_ns,1.0416
-egs_partition,power_mw,36.6367
-egs_partition,setup_slack_ns,0.036889
-egs_partition,synth_cells,52921
-egs_partition,timed_endpoints,18056
-egs_partition,wire_length_um,227717
+egs_partition,power_mw,36.9328
+egs_partition,setup_slack_ns,0.046596
+egs_partition,synth_cells,53883
+egs_partition,timed_endpoints,18624
+egs_partition,wire_length_um,228334
 egs_top,bench_ramp_to_increment_cycles,14
 egs_top,bench_rx_to_tx_cycles,12
 egs_top,bench_samples_per_cycle,1

@@ -142,14 +142,18 @@ worst setup slack is +34.0 ps with the flow's extraction at SS
 (``flow/reports/slack_1000ps.tcl``). The flow's own IR report, which feeds
 the partition its own way and not as signoff does, read 3.41% (VDD) against
 4.04% for run 8's rebuild; signoff's figure is what counts. The partition's
-signoff run and the top were still to come when this record was written.
+signoff run is below; the top was not built.
 
-The partition's signoff run had these results when this record was written
-(the drc, gate-level, mutant and level checks were still running):
+The partition's signoff run ended SIGNOFF FAIL, 26 checks passed, with
+``slack`` and ``electrical`` failed on one path (both now in
+``signoff/pending``), so ``make signoff`` stopped before the top:
 
 - passed: lock, placement, size, grid, structure, design, lvs, equiv,
   crossings, parasitics, corners, power, macros, exceptions, constrained,
-  clocks, sdc, routing, bench, coverage, rtl and ir;
+  clocks, sdc, routing, bench, coverage, rtl, ir, gatesim (24 runs), drc
+  (40 of 196 windows), mutants (27 of 30) and goals (die area 18,925.6 um2
+  against 18,926.4);
+- setup +46.6 ps at 1041.6 ps (from +36.9 in run 8), power 36.93 mW;
 - ``ir``: VDD 0.31% (2.14 mV) and VSS 0.35% (2.45 mV), fed at the top's M7
   crossings, against 0.92% and 0.69% with the single-track pins (run 8);
 - ``electrical`` failed on ``port_buffers``: ``scan_in[3]`` meets the first

@@ -53,7 +53,8 @@ Sign-off verdicts:
 | --- | --- | --- | --- |
 | `egs_partition` | 8 (RTL before the freeze) | SIGNOFF PASS, 27 checks passed | none |
 | `egs_top` | 10 (RTL before the freeze) | SIGNOFF OPEN, 27 checks passed, 2 open | `ir:drop/VDD`, `ir:drop/VSS`, `electrical:slew/*` |
-| both | 14 (frozen RTL) | in progress | |
+| `egs_partition` | 14 (frozen RTL) | SIGNOFF FAIL, 26 checks passed, `slack` and `electrical` failed on one path from `scan_in[3]` (now listed) | `egs_partition:electrical:port_buffers`, `egs_partition:slack:hold/*` |
+| `egs_top` | 14 (frozen RTL) | not built: `make signoff` stopped at the partition's verdict | |
 
 No level of the frozen RTL has signed off yet.
 
