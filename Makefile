@@ -14,9 +14,10 @@ all: place
 # ORFS
 # Each block runs in build/BLOCK with its own config.mk. Stages are started through ORFS's do- targets,
 # which check no dates, and this file decides what to redo from content hashes.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+# ORFS's stages run one at a time (-j1) when this file runs under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(if $(2),$(2),$(DONT_USE))'
-orfs_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/backend.mk \
+orfs_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/backend.mk \
   WORK_HOME=build/$(1) NUM_CORES=$(BACKEND_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 logs = build/$(1)/logs/asap7/$(1)/base
@@ -196,9 +197,11 @@ build/%/placed.png: build/%/placed.odb
 # Every level to GDS, the partition's views, signoff on each level (the partition first, since the
 # top's levels check reads its run), then the project's own checks. signoff exits 0 with SIGNOFF
 # OPEN when every miss is listed in signoff/pending, and the checks when every failing one is. Each
-# run adds its figures to runs/signoff.csv.
+# run adds its figures to runs/signoff.csv. Under make -j2 the top's flow runs beside the partition's
+# sign-off; the checks come last.
 .PHONY: signoff signoff-partition signoff-top checks partition-feeds
-signoff: signoff-partition signoff-top checks
+signoff: signoff-top
+	flow/checks/run.sh
 
 SIGNOFF_CORES = 4
 

@@ -86,6 +86,17 @@ foreach clock $chain_clocks {
         error "scan_in\[$chain\] already has a load, [[$iterm getInst] getName], but scan_out\[$chain\] is tied"
       }
     }
+    # The RTL leaves scan_in[k] unloaded, so the port buffering before the stitch (the partition)
+    # passed it by: it gets its input buffer here, at the port, as scan_out[k] does below.
+    if {[$net getBTermCount] > 0 && (![info exists ::env(DONT_BUFFER_PORTS)] || !$::env(DONT_BUFFER_PORTS))} {
+      set buffer [odb::dbInst_create $block [ports_buffer_master] "scan_in_buffer_$chain"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_$chain"]
+      [$buffer findITerm Y] connect $net
+      set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+    }
   }
   $port disconnect
 
