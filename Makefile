@@ -197,10 +197,11 @@ build/%/placed.png: build/%/placed.odb
 # Every level to GDS, the partition's views, signoff on each level (the partition first, since the
 # top's levels check reads its run), then the project's own checks. signoff exits 0 with SIGNOFF
 # OPEN when every miss is listed in signoff/pending, and the checks when every failing one is. Each
-# run adds its figures to runs/signoff.csv. Under make -j2 the top's flow runs beside the partition's
-# sign-off; the checks come last.
+# run adds its figures to runs/signoff.csv. Then the 1.0 GHz ECO revision on the routed databases
+# (eco/eco.mk): its rounds, views, both sign-off runs and its own checks. Under make -j2 the top's flow
+# and the ECO rounds run beside the sign-off runs; the base revision's own checks come last.
 .PHONY: signoff signoff-partition signoff-top checks partition-feeds
-signoff: signoff-top
+signoff: signoff-top eco-checks
 	flow/checks/run.sh
 
 SIGNOFF_CORES = 4

@@ -69,7 +69,7 @@ define eco_rounds
 endef
 
 eco_gds = mkdir -p $(ECO_OUT)/$(1)/logs/asap7/$(1)/eco $(ECO_OUT)/$(1)/reports/asap7/$(1)/eco && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/backend.mk \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/backend.mk \
   WORK_HOME=$(ECO_OUT)/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 # PARTITION

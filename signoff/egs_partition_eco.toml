@@ -17,6 +17,19 @@ gds = "$results/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[extra_bench]]
+top = "egs_tb"
+files = ["rtl/access_handshake.sv", "rtl/ahb_slave.sv", "rtl/cordic_iteration.sv", "rtl/echo_mixer.sv", "rtl/frequency_estimator.sv", "rtl/profile_ram.sv", "rtl/ramp_detector.sv", "rtl/ramp_tracker.sv", "rtl/register_file.sv", "rtl/reset_synchronizer.sv", "rtl/rx_capture.sv", "rtl/segment_sequencer.sv", "rtl/slope_fitter.sv", "rtl/sum_combiner.sv", "rtl/synchronizer.sv", "rtl/egs_top.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
+plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments"]
+
+# The partition alone at its pins: no table_ready without a request across its reset, a read in
+# the first cycle after it, and the first chirp after it 12 cycles on, the earliest the top sends.
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=table_reset", "+test=chirp_reset +spacing=12"]
+
 # The functional constraints are the base ones with clk_core at 1000 ps (eco/func_1000ps.patch, applied by
 # eco/eco.mk to a copy); scan shift is unchanged.
 [[mode]]

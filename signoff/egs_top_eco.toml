@@ -32,6 +32,11 @@ gds = "$partition/6_final.gds"
 lib = { slow = "$views/egs_partition_slow.lib", typical = "$views/egs_partition_typ.lib", fast = "$views/egs_partition_fast.lib" }
 report = "$eco/signoff/egs_partition_eco/report.json"
 
+[[extra_bench]]
+top = "egs_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
+plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments"]
+
 # The functional constraints are the base ones with clk_core at 1000 ps (eco/func_1000ps.patch, applied by
 # eco/eco.mk to a copy); scan shift is unchanged.
 [[mode]]

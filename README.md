@@ -182,7 +182,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | both levels' stages, in `build/egs_partition` and `build/egs_top` |
 | `make cts`, `make grt`, `make route`, `make gds` | the clock tree, global and detailed routing, fill, final report and GDS of both levels |
 | `make partition-views` | the partition's LEF and its Liberty at slow, typical and fast, from its routed database |
-| `make signoff` | every level to GDS, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then `flow/checks/run.sh` |
+| `make -j2 signoff` | every level to GDS, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), the 1.0 GHz ECO revision (`make eco-checks`: rounds, views, both sign-off runs, own checks), then `flow/checks/run.sh`; with `-j2` the top's flow and the ECO rounds run beside the sign-off runs, and `-k` goes on past a failing level |
 | `make checks` | the project's own checks alone: `flow/checks/run.sh` |
 | `make partition-feeds` | the partition's IR feed points from the top's floorplan (`signoff/egs_partition.feeds.toml`) |
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
