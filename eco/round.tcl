@@ -58,7 +58,24 @@ puts "clk_core period $period ps"
 
 # FROZEN CELLS
 # Registers and the clock tree stay as built, so that the tree's cells, places and sinks are unchanged.
-# The flag is taken off again before the database is written, except where the base had set it.
+# The clock tree's cells are dont_touch; the flag is taken off again before the database is written,
+# except where the base had set it. Registers keep their cells through the library instead: every
+# sequential master is barred from repair, so that none is sized or swapped, while their data pins can
+# still take hold buffers. A dont_touch register takes none: in a trial on run 14's partition, hold
+# repair stopped with RSZ-3009 on the net into one.
+set sequential_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isSequential]} {
+      lappend sequential_masters [$master getName]
+    }
+  }
+}
+if {[llength $sequential_masters] == 0} {
+  error "no sequential master found to bar from repair"
+}
+set_dont_use [get_lib_cells $sequential_masters]
+puts "dont_use: [llength $sequential_masters] sequential masters"
 set frozen {}
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {
@@ -71,11 +88,6 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    dict set frozen [$inst getName] 1
-  }
-}
 set frozen_here {}
 foreach name [dict keys $frozen] {
   set inst [$block findInst $name]
@@ -84,7 +96,7 @@ foreach name [dict keys $frozen] {
     lappend frozen_here $inst
   }
 }
-puts "dont_touch: [dict size $frozen] clock cells and registers, [llength $frozen_here] of them set here"
+puts "dont_touch: [dict size $frozen] clock cells, [llength $frozen_here] of them set here"
 
 # TIMING REPORTS
 proc report_round {stage} {
