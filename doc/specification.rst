@@ -800,18 +800,20 @@ same uncertainty and derating is about 1000 ps, so that the 1.0 GHz ECO
 finds few endpoints. Functional hold is repaired to 20 ps. In run 8 the
 partition's worst hold slack fell from 16.7 ps at the tree's estimate to
 +8.9 ps at sign-off, on paths with long wires and several cells, so the
-margin covers the routed parasitics. That pass sets the shift paths between
-registers aside by a hold false path from the registers to the SI pins, since
-the kit's SDFH checks SI whatever SE holds, and keeps the paths from the ports
-to the first flop of each chain: a port's path counts from a minimum input
-delay of 0 at the mean clock arrival, so its slack moves with the capturing
-flop's skew from corner to corner, and in run 14 a path from ``scan_in[3]``
-repaired to 8 ps only missed hold by 10.5 ps at SS. Each ``scan_in[k]`` of the
-partition gets its port buffer at the stitch, as ``scan_out[k]`` does, since
-the RTL leaves those ports unloaded and the port buffering before the stitch
-passes them by. Then hold is repaired with ``scan_en`` free to 8 ps, which
-only the shift paths still miss, and so is every path at the repair after
-global routing. A shift path
+margin covers the routed parasitics. The scan flops' SI checks are disabled
+for that pass, since the kit's SDFH checks SI whatever SE holds. Then hold is
+repaired with ``scan_en`` free to 8 ps, which only the shift paths still
+miss, and so is every path at the repair after global routing. The paths
+from the partition's ``scan_in`` ports to the first flop of each chain are
+seen only in that second pass, so the partition's flow SDC lowers those
+ports' minimum input delay from 0 to -12 ps, and they are repaired to the
+functional 20 ps: a port's path counts from the mean clock arrival, so its
+slack moves with the capturing flop's skew from corner to corner, and in run
+14 a path from ``scan_in[3]`` repaired to 8 ps missed hold by 10.5 ps at SS.
+Sign-off and the partition's views keep the minimum of 0. Each
+``scan_in[k]`` of the partition also gets its port buffer at the stitch, as
+``scan_out[k]`` does, since the RTL leaves those ports unloaded and the port
+buffering before the stitch passes them by. A shift path
 is one flop's output to the next one's SI a few micrometres away, and after
 the reorder mostly on one leaf net, so it moves less from the estimate to
 sign-off. Flat timing showed no penalty over the blocks alone in run 10

@@ -206,13 +206,13 @@ proc hold_census {label} {
 }
 
 # REPAIR
-# Setup with scan_en held at 0. Hold first at the margin that flat timing and the routed parasitics
-# need, on the functional paths and on the paths from the ports, with the shift paths between
-# registers set aside (a hold false path from the registers to the SI pins: the kit's SDFH checks SI
-# whatever SE holds). A port's path counts from a minimum input delay of 0 at the mean clock
-# arrival, so its slack moves with the capturing flop's skew from corner to corner; in run 14 a
-# path from scan_in[3], repaired to the shift margin only, missed hold by 10.5 ps at SS. Then hold
-# with scan_en free at the flow's smaller margin, which only the shift paths still miss. The kit's two smaller hold buffers (HB1xp67 and HB2xp67), which the
+# Setup with scan_en held at 0. Hold first on the functional paths alone, at the margin that flat
+# timing and the routed parasitics need, with the scan flops' SI checks disabled (the kit's SDFH
+# checks SI whatever SE holds). Then hold with scan_en free at the flow's smaller margin, which only
+# the shift paths still miss; the partition's flow SDC gives its scan_in ports the difference as a
+# lower minimum input delay, so that the paths from those ports get the functional margin.
+# (A hold false path from the registers to the SI pins in place of the disabled checks kept the paths
+# from the ports in the first pass, but unset_path_exceptions on it ran for over 17 minutes.) The kit's two smaller hold buffers (HB1xp67 and HB2xp67), which the
 # platform's list bars with every other xp cell, are free for both. HB4xp67 adds about 37 ps at FF
 # and 75 ps at SS, and in run 11 two of them on a partition input overshot its hold need and broke
 # its setup by 18.7 ps.
@@ -220,11 +220,9 @@ hold_census "before repair"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
-set shift_launch [all_registers -clock_pins]
-set shift_capture [get_pins -hierarchical */SI]
-set_false_path -hold -from $shift_launch -to $shift_capture
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-unset_path_exceptions -hold -from $shift_launch -to $shift_capture
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]

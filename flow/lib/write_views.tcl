@@ -122,6 +122,9 @@ proc set_driving_cell {args} {}
 # A placed database (placement estimates, for CI) has no tree yet, so its clock stays ideal.
 set ::clock_tree_built [expr {$::env(SPEF) != "estimate"}]
 source flow/egs_partition/flow.sdc
+# The flow's lower minimum input delay on scan_in (flow.sdc) is a repair margin: the view keeps the
+# functional SDC's.
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # As in the flow after the tree (cts_finish.tcl): scan_en is held by case analysis in every mode at
 # sign-off, so its paths to the scan enables and clock gates carry no setup arc.
