@@ -9,3 +9,7 @@ export BLOCK_SDC = flow/egs_top/flow.sdc
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = flow/egs_top/long_wires.tcl
+
+# The register tree's delay buffers are trimmed so that the top's registers are clocked no later than
+# the partitions' (flow/egs_top/clock_balance.tcl, run by flow/egs_top/cts_finish.tcl).
+export POST_CTS_TCL = flow/egs_top/cts_finish.tcl

@@ -100,9 +100,9 @@ foreach name $memories {
 }
 
 # PINS
-# rx enters on the west edge and tx leaves on the east, both on M4 at the spine. Clock, reset, AHB and
-# test pins are on M5 on the south edge under the channel between partitions 2 and 3, where the clock
-# trunk starts. Pins are two tracks apart.
+# rx enters on the west edge and tx leaves on the east, both on M4 at the spine, and rst_core_n on the
+# west edge four tracks below rx. Clock, AHB and test pins are on M5 on the south edge under the channel
+# between partitions 2 and 3, where the clock trunk starts. Pins are two tracks apart.
 proc place_group {patterns edge layer start step} {
   set block [ord::get_db_block]
   set names {}
@@ -132,10 +132,13 @@ set m4_offset [expr {round(0.012 * $dbu)}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set rx_count 25
 set tx_count 29
-place_group {rx_valid rx_i* rx_q*} west M4 [snap [expr {$spine_middle - $rx_count * $m4_pitch}] $m4_offset $m4_pitch 1] [expr {2 * $m4_pitch}]
+set rx_start [snap [expr {$spine_middle - $rx_count * $m4_pitch}] $m4_offset $m4_pitch 1]
+place_group {rx_valid rx_i* rx_q*} west M4 $rx_start [expr {2 * $m4_pitch}]
+set reset_y [expr {$rx_start - 4 * $m4_pitch}]
+place_group {rst_core_n} west M4 $reset_y $m4_pitch
 place_group {tx_valid tx_i* tx_q*} east M4 [snap [expr {$spine_middle - $tx_count * $m4_pitch}] $m4_offset $m4_pitch 1] [expr {2 * $m4_pitch}]
 
-set south_patterns {clk_core rst_core_n scan_en scan_mode scan_in* scan_out* hclk hresetn hsel htrans* hwrite hsize* hready haddr* hwdata* hreadyout hresp hrdata*}
+set south_patterns {clk_core scan_en scan_mode scan_in* scan_out* hclk hresetn hsel htrans* hwrite hsize* hready haddr* hwdata* hreadyout hresp hrdata*}
 set south_count 0
 foreach bterm [$block getBTerms] {
   foreach pattern $south_patterns {
@@ -147,6 +150,29 @@ foreach bterm [$block getBTerms] {
 }
 set south_start [snap [expr {$centre - $south_count * $m5_pitch}] $m5_offset $m5_pitch 1]
 place_group $south_patterns south M5 $south_start [expr {2 * $m5_pitch}]
+
+# RESET SYNCHRONIZERS
+# rst_core_n is bounded by set_max_delay 1000 ps from its input delay of 500 ps, which counts from
+# the top registers' mean clock arrival (about 400 to 470 ps at SS, balanced against the partitions'
+# insertion delay), so its wire to the two synchronizers must be short. In run 14's top the pin stood
+# on the south edge and the path ran 140 um up the channel between partitions 2 and 3 to the spine:
+# 107 ps from the pin, and -83 ps of slack after the tree. A region keeps both synchronizers within
+# 8 um of the pin.
+set reset_region [odb::dbRegion_create $block reset_synchronizers]
+odb::dbBox_create $reset_region [$core xMin] [expr {$reset_y - 4 * $dbu}] [expr {[$core xMin] + 8 * $dbu}] \
+  [expr {$reset_y + 4 * $dbu}]
+set reset_group [odb::dbGroup_create $reset_region reset_synchronizers]
+set reset_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset/* [$inst getName]] || [string match u_access_handshake/u_core_reset_release/* [$inst getName]]} {
+    $reset_group addInst $inst
+    incr reset_cells
+  }
+}
+if {$reset_cells < 4} {
+  error "expected the cells of two reset synchronizers, found $reset_cells"
+}
+puts "Top: $reset_cells reset synchronizer cells kept within 8 um of rst_core_n"
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

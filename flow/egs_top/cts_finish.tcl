@@ -1,0 +1,8 @@
+# POST_CTS_TCL of the top: the clock balance (flow/egs_top/clock_balance.tcl), then the tree stage's
+# shared script (flow/lib/cts_finish.tcl), which reads the constraints again with the trimmed tree.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/egs_top/clock_balance.tcl
+source flow/lib/cts_finish.tcl
