@@ -25,8 +25,9 @@ with the other files of ``rtl/``. For placement the chip reads
 ``egs_top_fast.lib``. The partition's views are delivered too, for flat
 checks and for reading the netlist, but the chip needs only the top's.
 
-The rx pins are on the west edge, the tx pins on the east edge, and clocks,
-resets, AHB and test on the south edge. The block should be placed with its
+The rx pins are on the west edge with ``rst_core_n`` just below them, the tx
+pins on the east edge, and the clocks, ``hresetn``, AHB and test on the south
+edge. The block should be placed with its
 west edge facing the receive converter and its east edge the transmit
 converter, because the rx and tx budgets assume adjacent converters.
 
@@ -257,7 +258,9 @@ block's registers, not from the clock pin. Inputs are driven by
 
 - ``rst_core_n`` reaches only reset synchronizers, so its paths are bounded
   to 1.0 ns by ``set_max_delay -ignore_clock_latency`` and have no hold
-  check.
+  check. The bound counts from its input delay of 500 ps at the top
+  registers' mean clock arrival, so both synchronizers sit at the pin
+  (``flow/egs_top/global_place.tcl``).
 - ``hrdata``, ``hreadyout`` and ``hresp`` come straight from flops, because
   2.0 ns on each side leaves no time for a combinational path.
 - In scan_shift every port has 4.0 ns of its 10 ns clock, both ways.

@@ -660,8 +660,20 @@ four partitions stand above and below it with their pin edge on the spine, at
 R0 (``u_partition0``, north-west), MY (``u_partition1``, north-east), MX
 (``u_partition2``, south-west) and R180 (``u_partition3``, south-east), so
 every partition's pin group is at the die centre and the broadcast and the
-four sums have short, equal wires. Clock, reset, AHB and test pins are on the
-south edge at the channel between partitions 2 and 3.
+four sums have short, equal wires. Clock, ``hresetn``, AHB and test pins are
+on the south edge at the channel between partitions 2 and 3. ``rst_core_n``
+is on the west edge below the rx pins, and both of its reset synchronizers
+are put at it after global placement and legalized there
+(``flow/egs_top/global_place.tcl``): its 1000 ps bound counts from
+its 500 ps input delay at the top registers' mean clock arrival (about 420
+to 470 ps at SS), which leaves its wire under 80 ps. On the south edge, in
+run 14's top, the wire up the channel between partitions 2 and 3 took 107 ps
+and the bound was missed by 83 ps after the tree. The same run's tree builder
+clocked the top's registers 40 ps after the partitions' (474 ps mean at SS,
+against 172 ps to the partition pins and at most 264 ps inside them), so the
+tree stage takes delay buffers off the register tree's root until the top's
+mean arrival is no later than the partitions' latest register arrival
+(``flow/egs_top/clock_balance.tcl``).
 
 .. list-table::
    :header-rows: 1

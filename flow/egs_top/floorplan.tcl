@@ -151,29 +151,6 @@ foreach bterm [$block getBTerms] {
 set south_start [snap [expr {$centre - $south_count * $m5_pitch}] $m5_offset $m5_pitch 1]
 place_group $south_patterns south M5 $south_start [expr {2 * $m5_pitch}]
 
-# RESET SYNCHRONIZERS
-# rst_core_n is bounded by set_max_delay 1000 ps from its input delay of 500 ps, which counts from
-# the top registers' mean clock arrival (about 400 to 470 ps at SS, balanced against the partitions'
-# insertion delay), so its wire to the two synchronizers must be short. In run 14's top the pin stood
-# on the south edge and the path ran 140 um up the channel between partitions 2 and 3 to the spine:
-# 107 ps from the pin, and -83 ps of slack after the tree. A region keeps both synchronizers within
-# 8 um of the pin.
-set reset_region [odb::dbRegion_create $block reset_synchronizers]
-odb::dbBox_create $reset_region [$core xMin] [expr {$reset_y - 4 * $dbu}] [expr {[$core xMin] + 8 * $dbu}] \
-  [expr {$reset_y + 4 * $dbu}]
-set reset_group [odb::dbGroup_create $reset_region reset_synchronizers]
-set reset_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_core_reset/* [$inst getName]] || [string match u_access_handshake/u_core_reset_release/* [$inst getName]]} {
-    $reset_group addInst $inst
-    incr reset_cells
-  }
-}
-if {$reset_cells < 4} {
-  error "expected the cells of two reset synchronizers, found $reset_cells"
-}
-puts "Top: $reset_cells reset synchronizer cells kept within 8 um of rst_core_n"
-
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPin] == "NULL"} {

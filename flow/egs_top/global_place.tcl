@@ -1,5 +1,33 @@
 source flow/lib/scan_stitch.tcl
 
+# RESET SYNCHRONIZERS
+# rst_core_n is bounded by set_max_delay 1000 ps from its input delay of 500 ps, which counts from the
+# top registers' mean clock arrival (about 420 to 470 ps at SS), so its wire to the two synchronizers
+# must be short. In run 14's top the pin stood on the south edge and the path ran 140 um up the channel
+# between partitions 2 and 3 to the spine: 107 ps from the pin, and -83 ps of slack after the tree. The
+# pin is now on the west edge (floorplan.tcl), and both synchronizers' cells are put at it here, for
+# the detailed placement to legalize. That comes before the port buffers and the design repair, so
+# that their buffers on rst_core_n's net stand at the pin too (in a trial with the order reversed, a
+# repair buffer stayed 75 um into the spine). A placement region for the cells made the global
+# placer diverge (GPL-0304).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm rst_core_n] getBPins] 0] getBBox]
+set reset_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
+set reset_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set reset_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset/* [$inst getName]] || [string match u_access_handshake/u_core_reset_release/* [$inst getName]]} {
+    $inst setLocation $reset_x $reset_y
+    $inst setPlacementStatus PLACED
+    incr reset_cells
+  }
+}
+if {$reset_cells < 4} {
+  error "expected the cells of two reset synchronizers, found $reset_cells"
+}
+puts "Top: $reset_cells reset synchronizer cells put at rst_core_n"
+
 # PORT BUFFERS
 # The ports are buffered only once the chains are stitched, since the stitch moves scan_out[k] from the
 # partitions' chains to the end of the top's segment. The stitch edits the netlist under the resizer,
@@ -13,3 +41,4 @@ unset_case_analysis [get_ports scan_mode]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+
