@@ -26,7 +26,23 @@ foreach inst [$block getInsts] {
 if {$reset_cells < 4} {
   error "expected the cells of two reset synchronizers, found $reset_cells"
 }
-puts "Top: $reset_cells reset synchronizer cells put at rst_core_n"
+# The timing-driven global placement keeps the buffers of its repair, and in a trial one of them on
+# rst_core_n's net stayed 76 um into the spine: buffers between the pin and the synchronizers go there too.
+set nets [list [[$block findBTerm rst_core_n] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setLocation $reset_x $reset_y
+      $inst setPlacementStatus PLACED
+      incr reset_cells
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "Top: $reset_cells reset synchronizer cells and buffers put at rst_core_n"
 
 # PORT BUFFERS
 # The ports are buffered only once the chains are stitched, since the stitch moves scan_out[k] from the
