@@ -15,8 +15,10 @@ A round does the following, in one OpenROAD session on 8 threads:
   partition's views, the parasitics of the previous round (the first round
   takes the base revision's ``6_final.spef``) and the functional SDC with
   clk_core at 1000 ps;
-- marks registers and clock tree cells dont_touch, so that the tree keeps
-  its cells, places and sinks;
+- marks clock tree cells dont_touch, so that the tree keeps its cells,
+  places and sinks, and bars every sequential master from repair, so that
+  registers keep their cells but may take hold buffers at their pins (a
+  dont_touch on the registers stopped hold repair with ``RSZ-3009``, below);
 - repairs setup at SS with ``scan_en`` held at 0, Vt swaps first, then
   sizing, pin swaps and buffering, to a margin of 10 ps;
 - repairs hold at FF with ``scan_en`` free, as the flow does, to 5 ps;
@@ -241,3 +243,55 @@ Not run
   top.
 - Flat timing at 1000 ps and the summed IR drop, beyond their failures on
   missing inputs.
+
+Trials on run 14's databases
+----------------------------
+
+Run 14's partition (frozen RTL, ``third_routing.rst``) and its top, built
+afterwards in the same checkout (``fourth_routing.rst``), were the first
+databases of the frozen RTL. Neither is the closing run's; the rounds ran
+to try the scripts on them.
+
+Partition, ``make eco-partition-views`` with ``ECO_BASE`` at run 14's build:
+the first try stopped in hold repair with ``RSZ-3009`` (``insert_buffer
+failed on drvr_pin 'scan_in[3]'``, after ``RSZ-3015 insertBufferBeforeLoads:
+no loads specified``): the path's only load was a register, and the round
+had set every register dont_touch. With the registers kept by
+``set_dont_use`` on their masters instead, one round closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - before
+     - after
+   * - setup slack, SS
+     - +31.4 ps
+     - +31.8 ps
+   * - TNS, SS
+     - 0
+     - 0
+   * - hold slack, FF / SS
+     - -2.6 / -10.9 ps
+     - +5.9 / +14.7 ps
+   * - instances touched
+     -
+     - 1 of 54,295 (one hold buffer on ``scan_in[3]``'s path)
+   * - SLVT
+     - 0.36%
+     - 0.36%
+
+The round took 43.6 minutes, most of it in the detailed router on the whole
+partition for two changed nets. Its views were written.
+
+Top, one round of ``eco/egs_top.tcl`` run by hand on run 14's top with those
+views (``make eco-top`` would have redone the partition's round, since the
+partition's flow SDC had changed since): before, setup -30.9 ps at SS with
+4 failing endpoints, all ``rst_core_n``'s 1000 ps bound to its two reset
+synchronizers, which the repair could not buffer (``RSZ-0075
+makeBufferedNet failed``); after, -29.7 ps and the same 4 endpoints, hold
++7.0 ps at FF; 1 instance touched (a hold buffer) of 45,443; the round ends
+"open". That bound is the same at either period, and run 14's top misses it
+at 960 MHz too; the top's floorplan and tree now meet it
+(``fourth_routing.rst``). The trial shows the top's round runs to the end
+of its reroute on a routed top.
