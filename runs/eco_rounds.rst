@@ -295,3 +295,87 @@ makeBufferedNet failed``); after, -29.7 ps and the same 4 endpoints, hold
 at 960 MHz too; the top's floorplan and tree now meet it
 (``fourth_routing.rst``). The trial shows the top's round runs to the end
 of its reroute on a routed top.
+
+Run 15: the closing run's databases
+-----------------------------------
+
+Run 15 (``fourth_routing.rst``) closed the base revision's partition
+(SIGNOFF PASS). Its ``make -j2 -k signoff`` started the partition's round
+in one of its two job slots before the top's flow; the round was stopped so
+that the top's flow had the slot, and ``make eco-partition-views`` was run
+again by hand in the same checkout and build folder.
+
+Partition, one round, closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - before
+     - after
+   * - setup slack, SS
+     - +33.8 ps
+     - +33.8 ps
+   * - TNS, SS
+     - 0
+     - 0
+   * - hold slack, FF / SS
+     - +4.0 / +14.5 ps
+     - +6.7 / +18.9 ps
+   * - instances touched
+     -
+     - 1 of 54,292: one hold buffer (``hold6293``, BUFx2), no move
+   * - SLVT (``flow/reports/vt_share.tcl``)
+     - the base revision's figure (run 15's own checks)
+     - 0.41% of cells
+
+The worst five setup paths at SS, the same before and after (the
+partition's inputs, each with a third of the period)::
+
+    table_write_q$_DFF_P_/D        1194.6 1160.8   33.8 (MET)
+    table_address_q[0]$_DFF_P_/D   1196.7 1159.8   36.9 (MET)
+    table_wdata_q[28]$_DFF_P_/D    1194.3 1157.2   37.1 (MET)
+    seg_slope_q[24]$_DFF_P_/D      1198.8 1160.6   38.3 (MET)
+    table_address_q[4]$_DFF_P_/D   1197.2 1158.7   38.5 (MET)
+
+The round took 48.0 minutes, its detailed route of two nets most of it.
+
+``signoff run signoff/egs_partition_eco.toml`` on the result (run by hand
+with the arguments of ``eco/eco.mk``, ``-D eco=build/eco -D
+base=build/egs_partition/results/asap7/egs_partition/base``): **SIGNOFF
+PASS**, 29 checks passed (antenna, rebuilt, levels, faults and record not
+applicable). ``frozen`` found 0 changes in logic, ports, pins, pin order,
+outline and clock tree, and ``equiv`` proved all 78 outputs and 4,464
+registers equal to the synthesised netlist. At 1000 ps: setup +34.9 ps at
+SS (``table_write`` to ``table_write_q``), hold +6.7 ps at FF, IR 0.388%
+(2.717 mV), power 37.71 mW at TT, mutants 27 of 30.
+
+Top, one round (``make eco-top ECO_ROUNDS=1`` by hand, at ``nice 19``
+beside the base revision's sign-off), on the run 15 partition's ECO views,
+closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - before
+     - after
+   * - setup slack, SS
+     - +25.9 ps
+     - +25.9 ps
+   * - TNS, SS
+     - 0
+     - 0
+   * - hold slack, FF / SS
+     - +2.8 / +24.8 ps
+     - +6.2 / +25.1 ps
+   * - instances touched
+     -
+     - 4 of 45,304: four hold buffers, no move
+   * - SLVT
+     -
+     - 2.50% of cells
+
+The round took 59.5 minutes. Its sign-off run
+(``signoff/egs_top_eco.toml``) and the ECO's own checks were not run in
+this session.

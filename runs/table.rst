@@ -256,6 +256,32 @@ Every run used 4 threads.
      - 52.28% at floorplan
      - 0.36%
      - ``third_routing.rst``
+   * - 14, top
+     - top of run 14's checkout (commit 887c1d0), built after its
+       ``make signoff`` stopped
+     - routed, ``signoff --only ir,electrical``
+     - -30.9 ps at 1000 ps (signoff's extraction, ECO round's first
+       report): ``rst_core_n`` bound only
+     - -72.7 ps at 1000 ps
+     - +4.1 ps (FF, ECO round)
+     - 0 (global routing)
+     - 0 router violations
+     - 45,443 instances
+     -
+     -
+     - ``fourth_routing.rst``
+   * - 15
+     - both levels, ``make -j2 -k signoff`` on the inputs of commit 4f03475
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on clock slew at 2 pins (listed)
+     - partition +49.2 ps / +33.8 ps (signoff / ECO round's report); top +67.5 ps / +25.9 ps (signoff / own check)
+     - 0
+     - partition +5.7 ps (FF); top +2.9 ps (FF)
+     - 0 (global routing, both levels)
+     - 0 router violations; partition drc 0
+     - partition 54,288, 7,294 um2; top 45,298, 5,809 um2
+     - partition 55.5%
+     - partition 0.41%, top 2.50%
+     - ``fourth_routing.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
@@ -273,6 +299,6 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
-``partition_routed.png`` (run 14) and ``top_routed.png`` (run 10), metal layers only,
+``partition_routed.png`` (run 15) and ``top_routed.png`` (run 15), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.
