@@ -200,12 +200,16 @@ build/%/placed.png: build/%/placed.odb
 # OPEN when every miss is listed in signoff/pending, and the checks when every failing one is. Each
 # run adds its figures to runs/signoff.csv. Then the 1.0 GHz ECO revision on the routed databases
 # (eco/eco.mk): its rounds, views, both sign-off runs and its own checks. Under make -j2 the top's flow
-# and the ECO rounds run beside the sign-off runs; the base revision's own checks come last.
-.PHONY: signoff signoff-partition signoff-top checks partition-feeds
-signoff: signoff-top eco-checks
+# runs beside the partition's sign-off run and then its ECO round, and the base revision's own checks
+# beside the ECO's top-level work. Two jobs at a time keep 14 threads busy on the 15 cores: 8 for a
+# flow stage or an ECO round, 6 for a sign-off run.
+.PHONY: signoff signoff-partition signoff-top signoff-checks checks partition-feeds
+signoff: signoff-top eco-checks signoff-checks
+
+signoff-checks: signoff-top
 	flow/checks/run.sh
 
-SIGNOFF_CORES = 4
+SIGNOFF_CORES = 6
 
 # The partition's IR check is fed where the top's M7 straps cross its M6 supply pins.
 partition-feeds: build/egs_top/floorplan.odb flow/lib/partition_feeds.tcl

@@ -73,7 +73,11 @@ eco_gds = mkdir -p $(ECO_OUT)/$(1)/logs/asap7/$(1)/eco $(ECO_OUT)/$(1)/reports/a
   WORK_HOME=$(ECO_OUT)/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 # PARTITION
-$(ECO_OUT)/egs_partition/eco.hash: FORCE | $(call eco_base_build,egs_partition) eco-constraints
+# Under make signoff the partition's round waits for the partition's sign-off run, so that with two
+# job slots the top's flow, the longest chain, never waits for a slot.
+ECO_PARTITION_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-partition)
+
+$(ECO_OUT)/egs_partition/eco.hash: FORCE | $(call eco_base_build,egs_partition) eco-constraints $(ECO_PARTITION_AFTER)
 	$(call hash,$(call eco_base,egs_partition)/6_final.odb $(sort $(ECO_SPEF_SLOW_egs_partition) \
 	  $(ECO_SPEF_FAST_egs_partition)) eco/round.tcl eco/egs_partition.tcl flow/lib/set_rc.tcl \
 	  flow/reports/vt_share.tcl $(ECO_OUT)/constraints.hash)
@@ -125,23 +129,31 @@ $(call eco_results,egs_top)/6_final.gds: $(ECO_OUT)/egs_top/eco.hash
 eco-top: $(call eco_results,egs_top)/6_final.gds
 
 # SIGN-OFF
-# Both ECO configurations, the partition first, since the top's levels check reads its run. A run
-# that fails leaves no stamp, so that it is repeated.
+# One run for each ECO configuration, the partition's as soon as its views are written, the top's
+# after it, since the top's levels check reads the partition's run. A run that fails leaves no stamp,
+# so that it is repeated.
 ECO_SIGNOFF = $(ECO_OUT)/signoff
 eco_signoff_vars = -D eco=$(ECO_OUT) -D base=$(call eco_base,$(1))
 
-$(ECO_OUT)/signoff.hash: FORCE | $(call eco_results,egs_top)/6_final.gds
-	$(call hash,$(ECO_OUT)/egs_partition/eco.hash $(ECO_OUT)/egs_top/eco.hash $(ECO_VIEW_FILES) \
-	  signoff/egs_partition_eco.toml signoff/egs_top_eco.toml signoff/egs_partition.limits.toml \
-	  signoff/egs_top.limits.toml signoff/egs_partition.feeds.toml signoff/pending \
-	  designs/egs_partition.json designs/egs_top.json designs/egs_partition_eco.json designs/egs_top_eco.json)
+$(ECO_OUT)/signoff_partition.hash: FORCE | $(ECO_VIEW_FILES)
+	$(call hash,$(ECO_OUT)/egs_partition/eco.hash $(ECO_VIEW_FILES) signoff/egs_partition_eco.toml \
+	  signoff/egs_partition.limits.toml signoff/egs_partition.feeds.toml signoff/pending \
+	  designs/egs_partition.json designs/egs_partition_eco.json)
+
+$(ECO_SIGNOFF)/egs_partition_eco.passed: $(ECO_OUT)/signoff_partition.hash
+	rm -f $@
+	python3 eco/checks/design_copy.py designs/egs_partition.json designs/egs_partition_eco.json
+	signoff run signoff/egs_partition_eco.toml -j $(SIGNOFF_CORES) --record \
+	  --out $(ECO_SIGNOFF)/egs_partition_eco $(call eco_signoff_vars,egs_partition)
+	touch $@
+
+$(ECO_OUT)/signoff.hash: FORCE | $(call eco_results,egs_top)/6_final.gds $(ECO_SIGNOFF)/egs_partition_eco.passed
+	$(call hash,$(ECO_OUT)/signoff_partition.hash $(ECO_OUT)/egs_top/eco.hash signoff/egs_top_eco.toml \
+	  signoff/egs_top.limits.toml signoff/pending designs/egs_top.json designs/egs_top_eco.json)
 
 $(ECO_SIGNOFF)/passed: $(ECO_OUT)/signoff.hash
 	rm -f $@
-	python3 eco/checks/design_copy.py designs/egs_partition.json designs/egs_partition_eco.json
 	python3 eco/checks/design_copy.py designs/egs_top.json designs/egs_top_eco.json
-	signoff run signoff/egs_partition_eco.toml -j $(SIGNOFF_CORES) --record \
-	  --out $(ECO_SIGNOFF)/egs_partition_eco $(call eco_signoff_vars,egs_partition)
 	signoff run signoff/egs_top_eco.toml -j $(SIGNOFF_CORES) --record \
 	  --out $(ECO_SIGNOFF)/egs_top_eco $(call eco_signoff_vars,egs_top)
 	touch $@
