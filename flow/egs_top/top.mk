@@ -46,20 +46,26 @@ top-place: build/egs_top/placed.odb
 PARTITION_VIEW_SOURCE ?= routed
 ifeq ($(PARTITION_VIEW_SOURCE),placed)
 PARTITION_VIEW_INPUT = build/egs_partition/placed.odb
+PARTITION_VIEW_INPUT_HASH = build/egs_partition/place.hash
 PARTITION_VIEW_DATABASE = build/egs_partition/placed.odb
 PARTITION_VIEW_SPEF = estimate
 else
 PARTITION_VIEW_INPUT = build/egs_partition/final.gds
+PARTITION_VIEW_INPUT_HASH = build/egs_partition/final.hash
 PARTITION_VIEW_DATABASE = $(call results,egs_partition)/6_final.odb
 PARTITION_VIEW_SPEF = $(call results,egs_partition)/6_final.spef
 endif
 
-$(PARTITION_VIEWS)/egs_partition.lef: $(PARTITION_VIEW_INPUT) flow/lib/write_views.tcl
+# As for the stages, the views are written again when the hash of their inputs changes, not their dates.
+build/egs_partition/views.hash: FORCE | $(PARTITION_VIEW_INPUT)
+	$(call hash,$(PARTITION_VIEW_INPUT_HASH) flow/lib/write_views.tcl flow/egs_partition/flow.sdc \
+	  flow/constraints/egs_partition.func.sdc)
+
+$(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/views.hash
 	@mkdir -p $(dir $@)
 	DATABASE=$(PARTITION_VIEW_DATABASE) VIEW=lef OUTPUT=$@ $(openroad_run) flow/lib/write_views.tcl > $(PARTITION_VIEWS)/lef.log
 
-$(PARTITION_VIEWS)/egs_partition_%.lib: $(PARTITION_VIEW_INPUT) flow/lib/write_views.tcl \
-  flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc
+$(PARTITION_VIEWS)/egs_partition_%.lib: build/egs_partition/views.hash
 	@mkdir -p $(dir $@)
 	DATABASE=$(PARTITION_VIEW_DATABASE) SPEF=$(PARTITION_VIEW_SPEF) VIEW=$* OUTPUT=$@ $(openroad_run) \
 	  flow/lib/write_views.tcl > $(PARTITION_VIEWS)/$*.log
