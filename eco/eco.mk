@@ -56,7 +56,7 @@ define eco_rounds
 	    SDC=$(ECO_CONSTRAINTS)/flow/constraints/$(1).func.sdc OUTPUT=$$folder ROUND=$$round \
 	    PARTITION_VIEWS=$(ECO_VIEWS) $(eco_openroad) eco/$(1).tcl > $$folder/round.log 2>&1 \
 	    || { tail -20 $$folder/round.log; exit 1; }; \
-	  BLOCK=$(1) DATABASE=$$folder/6_final.odb $(eco_openroad) flow/reports/vt_share.tcl > $$folder/vt_share.log \
+	  BLOCK=$(1) DATABASE=$$folder/6_final.odb LIMIT_PCT=28 $(eco_openroad) flow/reports/vt_share.tcl > $$folder/vt_share.log \
 	    || { cat $$folder/vt_share.log; exit 1; }; \
 	  grep "^SLVT" $$folder/vt_share.log >> $$folder/summary.txt; \
 	  cat $$folder/summary.txt; \

@@ -44,7 +44,7 @@ done
 # DISTURBANCE AND SLVT SHARE
 for block in egs_partition egs_top; do
   check eco_disturbance_$block eco/checks/disturbance.sh $block
-  check eco_vt_share_$block env BLOCK=$block DATABASE="$eco/$block/results/asap7/$block/eco/6_final.odb" \
+  check eco_vt_share_$block env BLOCK=$block DATABASE="$eco/$block/results/asap7/$block/eco/6_final.odb" LIMIT_PCT=28 \
     openroad -no_init -no_splash -threads 2 -exit flow/reports/vt_share.tcl
 done
 

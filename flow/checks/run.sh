@@ -43,7 +43,7 @@ openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
 # LAYOUT REPORTS
 for block in egs_partition egs_top; do
   results=build/$block/results/asap7/$block/base
-  check vt_share_$block env BLOCK=$block DATABASE=$results/6_final.odb "${openroad_run[@]}" flow/reports/vt_share.tcl
+  check vt_share_$block env BLOCK=$block DATABASE=$results/6_final.odb LIMIT_PCT=22 "${openroad_run[@]}" flow/reports/vt_share.tcl
   check utilization_$block env BLOCK=$block DATABASE=$results/6_final.odb "${openroad_run[@]}" flow/reports/utilization.tcl
 done
 for corner in slow fast; do

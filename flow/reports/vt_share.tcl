@@ -4,12 +4,15 @@ proc fail {reason} {
 }
 
 try {
-  # SLVT cap, 28% of the standard cells at each level
-  set limit_pct 28.0
-
-  if {![info exists ::env(BLOCK)] || ![info exists ::env(DATABASE)]} {
-    fail "BLOCK and DATABASE must be set"
+  # SLVT cap in percent of the standard cells at each level, LIMIT_PCT: the specification's 22% for the
+  # base revision and 28% for the 1.0 GHz ECO revision. There is no default.
+  if {![info exists ::env(BLOCK)] || ![info exists ::env(DATABASE)] || ![info exists ::env(LIMIT_PCT)]} {
+    fail "BLOCK, DATABASE and LIMIT_PCT must be set"
   }
+  if {![string is double -strict $::env(LIMIT_PCT)] || $::env(LIMIT_PCT) <= 0 || $::env(LIMIT_PCT) >= 100} {
+    fail "LIMIT_PCT '$::env(LIMIT_PCT)' is not a percentage"
+  }
+  set limit_pct $::env(LIMIT_PCT)
   if {![file readable $::env(DATABASE)]} {
     fail "no database $::env(DATABASE)"
   }

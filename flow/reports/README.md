@@ -2,11 +2,11 @@
 
 These scripts cover the layout targets that `signoff` does not measure: the SLVT share, placed utilization with the channel and spine widths, clock insertion delay and skew per level, and the IR drop of the partition and the top added per rail. Each prints a short table and ends with `NAME: PASS` or `NAME: FAIL reason`, and exits with 1 on a failure. A missing or unreadable input, an empty result or a line it cannot parse is a failure. The Tcl scripts run in OpenROAD from the repository root:
 
-    BLOCK=egs_partition DATABASE=build/egs_partition/placed.odb openroad -no_init -no_splash -threads 2 -exit flow/reports/vt_share.tcl
+    BLOCK=egs_partition DATABASE=build/egs_partition/placed.odb LIMIT_PCT=22 openroad -no_init -no_splash -threads 2 -exit flow/reports/vt_share.tcl
 
 | script | reads | fails when |
 |---|---|---|
-| `vt_share.tcl` | `BLOCK`, `DATABASE` | SLVT above 28% of the level's standard cells (taps, fill and decaps left out) |
+| `vt_share.tcl` | `BLOCK`, `DATABASE`, `LIMIT_PCT` (22 for the base revision, 28 for the ECO revision) | SLVT above `LIMIT_PCT` of the level's standard cells (taps, fill and decaps left out), or `LIMIT_PCT` unset |
 | `utilization.tcl` | `BLOCK`, `DATABASE`, the block's `config.mk` for the halo | a die, core, channel or spine size differs from the specification's table (Floorplan and power) by more than its rounding, a channel is wider than 12 um, or a profile memory has less than two halos to a partition |
 | `clock_tree.tcl` | `BLOCK`, `DATABASE`, `CORNER` (slow or fast), `MACRO_LIBS`, optional `SPEF` | a clock net feeds sinks without a clock buffer (no tree), or a register, memory or partition clock pin has no clock |
 | `ir_sum.py` | `--partition`, `--top` (signoff run folders, default `build/signoff/egs_partition` and `build/signoff/egs_top`) | a level has no IR run, its report and its voltages disagree, or the two levels' drops on VDD or VSS add up to more than 2.5% |
@@ -60,7 +60,9 @@ Each script was seen to fail on a real bad input. The copies and cases are scrat
 
 | script | input | outcome |
 |---|---|---|
-| `vt_share.tcl` | partition copy with every RVT cell swapped to its SLVT twin (`bad/egs_partition_slvt.odb`) | `vt_share: FAIL SLVT 75.49% of cells, limit 28%` |
+| `vt_share.tcl` | partition copy with every RVT cell swapped to its SLVT twin (`bad/egs_partition_slvt.odb`) | `vt_share: FAIL SLVT 75.49% of cells, limit 28%` (before `LIMIT_PCT`, at a fixed 28%) |
+| `vt_share.tcl` | a copy of run 15's routed partition with 13,352 RVT cells swapped to their SLVT twins by `swapMaster` (25.00% of cells; a scratch copy outside the build folder, not kept), `LIMIT_PCT=22` | `vt_share: FAIL SLVT 25.00% of cells, limit 22%`; the same copy passes at `LIMIT_PCT=28` |
+| `vt_share.tcl` | `LIMIT_PCT` unset, and `LIMIT_PCT=abc` | `vt_share: FAIL BLOCK, DATABASE and LIMIT_PCT must be set`, `vt_share: FAIL LIMIT_PCT 'abc' is not a percentage` |
 | `vt_share.tcl` | a text file as the database | `vt_share: FAIL database build/reports/garbage.odb unreadable: database file is not an OpenDB Database` |
 | `utilization.tcl` | top copy with `u_partition1` moved 8.082 um east (`bad/egs_top_channel.odb`) | `utilization: FAIL channel_width north 20.000 um (spec 11.92, at most 12.0)` |
 | `utilization.tcl` | a missing database | `utilization: FAIL no database build/nothing.odb` |
