@@ -800,6 +800,17 @@ The tree builder's H-tree gave hclk, whose sinks lie in a narrow strip along
 the spine, leaves of up to 125 um, whose far registers broke the 60 ps clock
 slew limit. Macros stay where the tree builder put them.
 
+At the top, a register whose clock pin lies more than 50 um from its leaf
+net's buffer and more than 60 um from every other pin on that net is taken
+off the net before that split, onto a branch of its own: buffers of the
+tree's kind at most 40 um apart on the line from the leaf's buffer to it,
+shared by such registers of one clock within 10 um of each other
+(``flow/egs_top/isolated_sinks.tcl``). This serves the bus side's reset
+synchronizer at ``rst_core_n`` on the west edge, about 130 um from hclk's
+other registers: on the split's centre buffer its clock pins saw 87.5 ps of
+slew at TT in run 15, and on its branch of four buffers the top's worst
+clock slew is 42.0 ps elsewhere (run 16).
+
 At the top the repairs after the tree and after global routing keep slew
 and capacitance to 80% of their limits (``SLEW_MARGIN`` and ``CAP_MARGIN``
 of 20), since nets along the spine came out of routing slower than the

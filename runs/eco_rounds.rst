@@ -377,5 +377,104 @@ closed:
      - 2.50% of cells
 
 The round took 59.5 minutes. Its sign-off run
-(``signoff/egs_top_eco.toml``) and the ECO's own checks were not run in
-this session.
+(``signoff/egs_top_eco.toml``) and the ECO's own checks were not run on run
+15's top, whose base revision failed ``clocks``; run 16 (below) rebuilt the
+top.
+
+Run 16: both revisions signed off
+---------------------------------
+
+Run 16 (``fifth_routing.rst``) is ``make -j2 -k signoff`` on commit
+6d2107d, in a copy of run 15's build folder. The partition's inputs had not
+changed, so its round is run 15's (above) and was not run again; its views
+and its sign-off run were made by this make. The top was rebuilt from its
+tree stage, so its round ran on run 16's top, on the run 15 partition's ECO
+views, in make's second job slot beside the base top's sign-off run.
+
+``signoff run signoff/egs_partition_eco.toml`` (02:54 to 03:20 UTC):
+**SIGNOFF PASS**, 29 checks passed, with the figures of run 15's run above
+(setup +34.9 ps, hold +6.7 ps, IR 0.388%, ``frozen`` 0 changes, ``equiv``
+passing).
+
+Top, one round, closed (03:41 to 04:26 UTC, 44.5 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - before
+     - after
+   * - setup slack, SS
+     - +22.7 ps
+     - +22.7 ps
+   * - TNS, SS
+     - 0
+     - 0
+   * - hold slack, FF / SS
+     - +3.1 / +24.7 ps
+     - +6.3 / +24.7 ps
+   * - instances touched
+     -
+     - 2 of 45,304: two hold buffers (``hold7708``, ``hold7709``, BUFx2), no
+       move; 4 nets routed again
+   * - SLVT
+     - 2.50% of cells
+     - 2.50% of cells
+
+The worst five setup paths at SS, the same before and after (the echo
+mixer's products; the ``rst_core_n`` bound's paths lie in their own path
+group, at +87.7 ps and more)::
+
+    u_echo_mixer/sample_q[5] -> u_echo_mixer/q_sine[19]      +22.7 ps
+    u_echo_mixer/sample_q[5] -> u_echo_mixer/q_sine[18]      +22.9 ps
+    u_echo_mixer/i_sine[17]  -> u_echo_mixer/partial_q[13]   +25.4 ps
+    u_echo_mixer/sample_q[8] -> u_echo_mixer/q_cosine[59]    +26.2 ps
+    u_echo_mixer/sample_q[5] -> u_echo_mixer/q_cosine[54]    +26.8 ps
+
+``signoff run signoff/egs_top_eco.toml`` (04:27 to 05:41 UTC):
+**SIGNOFF PASS**, 30 checks passed (antenna, rebuilt, faults and record not
+applicable). ``frozen`` found 0 changes in logic, ports, pins, pin order,
+outline and clock tree; ``equiv`` proved all 63 outputs, 3,903 registers'
+next states, clocks and resets, and 502 macro inputs equal to the
+synthesised netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - ECO top, run 16
+   * - setup slack, func SS
+     - +22.7 ps (``u_echo_mixer/sample_q[5]`` to ``q_sine[19]``)
+   * - hold slack, FF
+     - +6.3 ps (``u_ramp_tracker/entry_valid[1][112]`` to ``entry_valid[0][51]``)
+   * - clock slew, TT
+     - 42.0 ps worst, 0 of 3,903 pins over 60 ps
+   * - IR drop, VDD / VSS
+     - 0.469% / 0.502% (3.51 mV at ``u_profile_ram0``)
+   * - power, TT
+     - 174.4 mW
+   * - cells
+     - 45,300 placed (2 added, 0 removed, resized or moved), 35 nets rerouted
+   * - drc
+     - 0 violations
+
+The ECO's own checks (``eco/checks/run.sh``, 05:41 to 05:58 UTC), all
+passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design copies
+     - each ECO ``design.json`` is the base one with clk_core at 1.0 ns
+   * - instances touched, moves
+     - partition 1, top 2 (0.00%, limit 3%); largest move 0 um (limit 5 um)
+   * - SLVT share
+     - partition 0.41%, top 2.50% (limit 28%)
+   * - flat timing at 1000 ps, func
+     - SS: setup +22.7 ps, hold +17.3 ps; FF: setup +220.0 ps, hold +3.3 ps
+   * - flat timing at 1000 ps, scan_shift
+     - SS: hold +24.7 ps; FF: hold +6.3 ps
+   * - two-level IR sum against 2.5%
+     - VDD 0.377% + 0.469% = 0.846%, VSS 0.388% + 0.502% = 0.890%

@@ -247,7 +247,7 @@ The tree with the flow's extracted parasitics at SS
 With the partitions' 197 to 264 ps inside (slow view), their registers
 are clocked at about 352 to 426 ps, around the top's mean. SLVT is 2.50% of
 the top's cells, utilization 41.1% of the core outside macros and halos,
-and both channels 11.918 um. Picture: ``top_routed.png`` (run 15).
+and both channels 11.918 um. (``top_routed.png`` now shows run 16's top, which differs from run 15's by the clock branch of ``fifth_routing.rst``.)
 
 ``signoff run signoff/egs_top.toml`` (run by hand at ``-j 10`` in place of
 make's ``-j 4``, which was stopped a minute in, so that it ended sooner):

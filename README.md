@@ -19,60 +19,66 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-The figures are those of run 15 (`runs/fourth_routing.rst`): `make -j2 -k
-signoff` from a clean checkout, whose inputs are those of commit 4f03475
-(the run began at 0f2a1d2 and was restarted on the commits up to 4f03475,
-each stage redone where its inputs' content had changed; `runs/fourth_routing.rst`
-lists the restarts). Timing is signoff's, with extracted parasitics, 5% OCV
-and 30 ps setup uncertainty, over both modes and the SS, TT and FF corners.
+The figures are those of run 16 (`runs/fifth_routing.rst`,
+`runs/eco_rounds.rst`): `make -j2 -k signoff` on a clean checkout of
+commit 6d2107d, in a build folder that began as a copy of run 15's, so that
+only the stages whose inputs' content had changed were redone: the top's
+tree stage onwards, its ECO round, all four sign-off runs and every own
+check. The partition's databases, views and ECO round are run 15's, on
+inputs equal to those of 6d2107d. Timing is signoff's, with extracted
+parasitics, 5% OCV and 30 ps setup uncertainty, over both modes and the SS,
+TT and FF corners.
 
 | target | limit | base revision (960 MHz) | ECO revision (1.0 GHz) |
 | --- | --- | --- | --- |
-| clk_core | 1041.6 ps base, 1000 ps ECO | partition: setup +49.2 ps, hold +5.7 ps (run 15, signoff); top: setup +67.5 ps, hold +2.9 ps (run 15, signoff); flat across both levels: setup +56.4 ps, hold +3.0 ps | partition: setup +34.9 ps, hold +6.7 ps (run 15 ECO, signoff); top: setup +25.9 ps, hold +6.2 ps after its round (the round's own report; not signed off) |
-| output samples per cycle | at least 1.0 | 1.0 (bench `workload`, run 15) | same RTL |
-| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`, run 15) | same RTL |
+| clk_core | 1041.6 ps base, 1000 ps ECO | partition: setup +49.2 ps, hold +5.7 ps; top: setup +64.3 ps, hold +3.1 ps; flat across both levels: setup +55.5 ps, hold +3.0 ps (run 16) | partition: setup +34.9 ps, hold +6.7 ps; top: setup +22.7 ps, hold +6.3 ps; flat: setup +22.7 ps, hold +3.3 ps (run 16) |
+| output samples per cycle | at least 1.0 | 1.0 (bench `workload`, run 16) | 1.0 (run 16) |
+| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`, run 16) | 12 (run 16) |
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | same RTL |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst (`model/test_spurs.py`) | same RTL |
-| SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 15) | partition 0.41%, top 2.50% after the rounds |
-| static IR drop, partition | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 15, signoff `ir`) | 0.388% (run 15 ECO, signoff) |
-| static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 15, signoff `ir`) | not run |
-| two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 15, `ir_sum`) | not run |
+| SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 16) | partition 0.41%, top 2.50% (run 16) |
+| static IR drop, partition | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 16, signoff `ir`) | 0.388%, 2.717 mV (run 16) |
+| static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 16) | VDD 0.469%, VSS 0.502% (run 16) |
+| two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 16, `ir_sum`) | VDD 0.846%, VSS 0.890% (run 16, ECO `ir_sum`) |
 | partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
-| partition cells (estimate) | about 26,000 | 53,883 at synthesis, 54,288 placed and routed, 7,294 um2 (run 15) | 1 of 54,292 instances touched (a hold buffer), no move |
-| top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 15) | 4 of 45,304 touched (hold buffers), no move |
-| power | | partition 36.88 mW at TT (run 15); top 170.4 mW with the partitions (run 15) | |
-| mutants, coverage | bars of signoff's `mutants` and `coverage` | partition 27 of 30 mutants (90%), lines and branches 100% (run 15); top 28 of 30 (93.3%), lines 99.76% (run 15) | same RTL |
+| instances touched by the ECO | at most 3% per level, no move over 5 um | | partition 1 of 54,292, top 2 of 45,304 (hold buffers), no move (run 16) |
+| partition cells (estimate) | about 26,000 | 53,883 at synthesis, 54,288 placed and routed, 7,294 um2 | 54,289 |
+| top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 16) | 45,300 |
+| power at TT | | partition 36.88 mW; top 170.4 mW with the partitions (run 16) | partition 37.71 mW; top 174.4 mW (run 16) |
+| mutants, coverage | bars of signoff's `mutants` and `coverage` | partition 27 of 30 mutants (90%), lines and branches 100%; top 28 of 30 (93.3%), lines 99.76%, branches 99.55% (run 16) | same RTL and benches (run 16) |
 
 Sign-off verdicts (`signoff run` with `--record`; figures in `runs/signoff.csv`):
 
-| level | run | verdict | open items (`signoff/pending`) |
-| --- | --- | --- | --- |
-| `egs_partition`, base | 15 (commit 4f03475) | SIGNOFF PASS, 28 checks passed | none |
-| `egs_top`, base | 15 | SIGNOFF FAIL, 28 checks passed; `clocks` failed on clock slew at TT on 2 of 3,903 pins (87.5 ps against 60 ps), the bus side's reset synchronizer | `egs_top:clocks:slew/func/TT` and `/scan_shift/TT`, listed after the run with their cause and fix |
-| `egs_partition`, ECO | 15 | SIGNOFF PASS, 29 checks passed, `frozen` (no change to logic, ports, pins, pin order, outline or clock tree) and `equiv` among them | |
-| `egs_top`, ECO | 15 | not run; its round closed (setup +25.9 ps, hold +6.2 ps at 1000 ps, 4 hold buffers) | |
+| level | run | verdict |
+| --- | --- | --- |
+| `egs_partition`, base | 16 (database of run 15, commit 6d2107d) | SIGNOFF PASS, 28 checks passed |
+| `egs_top`, base | 16 (commit 6d2107d) | SIGNOFF PASS, 29 checks passed; `clocks` worst slew 42.0 ps at TT (60 ps) |
+| `egs_partition`, ECO | 16 (round of run 15) | SIGNOFF PASS, 29 checks passed, `frozen` (0 changes to logic, ports, pins, pin order, outline, clock tree) and `equiv` among them |
+| `egs_top`, ECO | 16 | SIGNOFF PASS, 30 checks passed, `frozen` and `equiv` among them |
 
-The base revision's partition and the 1.0 GHz partition are signed off. The base revision's top is not: it missed the clock slew limit on two pins, a side effect of moving a reset synchronizer in run 15 (below). The 1.0 GHz top has not had its sign-off run.
+Both revisions are signed off at both levels. `signoff/pending` lists one
+row, `sram_power_limit`, which is no failing check (below).
 
+The project's own checks on run 16 (`flow/checks/run.sh` and
+`eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
+`build/eco/checks/summary.txt`), all passing:
 
-The project's own checks on run 15 (`flow/checks/run.sh`, summary in
-`build/checks/summary.txt`), all passing:
+| check | base revision | ECO revision |
+| --- | --- | --- |
+| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.41%, top 2.50% of cells, against 22% | the same, against 28% |
+| instances touched and moves (`eco/checks/disturbance.sh`) | | partition 1, top 2 (0.00%, limit 3%); largest move 0 um |
+| utilization and channels | partition 55.5%; top 41.1% outside macros, channels 11.918 um | |
+| clock tree, SS and FF, both levels | pass; top registers 366.5 / 382.9 / 442.0 ps at SS (min / mean / max), partition pins 154 to 161 ps, hclk up to 331.0 ps | |
+| scan shift simulation (`tests/scan`) | partition chains of 1,116 flops; top chains of 5,416 and an hclk chain of 89 | |
+| four-state reset run on the netlists (`tests/fourstate`) | pass | |
+| gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 28 runs | |
+| flat timing in OpenSTA, both modes, SS and FF | func SS setup +55.5 ps, hold +17.4 ps; func FF setup +221.1 ps, hold +3.0 ps; scan_shift hold +24.7 ps (SS), +6.3 ps (FF) | at 1000 ps: func SS setup +22.7 ps, hold +17.3 ps; func FF hold +3.3 ps; scan_shift hold +24.7 ps (SS), +6.3 ps (FF) |
+| slack at 1000 ps, per level and flat (reported only) | partition +38.9 ps, top +22.7 ps, flat +22.7 ps at SS | |
+| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.362% + 0.459% = 0.821%, VSS 0.373% + 0.491% = 0.863% | VDD 0.377% + 0.469% = 0.846%, VSS 0.388% + 0.502% = 0.890% |
 
-| check | result |
-| --- | --- |
-| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.41%, top 2.50% of cells |
-| utilization and channels | partition 55.5%; top 41.1% outside macros, channels 11.918 um |
-| clock tree, SS and FF, both levels | pass; top registers 367.6 / 384.3 / 442.1 ps at SS (min / mean / max), partition pins 155 to 162 ps |
-| scan shift simulation (`tests/scan`) | partition chains of 1,116 flops; top chains of 5,416 and an hclk chain of 89 |
-| four-state reset run on the netlists (`tests/fourstate`) | pass |
-| gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 28 runs |
-| flat timing in OpenSTA, both modes, SS and FF | func SS setup +56.4 ps, hold +17.3 ps; func FF setup +220.0 ps, hold +3.0 ps; scan_shift hold +25.1 ps (SS), +6.2 ps (FF) |
-| slack at 1000 ps, per level and flat (reported only) | partition +38.9 ps, top +25.9 ps, flat +25.9 ps at SS |
-| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.362% + 0.459% = 0.821%, VSS 0.373% + 0.491% = 0.863% |
-
-The drc check runs the kit's deck on a sample of windows; it found no
-violation at either level in run 15.
+The drc check runs the kit's deck (258 rules at the top); it found no
+violation at either level or revision in run 16.
 
 
 RTL freeze
@@ -82,7 +88,7 @@ The RTL is frozen at commit 12b09a9. Two changes followed the first freeze
 (f0b6e32, from which runs 6 to 10 were built), each with its reason in its
 commit: the fractional ramp start (DR-13, DR-20 to DR-22) and the read of the
 first boundary slope after a two-segment ramp (DR-25, found by the bench
-case `two_segments`). The netlist of run 15 is the base revision's; the
+case `two_segments`). The netlist of runs 15 and 16 is the base revision's; the
 1.0 GHz revision changes it only by the ECO rounds of `eco/`.
 
 What is closed and what is open
@@ -102,42 +108,37 @@ Closed:
   `two_segments`, and the partition-alone `table_reset` and `chirp_reset`),
   passing at both levels, with the three FIGUREs inside their limits,
   mutants and coverage above the bars;
-- the partition of the base revision: SIGNOFF PASS in run 15, with its own
-  checks (SLVT 0.41%, utilization, clock tree at SS and FF, scan shift
-  through its four chains of 1,116 flops) passing;
+- the base revision at 960 MHz: SIGNOFF PASS at both levels in run 16, with
+  flat timing and every own check passing;
+- the 1.0 GHz ECO revision: SIGNOFF PASS at both levels in run 16 (`frozen`
+  and `equiv` passing), one hold buffer in the partition and two at the top,
+  with its own checks passing (`runs/eco_rounds.rst`);
+- the hand-off: `make handoff` built both revisions' views from run 16's
+  databases (18 files each, manifests passing; `runs/fifth_routing.rst`);
+- `make -j2 -k signoff` ran both revisions to their end in run 16, in the
+  new target order (the top's flow keeps a job slot, the ECO partition's
+  sign-off runs early, the base checks run beside the ECO's top-level work);
 - hold repair by path kind and the scan reorder by clock leaf: 929 hold
-  cells in run 15's routed partition against 4,203 in run 8;
+  cells in the routed partition against 4,203 in run 8;
 - IR drop: the partition's 0.544 um M6 supply straps and the top's denser
   M8 and M9 (partition 0.373%, top 0.491%, against 0.92% and 3.86%
   before);
 - slew at the top: the 100 um wire limit before global routing
-  (worst slew 0.259 ns at SS, against 0.371 ns on three AHB nets in run 10);
+  (worst slew 0.242 ns at SS in run 16, against 0.371 ns on three AHB nets
+  in run 10);
 - the `rst_core_n` bound at the top: its pin on the west edge with both
-  synchronizers at it, and the register tree's delay buffers trimmed to the
-  partitions' insertion (`runs/fourth_routing.rst`);
-- the ECO rounds' scripts, run on run 14's and run 15's databases
-  (`runs/eco_rounds.rst`), and the partition's 1.0 GHz round of run 15:
-  one hold buffer, setup +33.8 ps at 1000 ps.
+  synchronizers at it, the register tree's delay buffers trimmed to the
+  partitions' insertion (`runs/fourth_routing.rst`), and a clock branch of
+  its own for the bus side's synchronizer there (`runs/fifth_routing.rst`:
+  clock slew 42.0 ps worst, against 87.5 ps at that synchronizer in run 15).
 
 Open:
 
-- the base revision's top: SIGNOFF FAIL in run 15 on clock slew at TT on
-  2 of 3,903 clock pins (87.5 ps against 60 ps). The bus side's reset
-  synchronizer, moved to `rst_core_n` on the west edge for that pin's
-  1000 ps bound, stands about 140 um from hclk's other registers, and the
-  tree stage's long-leaf split puts one buffer at the centre of a leaf's far
-  sinks, which is not near those two flops. Both items stand in
-  `signoff/pending` with the fix (a leaf buffer at the synchronizer); no run
-  has tried it, so the base revision is not signed off;
-- the 1.0 GHz ECO revision at the top: its round on run 15 closed (setup +25.9 ps, hold +6.2 ps at 1000 ps, four hold buffers); its sign-off run
-  and the ECO's own checks (`eco/checks/run.sh`: instances touched, moves,
-  SLVT, flat timing at 1000 ps and `ir_sum`) were not run on run 15;
-- `make -j2 signoff` runs the ECO rounds in a job slot that the top's flow
-  needs first; in run 15 the partition's round was stopped and run again by
-  hand, so no single `make signoff` has yet run both revisions to their
-  end;
-- the hand-off (`make handoff`) was not built from run 15's databases, and
-  release 1.0 is not declared;
+- release 1.0 is not declared: the release run is to start from an empty
+  build folder, and run 16 reused run 15's partition (its inputs unchanged);
+  `signoff run --release` passed on run 16's base partition as a trial of
+  the bars (`runs/fifth_routing.rst`), and the other three configurations
+  have had no `--release` run;
 - the bench's twelve-run cap: `scan_reset`, `two_segments` and the
   partition-alone bench run as extra benches, which count for mutants and
   coverage but not at a release;
@@ -157,13 +158,16 @@ Open:
   `tests/gatesim/README.md`);
 - `sram_power_limit` in `signoff/pending`: the locked memory powers are
   added to each memory's Liberty power, so the power and IR figures are on
-  the safe side.
+  the safe side;
+- the ECO round's detailed route passes over the whole block however few
+  nets change: 44.5 and 48 minutes for two nets.
 
 Releases
 --------
 
-No release yet. Release 1.0 waits for the 1.0 GHz revision's top to pass
-`signoff` and for the hand-off of both revisions.
+No release yet. Both revisions pass `signoff` at both levels (run 16);
+release 1.0 waits for a `make signoff` run from an empty build folder and
+`signoff run --release` on the four configurations.
 
 Building and testing
 --------------------
@@ -185,7 +189,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | both levels' stages, in `build/egs_partition` and `build/egs_top` |
 | `make cts`, `make grt`, `make route`, `make gds` | the clock tree, global and detailed routing, fill, final report and GDS of both levels |
 | `make partition-views` | the partition's LEF and its Liberty at slow, typical and fast, from its routed database |
-| `make -j2 signoff` | every level to GDS, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), the 1.0 GHz ECO revision (`make eco-checks`: rounds, views, both sign-off runs, own checks), then `flow/checks/run.sh`; with `-j2` the top's flow and the ECO rounds run beside the sign-off runs, and `-k` goes on past a failing level |
+| `make -j2 signoff` | every level to GDS, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), the 1.0 GHz ECO revision (`make eco-checks`: rounds, views, both sign-off runs, own checks) and `flow/checks/run.sh` (`make signoff-checks`); with `-j2` the top's flow keeps one job slot while the partition's sign-off and ECO round take the other, and `-k` goes on past a failing level |
 | `make checks` | the project's own checks alone: `flow/checks/run.sh` |
 | `make partition-feeds` | the partition's IR feed points from the top's floorplan (`signoff/egs_partition.feeds.toml`) |
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
@@ -196,14 +200,16 @@ Other targets:
 | `python3 model/generate_cases.py` | the bench's cases in `tests/cases`, from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
-link to a folder elsewhere. Synthesis and placement use four threads and the
-stages from the clock tree on eight, so results repeat. By run 15's stage
-times: the partition's flow about 100 minutes (detailed routing 60), its
-signoff run 42 minutes at 4 threads, the top's flow about 95 minutes
-(detailed routing 53), its signoff run 69 minutes at 10 threads, an ECO
-round 48 to 60 minutes a level (mostly the detailed router), an ECO
-sign-off run about 35 minutes for the partition, and half an hour of own
-checks.
+link to a folder elsewhere. Synthesis and placement use four threads, the
+stages from the clock tree on and the ECO rounds eight, and sign-off runs
+six, so results repeat. By run 15's and run 16's stage times: the
+partition's flow about 100 minutes (detailed routing 60 to 67), the top's
+about 100 (tree stage 8, global routing 13, detailed routing 56), the
+partition's sign-off run 27 minutes and the top's 76 (its `drc` check all of
+it), an ECO round 45 to 48 minutes a level (mostly the detailed router), the
+ECO partition's sign-off run 26 minutes and the ECO top's 74, and about
+40 minutes of own checks (the gate-level runs most of it). From an empty
+build folder, `make -j2 -k signoff` should take about 5.7 hours.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the
