@@ -210,6 +210,10 @@ signoff-checks: signoff-top
 	flow/checks/run.sh
 
 SIGNOFF_CORES = 6
+# Each sign-off run records its figures in runs/signoff.csv. A release run passes SIGNOFF_FLAGS=--release
+# instead: signoff then applies the release bars, and its record check compares the run's figures
+# with the committed runs/signoff.csv.
+SIGNOFF_FLAGS = --record
 
 # The partition's IR check is fed where the top's M7 straps cross its M6 supply pins.
 partition-feeds: build/egs_top/floorplan.odb flow/lib/partition_feeds.tcl
@@ -219,10 +223,10 @@ partition-feeds: build/egs_top/floorplan.odb flow/lib/partition_feeds.tcl
 	 echo "[power]"; cat build/egs_top/feeds.toml) > signoff/egs_partition.feeds.toml
 
 signoff-partition: build/egs_partition/final.gds
-	signoff run signoff/egs_partition.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/egs_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: build/egs_top/final.gds signoff-partition
-	signoff run signoff/egs_top.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/egs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 checks:
 	flow/checks/run.sh

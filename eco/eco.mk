@@ -143,7 +143,7 @@ $(ECO_OUT)/signoff_partition.hash: FORCE | $(ECO_VIEW_FILES)
 $(ECO_SIGNOFF)/egs_partition_eco.passed: $(ECO_OUT)/signoff_partition.hash
 	rm -f $@
 	python3 eco/checks/design_copy.py designs/egs_partition.json designs/egs_partition_eco.json
-	signoff run signoff/egs_partition_eco.toml -j $(SIGNOFF_CORES) --record \
+	signoff run signoff/egs_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(ECO_SIGNOFF)/egs_partition_eco $(call eco_signoff_vars,egs_partition)
 	touch $@
 
@@ -154,7 +154,7 @@ $(ECO_OUT)/signoff.hash: FORCE | $(call eco_results,egs_top)/6_final.gds $(ECO_S
 $(ECO_SIGNOFF)/passed: $(ECO_OUT)/signoff.hash
 	rm -f $@
 	python3 eco/checks/design_copy.py designs/egs_top.json designs/egs_top_eco.json
-	signoff run signoff/egs_top_eco.toml -j $(SIGNOFF_CORES) --record \
+	signoff run signoff/egs_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(ECO_SIGNOFF)/egs_top_eco $(call eco_signoff_vars,egs_top)
 	touch $@
 

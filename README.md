@@ -190,6 +190,7 @@ Other targets:
 | `make cts`, `make grt`, `make route`, `make gds` | the clock tree, global and detailed routing, fill, final report and GDS of both levels |
 | `make partition-views` | the partition's LEF and its Liberty at slow, typical and fast, from its routed database |
 | `make -j2 signoff` | every level to GDS, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), the 1.0 GHz ECO revision (`make eco-checks`: rounds, views, both sign-off runs, own checks) and `flow/checks/run.sh` (`make signoff-checks`); with `-j2` the top's flow keeps one job slot while the partition's sign-off and ECO round take the other, and `-k` goes on past a failing level |
+| `make -j2 -k signoff SIGNOFF_FLAGS=--release` | the same with signoff's release bars in place of `--record`: every open item fails, and each run's figures are compared with the committed `runs/signoff.csv` |
 | `make checks` | the project's own checks alone: `flow/checks/run.sh` |
 | `make partition-feeds` | the partition's IR feed points from the top's floorplan (`signoff/egs_partition.feeds.toml`) |
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
