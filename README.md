@@ -166,8 +166,10 @@ Releases
 --------
 
 No release yet. Both revisions pass `signoff` at both levels (run 16);
-release 1.0 waits for a `make signoff` run from an empty build folder and
-`signoff run --release` on the four configurations.
+release 1.0 waits for `make -j2 -k signoff SIGNOFF_FLAGS=--release` from an
+empty build folder, which applies the release bars to the four
+configurations and compares their figures with run 16's in
+`runs/signoff.csv`.
 
 Building and testing
 --------------------
