@@ -286,9 +286,15 @@ Release bars
 ~~~~~~~~~~~~
 
 ``signoff run signoff/egs_partition.toml --release -j 4`` on run 16's
-partition, in a folder of its own (05:33 to 06:18 UTC): **SIGNOFF PASS**, 29
+partition, in a folder of its own (05:34 to 06:18 UTC): **SIGNOFF PASS**, 29
 checks passed, ``record`` among them (19 of 19 figures within 2% of
 ``runs/signoff.csv``), and ``mutants``, ``coverage`` and ``bench`` passed
-with the twelve-run bench alone (a release counts no extra bench). This was
-a trial of the bars, not the release: run 16 did not start from an empty
-build folder.
+with the twelve-run bench alone (a release counts no extra bench).
+``signoff run signoff/egs_partition_eco.toml --release -j 4`` with the
+arguments of ``eco/eco.mk`` (06:21 to 07:00 UTC): **SIGNOFF PASS**, 30
+checks passed, ``record`` 19 of 19 and ``frozen`` among them.
+``signoff run signoff/egs_top.toml --release -j 8`` (06:19 to 07:19 UTC):
+**SIGNOFF PASS**, 30 checks passed, ``record`` 20 of 20 among them. The
+ECO top had no ``--release`` run.
+These were trials of the bars, not the release: run 16 did not start from
+an empty build folder.

@@ -136,9 +136,9 @@ Open:
 
 - release 1.0 is not declared: the release run is to start from an empty
   build folder, and run 16 reused run 15's partition (its inputs unchanged);
-  `signoff run --release` passed on run 16's base partition as a trial of
-  the bars (`runs/fifth_routing.rst`), and the other three configurations
-  have had no `--release` run;
+  as trials of the bars, `signoff run --release` passed on run 16's base
+  partition, base top and ECO partition (`runs/fifth_routing.rst`); the ECO
+  top has had no `--release` run;
 - the bench's twelve-run cap: `scan_reset`, `two_segments` and the
   partition-alone bench run as extra benches, which count for mutants and
   coverage but not at a release;
