@@ -478,3 +478,18 @@ passing:
      - SS: hold +24.7 ps; FF: hold +6.3 ps
    * - two-level IR sum against 2.5%
      - VDD 0.377% + 0.469% = 0.846%, VSS 0.388% + 0.502% = 0.890%
+
+Run 17: release 1.0
+-------------------
+
+Run 17 (``release_1.0.rst``) is ``make -j2 -k signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit dc4f275, in an empty
+build folder, so both rounds ran again on freshly built databases. Each
+closed in one round with the figures of runs 15 and 16: the partition's
+added ``hold6293`` (hold +4.0 to +6.7 ps at FF, setup +33.8 ps unchanged,
+1 of 54,292 instances, 19.9 minutes), the top's added ``hold7708`` and
+``hold7709`` (hold +3.1 to +6.3 ps at FF, setup +22.7 ps unchanged, 2 of
+45,304, 18.3 minutes); no move, SLVT 0.41% and 2.50%. Both ECO sign-off runs
+passed with ``--release`` (30 and 31 checks, ``frozen``, ``equiv`` and
+``record`` among them), and the ECO's own checks passed with run 16's
+figures.

@@ -294,6 +294,18 @@ Every run used 4 threads.
      - partition 55.5%, top 41.1% outside macros
      - partition 0.41%, top 2.50%
      - ``fifth_routing.rst``, ``eco_rounds.rst``
+   * - 17
+     - both levels and both revisions, ``make -j2 -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit dc4f275 in an empty build folder (release 1.0)
+     - SIGNOFF PASS with ``--release`` on all four configurations (``lock`` compared in a repeat of the four runs on the same databases)
+     - partition +49.2 ps / +34.9 ps; top +64.3 ps / +22.7 ps (signoff, base at 1041.6 / ECO at 1000 ps)
+     - 0
+     - partition +5.7 ps, top +3.1 ps (FF, base); ECO +6.7 ps and +6.3 ps
+     - 0 (global routing, both levels)
+     - 0 router violations; drc 0 at both levels and revisions
+     - partition 54,288, 7,294 um2; top 45,298, 5,809 um2
+     - partition 55.5%, top 41.1% outside macros
+     - partition 0.41%, top 2.50%
+     - ``release_1.0.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
@@ -311,6 +323,6 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
-``partition_routed.png`` (run 15, also run 16's partition) and ``top_routed.png`` (run 16), metal layers only,
+``partition_routed.png`` (run 15, also runs 16 and 17) and ``top_routed.png`` (runs 16 and 17), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

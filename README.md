@@ -19,48 +19,54 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-The figures are those of run 16 (`runs/fifth_routing.rst`,
-`runs/eco_rounds.rst`): `make -j2 -k signoff` on a clean checkout of
-commit 6d2107d, in a build folder that began as a copy of run 15's, so that
-only the stages whose inputs' content had changed were redone: the top's
-tree stage onwards, its ECO round, all four sign-off runs and every own
-check. The partition's databases, views and ECO round are run 15's, on
-inputs equal to those of 6d2107d. Timing is signoff's, with extracted
-parasitics, 5% OCV and 30 ps setup uncertainty, over both modes and the SS,
-TT and FF corners.
+The figures are those of run 17 (`runs/release_1.0.rst`), the release run
+of release 1.0: `make -j2 -k signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit dc4f275 in an empty build folder, which built both levels
+and both revisions from the RTL and ran every sign-off run and own check.
+Run 17 reproduced run 16's databases and figures (`runs/fifth_routing.rst`,
+`runs/eco_rounds.rst`) exactly; only the mutant and coverage figures
+differ, since a release counts the twelve-run bench alone. Timing is
+signoff's, with extracted parasitics, 5% OCV and 30 ps setup uncertainty,
+over both modes and the SS, TT and FF corners.
 
 | target | limit | base revision (960 MHz) | ECO revision (1.0 GHz) |
 | --- | --- | --- | --- |
-| clk_core | 1041.6 ps base, 1000 ps ECO | partition: setup +49.2 ps, hold +5.7 ps; top: setup +64.3 ps, hold +3.1 ps; flat across both levels: setup +55.5 ps, hold +3.0 ps (run 16) | partition: setup +34.9 ps, hold +6.7 ps; top: setup +22.7 ps, hold +6.3 ps; flat: setup +22.7 ps, hold +3.3 ps (run 16) |
-| output samples per cycle | at least 1.0 | 1.0 (bench `workload`, run 16) | 1.0 (run 16) |
-| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`, run 16) | 12 (run 16) |
+| clk_core | 1041.6 ps base, 1000 ps ECO | partition: setup +49.2 ps, hold +5.7 ps; top: setup +64.3 ps, hold +3.1 ps; flat across both levels: setup +55.5 ps, hold +3.0 ps (run 17) | partition: setup +34.9 ps, hold +6.7 ps; top: setup +22.7 ps, hold +6.3 ps; flat: setup +22.7 ps, hold +3.3 ps (run 17) |
+| output samples per cycle | at least 1.0 | 1.0 (bench `workload`, run 17) | 1.0 (run 17) |
+| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`, run 17) | 12 (run 17) |
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | same RTL |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst (`model/test_spurs.py`) | same RTL |
-| SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 16) | partition 0.41%, top 2.50% (run 16) |
-| static IR drop, partition | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 16, signoff `ir`) | 0.388%, 2.717 mV (run 16) |
-| static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 16) | VDD 0.469%, VSS 0.502% (run 16) |
-| two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 16, `ir_sum`) | VDD 0.846%, VSS 0.890% (run 16, ECO `ir_sum`) |
+| SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 17) | partition 0.41%, top 2.50% (run 17) |
+| static IR drop, partition | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 17, signoff `ir`) | 0.388%, 2.717 mV (run 17) |
+| static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 17) | VDD 0.469%, VSS 0.502% (run 17) |
+| two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 17, `ir_sum`) | VDD 0.846%, VSS 0.890% (run 17, ECO `ir_sum`) |
 | partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
-| instances touched by the ECO | at most 3% per level, no move over 5 um | | partition 1 of 54,292, top 2 of 45,304 (hold buffers), no move (run 16) |
+| instances touched by the ECO | at most 3% per level, no move over 5 um | | partition 1 of 54,292, top 2 of 45,304 (hold buffers), no move (run 17) |
 | partition cells (estimate) | about 26,000 | 53,883 at synthesis, 54,288 placed and routed, 7,294 um2 | 54,289 |
-| top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 16) | 45,300 |
-| power at TT | | partition 36.88 mW; top 170.4 mW with the partitions (run 16) | partition 37.71 mW; top 174.4 mW (run 16) |
-| mutants, coverage | bars of signoff's `mutants` and `coverage` | partition 27 of 30 mutants (90%), lines and branches 100%; top 28 of 30 (93.3%), lines 99.76%, branches 99.55% (run 16) | same RTL and benches (run 16) |
+| top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 17) | 45,300 |
+| power at TT | | partition 36.88 mW; top 170.4 mW with the partitions (run 17) | partition 37.71 mW; top 174.4 mW (run 17) |
+| mutants, coverage | bars of signoff's `mutants` and `coverage` | release bench: partition 26 of 30 mutants (86.7%), lines and branches 100%; top 27 of 30 (90.0%), lines 99.76%, branches 99.26% (run 17); with the extra benches, 27 and 28 of 30, top branches 99.55% (run 16) | same RTL and benches (run 17) |
 
-Sign-off verdicts (`signoff run` with `--record`; figures in `runs/signoff.csv`):
+Sign-off verdicts (`signoff run --release`, run 17; `record` compares each
+run's figures with the committed `runs/signoff.csv`):
 
 | level | run | verdict |
 | --- | --- | --- |
-| `egs_partition`, base | 16 (database of run 15, commit 6d2107d) | SIGNOFF PASS, 28 checks passed |
-| `egs_top`, base | 16 (commit 6d2107d) | SIGNOFF PASS, 29 checks passed; `clocks` worst slew 42.0 ps at TT (60 ps) |
-| `egs_partition`, ECO | 16 (round of run 15) | SIGNOFF PASS, 29 checks passed, `frozen` (0 changes to logic, ports, pins, pin order, outline, clock tree) and `equiv` among them |
-| `egs_top`, ECO | 16 | SIGNOFF PASS, 30 checks passed, `frozen` and `equiv` among them |
+| `egs_partition`, base | 17 (commit dc4f275) | SIGNOFF PASS, 29 checks passed, `lock` and `record` among them |
+| `egs_top`, base | 17 | SIGNOFF PASS, 30 checks passed, `lock`, `levels` and `record` among them; `clocks` worst slew 42.0 ps at TT (60 ps) |
+| `egs_partition`, ECO | 17 | SIGNOFF PASS, 30 checks passed, `frozen` (0 changes to logic, ports, pins, pin order, outline, clock tree) and `equiv` among them |
+| `egs_top`, ECO | 17 | SIGNOFF PASS, 31 checks passed, `frozen`, `equiv` and `levels` among them |
+
+In the make, the four runs passed with `lock` not applicable (the clone
+had no lock folder beside it); the four were repeated with the same command
+lines on the same databases with the lock folder in place, and the table
+gives those runs, whose figures equal the make's.
 
 Both revisions are signed off at both levels. `signoff/pending` lists one
 row, `sram_power_limit`, which is no failing check (below).
 
-The project's own checks on run 16 (`flow/checks/run.sh` and
+The project's own checks on run 17 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
 `build/eco/checks/summary.txt`), all passing:
 
@@ -78,7 +84,7 @@ The project's own checks on run 16 (`flow/checks/run.sh` and
 | two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.362% + 0.459% = 0.821%, VSS 0.373% + 0.491% = 0.863% | VDD 0.377% + 0.469% = 0.846%, VSS 0.388% + 0.502% = 0.890% |
 
 The drc check runs the kit's deck (258 rules at the top); it found no
-violation at either level or revision in run 16.
+violation at either level or revision in runs 16 and 17.
 
 
 RTL freeze
@@ -115,6 +121,9 @@ Closed:
   with its own checks passing (`runs/eco_rounds.rst`);
 - the hand-off: `make handoff` built both revisions' views from run 16's
   databases (18 files each, manifests passing; `runs/fifth_routing.rst`);
+- release 1.0: `make -j2 -k signoff SIGNOFF_FLAGS=--release` from an empty
+  build folder on commit dc4f275 (run 17), SIGNOFF PASS with `--release`
+  on all four configurations and every own check passing;
 - `make -j2 -k signoff` ran both revisions to their end in run 16, in the
   new target order (the top's flow keeps a job slot, the ECO partition's
   sign-off runs early, the base checks run beside the ECO's top-level work);
@@ -134,11 +143,6 @@ Closed:
 
 Open:
 
-- release 1.0 is not declared: the release run is to start from an empty
-  build folder, and run 16 reused run 15's partition (its inputs unchanged);
-  as trials of the bars, `signoff run --release` passed on run 16's base
-  partition, base top and ECO partition (`runs/fifth_routing.rst`); the ECO
-  top has had no `--release` run;
 - the bench's twelve-run cap: `scan_reset`, `two_segments` and the
   partition-alone bench run as extra benches, which count for mutants and
   coverage but not at a release;
@@ -160,16 +164,26 @@ Open:
   added to each memory's Liberty power, so the power and IR figures are on
   the safe side;
 - the ECO round's detailed route passes over the whole block however few
-  nets change: 44.5 and 48 minutes for two nets.
+  nets change: 44.5 and 48 minutes for two nets in run 16, 18 and 20
+  minutes in run 17;
+- the flat timing logs at FF list 1,816 output pins under "min
+  capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
+  `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
+  capacitance, and none was made for it (`runs/release_1.0.rst`).
 
 Releases
 --------
 
-No release yet. Both revisions pass `signoff` at both levels (run 16);
-release 1.0 waits for `make -j2 -k signoff SIGNOFF_FLAGS=--release` from an
-empty build folder, which applies the release bars to the four
-configurations and compares their figures with run 16's in
-`runs/signoff.csv`.
+Release 1.0 is commit dc4f275. Its release run is run 17
+(`runs/release_1.0.rst`): `make -j2 -k signoff SIGNOFF_FLAGS=--release` on
+a clean clone of dc4f275 in an empty build folder, 10:31 to 13:18 UTC on
+2026-12-22, exit code 0. Both revisions pass `signoff run --release` at both
+levels (the table above), with flat timing, the ECO revision within the
+disturbance limit and equivalent to the frozen netlist, and `make handoff`
+built both revisions' views from run 17's databases (manifests passing,
+naming dc4f275). `signoff/pending` holds one row, `sram_power_limit`, which
+is no failing check. The commits after dc4f275 change records and documents
+alone.
 
 Building and testing
 --------------------
@@ -212,7 +226,9 @@ partition's sign-off run 27 minutes and the top's 76 (its `drc` check all of
 it), an ECO round 45 to 48 minutes a level (mostly the detailed router), the
 ECO partition's sign-off run 26 minutes and the ECO top's 74, and about
 40 minutes of own checks (the gate-level runs most of it). From an empty
-build folder, `make -j2 -k signoff` should take about 5.7 hours.
+build folder, `make -j2 -k signoff` should take about 5.7 hours; run 17, on
+a machine whose detailed router took 28 to 30 minutes a level, took 2 hours
+47 minutes.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the
