@@ -197,7 +197,7 @@ build/%/placed.png: build/%/placed.odb
 # SIGN-OFF
 # Every level to GDS, the partition's views, signoff on each level (the partition first, since the
 # top's levels check reads its run), then the project's own checks. signoff exits 0 with SIGNOFF
-# OPEN when every miss is listed in signoff/pending, and the checks when every failing one is. Each
+# OPEN when every miss is listed in tb/pending, and the checks when every failing one is. Each
 # run adds its figures to runs/signoff.csv. Then the 1.0 GHz ECO revision on the routed databases
 # (eco/eco.mk): its rounds, views, both sign-off runs and its own checks. Under make -j2 the top's flow
 # runs beside the partition's sign-off run and then its ECO round, and the base revision's own checks

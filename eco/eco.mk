@@ -137,7 +137,7 @@ eco_signoff_vars = -D eco=$(ECO_OUT) -D base=$(call eco_base,$(1))
 
 $(ECO_OUT)/signoff_partition.hash: FORCE | $(ECO_VIEW_FILES)
 	$(call hash,$(ECO_OUT)/egs_partition/eco.hash $(ECO_VIEW_FILES) signoff/egs_partition_eco.toml \
-	  signoff/egs_partition.limits.toml signoff/egs_partition.feeds.toml signoff/pending \
+	  signoff/egs_partition.limits.toml signoff/egs_partition.feeds.toml tb/pending \
 	  designs/egs_partition.json designs/egs_partition_eco.json)
 
 $(ECO_SIGNOFF)/egs_partition_eco.passed: $(ECO_OUT)/signoff_partition.hash
@@ -149,7 +149,7 @@ $(ECO_SIGNOFF)/egs_partition_eco.passed: $(ECO_OUT)/signoff_partition.hash
 
 $(ECO_OUT)/signoff.hash: FORCE | $(call eco_results,egs_top)/6_final.gds $(ECO_SIGNOFF)/egs_partition_eco.passed
 	$(call hash,$(ECO_OUT)/signoff_partition.hash $(ECO_OUT)/egs_top/eco.hash signoff/egs_top_eco.toml \
-	  signoff/egs_top.limits.toml signoff/pending designs/egs_top.json designs/egs_top_eco.json)
+	  signoff/egs_top.limits.toml tb/pending designs/egs_top.json designs/egs_top_eco.json)
 
 $(ECO_SIGNOFF)/passed: $(ECO_OUT)/signoff.hash
 	rm -f $@

@@ -30,3 +30,13 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "die_area_um2"
 max = 18926.4
+
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 30.7
+
+[[goal]]
+figure = "logic_energy_per_cycle_pj"
+value = "(power_mw - macro_power_mw) * period_ns"
+max = 13.1

@@ -88,3 +88,13 @@ max = 32
 [[goal]]
 figure = "die_area_um2"
 max = 94833.4
+
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 141.9
+
+[[goal]]
+figure = "logic_energy_per_cycle_pj"
+value = "(power_mw - macro_power_mw) * period_ns"
+max = 12.6

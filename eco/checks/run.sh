@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 
-# A check that fails is open if signoff/pending lists its key. An argument (a shell pattern) runs
+# A check that fails is open if tb/pending lists its key. An argument (a shell pattern) runs
 # only the checks whose key matches it.
 selection=${1:-*}
 eco=$(realpath -m "${ECO_OUT:-build/eco}")
@@ -26,8 +26,8 @@ check() {
   echo "check $key: $*"
   if timeout 3600 "$@" > "$log" 2>&1; then
     result=pass
-  elif grep -qE "^$key[[:space:]]" signoff/pending; then
-    result="open (signoff/pending)"
+  elif grep -qE "^$key[[:space:]]" tb/pending; then
+    result="open (tb/pending)"
   else
     result=FAIL
     status=1

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the project's own layout and netlist checks, each logged under build/checks/.
-# A check that fails is open if signoff/pending lists its key, and a failure otherwise.
+# A check that fails is open if tb/pending lists its key, and a failure otherwise.
 # An argument (a shell pattern) runs only the checks whose key matches it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -25,8 +25,8 @@ check() {
   echo "check $key: $*"
   if timeout 3600 "$@" > "$log" 2>&1; then
     result=pass
-  elif grep -qE "^$key[[:space:]]" signoff/pending; then
-    result="open (signoff/pending)"
+  elif grep -qE "^$key[[:space:]]" tb/pending; then
+    result="open (tb/pending)"
   else
     result=FAIL
     status=1

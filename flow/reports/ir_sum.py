@@ -52,7 +52,7 @@ def report_figures(path):
     except (OSError, ValueError) as error:
         raise Failure(f"{path} unreadable: {error}")
     check = report.get("checks", {}).get("ir")
-    # 'open' is a miss that signoff/pending lists: the check ran and its figures stand.
+    # 'open' is a miss that tb/pending lists: the check ran and its figures stand.
     if not check or check.get("status") not in ("pass", "fail", "open"):
         raise Failure(f"{path}: the ir check did not run ({check.get('status') if check else 'absent'})")
     figures = dict(report.get("figures", {}))
