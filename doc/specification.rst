@@ -611,6 +611,104 @@ What a reset of one domain alone does:
        twice.
      - resets. The first transfer after ``hresetn`` rises is accepted.
 
+Clock gating
+------------
+
+Release 1.0 clocked every trajectory and profile memory in every cycle,
+although a memory is read or written only when an entry is fetched or a
+table word is accessed. The kit's memory Liberty charges its clock pin about
+1.35 pJ an edge whether ``ce_in`` is set or not, so each trajectory memory
+drew 2.7 mW at TT that served no access. Many register banks likewise load
+a few times a chirp and hold through a feedback mux in between, while their
+clock pins draw power every cycle. The measurement behind the changes below
+is in the power measurement record of the run records.
+
+Every new gate is the project's ``clock_gate``, whose enable is ORed with
+the domain's reset and whose ``SE`` is ``scan_en``. A bank's gate is
+``ICGx1_ASAP7_75t_R``. A memory's gate drives the memory's 25 fF clock pin
+alone, unbuffered, so it is ``ICGx8DC_ASAP7_75t_R``: an ``ICGx1`` there
+would give about 430 ps of slew at SS, over the memory view's 227 ps limit.
+The gate latches its enable while the clock is low, so an enable computed in
+one cycle passes the rising edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - enable (in the cycle before the edge)
+     - registers or pins behind it
+   * - trajectory memory, each target
+     - ``memory_enable``, which is also ``ce_in``
+     - the memory's ``clk``
+   * - read register, each target
+     - ``memory_done``, ``memory_enable`` a cycle later
+     - ``read_data`` (64)
+   * - next entry, each target
+     - ``fetch_land`` or ``write_through``
+     - ``next_entry`` (64)
+   * - current entry, each target
+     - ``chirp_load``
+     - ``current_entry`` (64)
+   * - next increments, each target
+     - a multiplier result of that kind
+     - ``increment_next_chirp``, ``increment_next_segment`` (32 each, a gate each)
+   * - start offset, each target
+     - the fraction result or ``offset_load``
+     - ``increment_offset`` (32)
+   * - multiplier operands, each target
+     - ``launch``
+     - stage 1 operands and kinds (82)
+   * - multiplier partial products, each target
+     - ``valid_1``
+     - stage 2 sum, carry and kinds (90)
+   * - profile memory, each of two (top)
+     - ``ram_enable``, which is also ``ce_in``
+     - the memory's ``clk``
+   * - profile read register, each of two (top)
+     - a read issued a cycle earlier
+     - ``read_data`` (32)
+
+The valid and strobe registers stay on the free clock. A gated bank loads
+on every edge that its gate passes and keeps no enable mux of its own. For
+the next entry, the current entry and the two next increments, a gate held
+open changes the data that the bench checks. For the others a gate held open
+costs only power and is invisible at the ports: the memories keep ``ce_in``,
+the read registers copy an output that changes only after an access, and the
+offset and multiplier registers are read only under their valid strobes.
+
+Reset
+  The gate passes every edge while the reset is asserted (DR-04). None of
+  the new gated banks has a reset. They load values during reset that are
+  replaced before use, the next entry by the fetch of entry 0 after reset
+  and the rest by the jobs and loads that follow it.
+
+Scan
+  ``SE`` opens every gate while ``scan_en`` is high, so every chain shifts
+  and the memories are clocked during shift, as they were before. In capture
+  the enables act as in function.
+
+Enable timing
+  The enables come from registers, except the multiplier's ``launch``
+  (the due flags and the fraction strobe), ``write_through`` (a compare in
+  the table port, about five levels) and the top's ``ram_enable`` (the
+  request arbitration), and are timed as clock gating checks. A memory's gate
+  hangs one buffer above the leaf nets of the tree (``flow/lib/cts_finish.tcl``),
+  so that the gate's delay (about 40 ps at SS) takes the place of the leaf
+  buffer's (30 ps) and the memory is clocked with the registers around it.
+
+First access
+  A memory's gate takes the same enable as ``ce_in``, one for one, so no
+  access can meet a closed gate. The read register opens in the cycle after
+  each access, which is when the memory's output has changed.
+
+Table write against entry fetch
+  The table port gives the fetch the memory first and delays the table
+  access, as before. Either access sets ``memory_enable`` and opens the
+  memory's gate. A write that meets a landing fetch of its entry opens the
+  next-entry gate through ``write_through``. A landing fetch and
+  ``write_through`` are never high in one cycle, so the mux's priority does
+  not matter.
+
 Partition port budgets
 ----------------------
 

@@ -168,6 +168,7 @@ module egs_top
   ramp_tracker u_ramp_tracker (
     .clk                    (clk_core),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .ramp_start_fine        (ramp_start_fine),
     .ramp_segments          (ramp_segments),
     .segment_done           (segment_done),

@@ -4,6 +4,7 @@ module increment_multiplier
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          launch,
   input  logic                          launch_chirp,
   input  logic                          launch_fraction,
@@ -35,7 +36,18 @@ module increment_multiplier
       valid_1 <= launch;
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's data registers load only with a job, which comes a few times a chirp
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (launch),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     chirp_1 <= launch_chirp;
     fraction_1 <= launch_fraction;
     slope_1 <= slope;
@@ -84,7 +96,17 @@ module increment_multiplier
       valid_2 <= valid_1;
   end
 
-  always_ff @(posedge clk) begin
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (valid_1),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     chirp_2 <= chirp_1;
     fraction_2 <= fraction_1;
     sum_2 <= tree_sum;

@@ -4,6 +4,7 @@ module ramp_tracker
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          ramp_start_fine,
   input  logic [8:0]                    ramp_segments,
   input  logic                          segment_done,
@@ -77,19 +78,33 @@ module ramp_tracker
 
   // At the swap the old back buffer becomes the front and takes the ended ramp's segment count,
   // and the old front becomes the back with every entry invalid.
+  // The valid bits change only at a swap or a write, so each buffer's bits sit behind a gate
   for (genvar b = 0; b < 2; b++) begin : g_buffer_state
-    always_ff @(posedge clk) begin
-      if (rst) begin
+    logic valid_clear;
+    logic valid_clk;
+
+    assign valid_clear = ramp_start_fine && front_select == b[0];
+
+    clock_gate u_valid_gate (
+      .clk       (clk),
+      .enable    (valid_clear | valid_set[b]),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (rst || valid_clear)
         entry_valid[b] <= '0;
+      else
+        entry_valid[b][pending_index] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
         count[b] <= '0;
-      end else begin
-        if (ramp_start_fine && front_select == b[0])
-          entry_valid[b] <= '0;
-        else if (valid_set[b])
-          entry_valid[b][pending_index] <= 1'b1;
-        if (ramp_start_fine && front_select != b[0])
-          count[b] <= ramp_segments;
-      end
+      else if (ramp_start_fine && front_select != b[0])
+        count[b] <= ramp_segments;
     end
   end
 
@@ -270,12 +285,26 @@ module ramp_tracker
   end
 
   // PROFILE MEMORIES
+  // Each memory is clocked only in the cycles it is accessed, since its clock pin draws power on
+  // every edge whatever ce_in is
+  logic [1:0] ram_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_ram_gate
+    clock_gate #(.STRONG(1'b1)) u_ram_gate (
+      .clk       (clk),
+      .enable    (ram_enable[b]),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (ram_clk[b])
+    );
+  end
+
   profile_ram u_profile_ram0 (
     .rd_out  (ram_read[0]),
     .addr_in (ram_address[0]),
     .we_in   (ram_write[0]),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (ram_clk[0]),
     .ce_in   (ram_enable[0])
   );
 
@@ -284,7 +313,7 @@ module ramp_tracker
     .addr_in (ram_address[1]),
     .we_in   (ram_write[1]),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (ram_clk[1]),
     .ce_in   (ram_enable[1])
   );
 
@@ -317,9 +346,18 @@ module ramp_tracker
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_read_data
-    always_ff @(posedge clk) begin
-      if (sequencer_read_issued[b] || tracker_read_issued[b] || readback_read_issued[b])
-        read_data[b] <= ram_read[b];
+    logic read_clk;
+
+    clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (sequencer_read_issued[b] | tracker_read_issued[b] | readback_read_issued[b]),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data[b] <= ram_read[b];
     end
   end
 

@@ -74,8 +74,20 @@ module target_channel
       memory_address <= table_entry;
   end
 
+  // The memory's clock runs only in the cycles it is accessed, since its clock pin draws power on
+  // every edge whatever ce_in is
+  logic memory_clk;
+
+  clock_gate #(.STRONG(1'b1)) u_memory_gate (
+    .clk       (clk),
+    .enable    (memory_enable),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clk)
+  );
+
   trajectory_ram u_trajectory_ram (
-    .clk        (clk),
+    .clk        (memory_clk),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),
@@ -83,25 +95,58 @@ module target_channel
     .read_data  (memory_data)
   );
 
-  // The memory holds its output between reads, so the read register needs no enable
+  // READ REGISTER
+  // The memory output changes only after an access, so the read register loads in the cycle after.
+  logic memory_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (rst)
+      memory_done <= 1'b0;
+    else
+      memory_done <= memory_enable;
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (memory_done),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= memory_data;
   end
 
   // NEXT AND CURRENT ENTRY
   logic [ENTRY_WIDTH-1:0] next_entry;
   logic [ENTRY_WIDTH-1:0] current_entry;
+  logic                   next_entry_clk;
+  logic                   current_entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (fetch_land)
-      next_entry <= read_data;
-    else if (write_through)
-      next_entry <= table_write_data;
+  clock_gate u_next_entry_gate (
+    .clk       (clk),
+    .enable    (fetch_land | write_through),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (next_entry_clk)
+  );
+
+  always_ff @(posedge next_entry_clk) begin
+    next_entry <= fetch_land ? read_data : table_write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (chirp_load)
-      current_entry <= next_entry;
+  clock_gate u_current_entry_gate (
+    .clk       (clk),
+    .enable    (chirp_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (current_entry_clk)
+  );
+
+  always_ff @(posedge current_entry_clk) begin
+    current_entry <= next_entry;
   end
 
   // INCREMENT JOBS
@@ -144,6 +189,7 @@ module target_channel
   increment_multiplier u_increment_multiplier (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .launch          (segment_due | chirp_due | fraction_update),
     .launch_chirp    (launch_chirp),
     .launch_fraction (fraction_update),
@@ -156,11 +202,40 @@ module target_channel
     .result          (result)
   );
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_chirp)
-      increment_next_chirp <= result;
-    if (result_valid && !result_chirp && !result_fraction)
-      increment_next_segment <= result;
+  // RESULT REGISTERS
+  logic next_chirp_load;
+  logic next_segment_load;
+  logic offset_result_load;
+  logic next_chirp_clk;
+  logic next_segment_clk;
+  logic offset_clk;
+
+  assign next_chirp_load = result_valid & result_chirp;
+  assign next_segment_load = result_valid & ~result_chirp & ~result_fraction;
+  assign offset_result_load = result_valid & result_fraction;
+
+  clock_gate u_next_chirp_gate (
+    .clk       (clk),
+    .enable    (next_chirp_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (next_chirp_clk)
+  );
+
+  clock_gate u_next_segment_gate (
+    .clk       (clk),
+    .enable    (next_segment_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (next_segment_clk)
+  );
+
+  always_ff @(posedge next_chirp_clk) begin
+    increment_next_chirp <= result;
+  end
+
+  always_ff @(posedge next_segment_clk) begin
+    increment_next_segment <= result;
   end
 
   // START OFFSET
@@ -179,11 +254,16 @@ module target_channel
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_fraction)
-      increment_offset <= result;
-    else if (offset_load)
-      increment_offset <= increment;
+  clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_result_load | offset_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    increment_offset <= offset_result_load ? result : increment;
   end
 
   // OSCILLATOR CLOCK

@@ -9,6 +9,12 @@ export LAYER_PARASITICS_FILE = flow/lib/set_rc.tcl
 # built (cts_prepare.tcl, cts_finish.tcl), which also repairs timing with the port budgets counted
 # from the built tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The stock search settled on clusters of 10 sinks within 50 um, and balancing added dummy loads: in
+# release 1.0 the partition's tree held 548 buffers and about 400 dummy inverters for 4,500
+# registers, and drew 4.19 mW of 36.88. Clusters of up to 30 sinks within 60 um, and no dummy
+# loads, shorten the tree. CTS_ARGS replaces the stock arguments, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/lib/cts_prepare.tcl
 export POST_CTS_TCL = flow/lib/cts_finish.tcl

@@ -1,6 +1,6 @@
 # POST_CTS_TCL
 # 1. Each memory clock pin joins the leaf net of the clock buffer nearest to it, on the tree of the
-#    clock net that it left (cts_prepare.tcl).
+#    clock net that it left (cts_prepare.tcl). A memory's clock gate joins that buffer's input net.
 # 2. The constraints are read again with the tree built, so that port budgets count from the mean
 #    clock arrival at the registers, and timing is repaired: setup with scan_en held at 0 (shift
 #    paths at the functional period are no setup target), hold with scan_en free, so that the shift
@@ -39,10 +39,11 @@ proc leaf_nets_of {root_name} {
   return $leaves
 }
 
+set memory_gates {}
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name pin_name net_name level
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm clk]
+  set iterm [$inst findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -66,14 +67,19 @@ foreach entry $::memory_clock_pins {
     set distance [expr {abs($bx - $px) + abs($by - $py)}]
     if {$best == "" || $distance < $best_distance} {
       set best $net
+      set best_buffer $buffer
       set best_distance $distance
     }
   }
   if {$best == ""} {
     error "no leaf of $net_name's tree for $inst_name"
   }
+  if {$level == "parent"} {
+    set best [[$best_buffer findITerm A] getNet]
+    lappend memory_gates $inst_name
+  }
   $iterm connect $best
-  utl::info FLW 21 "$inst_name/clk on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver."
+  utl::info FLW 21 "$inst_name/$pin_name on [$best getName] ($level), [format %.1f [expr {double($best_distance) / $dbu}]] um from the leaf's driver."
 }
 
 # LONG LEAVES
@@ -83,7 +89,8 @@ foreach entry $::memory_clock_pins {
 # more than 50 um from its driver gets a buffer of the tree's kind at the centre of its registers more
 # than 25 um away, which then drive those registers.
 # Macros are left where the tree put them: the partitions' clock pins hang on long wires of the top's
-# macro tree, whose delay balances the partitions' own insertion against the top's registers.
+# macro tree, whose delay balances the partitions' own insertion against the top's registers. So are
+# the memories' gates, which sit beside a leaf buffer on its input net, a trunk wire.
 set far_limit [expr {50 * $dbu}]
 set near_limit [expr {25 * $dbu}]
 set split 0
@@ -106,7 +113,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![$iterm isInputSignal] || [$master getType] == "BLOCK" ||
-        [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        [string match BUF* [$master getName]] || [string match INV* [$master getName]] ||
+        [lsearch -exact $memory_gates [[$iterm getInst] getName]] >= 0} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
