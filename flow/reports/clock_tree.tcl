@@ -99,12 +99,16 @@ try {
       }
       dict set seen [$net getName] 1
       set net_sinks 0
+      set memory_sinks 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[string match fakeram* $master]} {
+          incr memory_sinks
+        }
         if {[regexp {^(BUF|CLKBUF|CKINV|INV|HB)} $master]} {
           set kind buffer
           incr buffers
@@ -123,7 +127,9 @@ try {
       }
       incr sinks $net_sinks
       set largest [expr {max($largest, $net_sinks)}]
-      if {$net_sinks > 0 && $driver != "buffer"} {
+      # A memory's own gate drives its clock pin alone, unbuffered (flow/lib/cts_prepare.tcl)
+      set memory_gate [expr {$driver == "gate" && $net_sinks == 1 && $memory_sinks == 1}]
+      if {$net_sinks > 0 && $driver != "buffer" && !$memory_gate} {
         lappend unbuffered [format "%s (%d sinks, driven by a %s)" [$net getName] $net_sinks $driver]
       }
     }

@@ -84,3 +84,15 @@ The good hand-made case passes with sums of 1.786% (VDD) and 1.686% (VSS).
 - Utilization is not judged, and macros outside the core are left to `check_floorplan.tcl`.
 - `clock_tree.tcl` judges no skew or latency, and has not run on a top database with a tree, or on extracted parasitics.
 - `ir_sum.py` relies on the ir check's figures being named `ir_drop_pct` and `ir_drop_mv` in `report.json`, and on the voltage files being named after the nets. It adds the two levels' worst drops wherever they lie, which overstates the sum where the worsts are in different places.
+
+## Power measurement
+
+Three scripts measure where the power goes and judge nothing. Each stops with `NAME: FAIL reason` and exit code 1 on a missing or unreadable input, an unparsed line, or a bench that does not pass. Their tables for release 1.0 stand in `runs/power_measurement.rst`.
+
+| script | reads | prints |
+|---|---|---|
+| `workload_activity.py` | `designs/egs_top.json` and its files, from the repository root; `--work` (default `build/reports/activity`) | memory reads and writes, clock gate duty, and for every register bank its clocking, load enable duty, value changes and bit toggles in the bench's workload run |
+| `clock_tree_cells.tcl` | `DATABASE` | tree buffers, dummy loads, clock gates and sinks by master and Vt, leaf fanout, and the registers under each clock gate |
+| `power_groups.py` | `NAME=FOLDER` for each sign-off run: `report.json`, `power/instances.tsv`, `layout/final.v`, `power/macro*.lib`, and the kit's TT Liberty files | power by unit and by cell class, in mW and as a share of the level's own logic |
+
+`workload_activity.py` reads the RTL with Yosys (`read_slang`, `proc`, `memory`, `opt`) and writes it back as a flat netlist with a net for each flip-flop's output, enable and reset. The bench runs on that netlist under Verilator with a monitor module as a second top, which counts by hierarchical reference. The clock gate cell gets a latch model of its own there. `power_groups.py` maps registers, clock gates and macros by their RTL path, and every other cell by the units of the registers, macros and output ports that its outputs reach through other logic, shared equally between them.
