@@ -8,7 +8,10 @@ testbench found DR-19. A review of the changes after the first full pass,
 the fractional ramp start and the partition's supply pins, added DR-20 to
 DR-24, and the testbench found DR-25. One fresh reviewer then worked cases
 through those changes as built, with the requirements and the
-specification, and added DR-26 to DR-34. The "covered by" column names the test or run that
+specification, and added DR-26 to DR-34. For release 1.1 a fresh reviewer
+worked the clock gating plan (specification, Clock gating) and its RTL
+through reset, scan, enable timing, first access and a table write against
+a fetch, and added DR-35 to DR-39. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -315,4 +318,51 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - minor
      - Corrected in the specification and the integration notes.
      - documents
-
+   * - DR-35
+     - The memory's gate was an ``ICGx1`` taken off the tree and hung on it
+       again with nothing after it. Driving the memory's 25 fF clock pin it
+       gave about 205 ps of delay and 430 ps of slew at SS (Liberty lookup),
+       over the memory view's 227 ps limit and signoff's clock slew limit,
+       and it would have clocked the memory 175 ps after its registers.
+     - major
+     - A memory's gate is ``ICGx8DC_ASAP7_75t_R`` (about 40 ps and 58 ps of
+       slew at SS), hung one buffer above the nearest leaf and kept out of
+       the long-leaf split. The project's clock tree check accepts a gate
+       whose only sink is a memory.
+     - sign-off ``clocks`` and ``electrical``, and ``flow/reports/clock_tree.tcl``,
+       on the first routed run of release 1.1
+   * - DR-36
+     - A gate held open (enable stuck at 1) goes unseen by the bench at seven
+       of the eleven new gates: both memories, both read registers, the
+       offset and both multiplier stages. Those registers are read only
+       under a strobe, or copy an output that changes only after an access.
+       The specification claimed every open gate changes checked data.
+     - minor
+     - The specification now names the four banks where an open gate changes
+       data. Such mutants stay listed among the open items, since only power
+       shows them and the bench cannot look inside the block.
+     - mutants of ``signoff`` (survivor on ``u_partial_gate`` seen in the
+       partition's draw)
+   * - DR-37
+     - The specification cited a power measurement record that did not exist
+       yet, and the freeze section still named the first release's freeze.
+     - minor
+     - ``runs/power_measurement.rst`` is committed, and the RTL freeze is
+       declared again with the release 1.1 changes.
+     - documents
+   * - DR-38
+     - ``write_through`` reaches its gate through a compare in the table
+       port (about five levels), which the specification listed as
+       registered. Stage 1 of the multiplier holds 82 bits, not 83.
+     - minor
+     - Corrected in the specification. The enable is timed as a clock
+       gating check like the others.
+     - sign-off ``slack``
+   * - DR-39
+     - Banks that feed each other now sit on different gated subtrees (next
+       entry to current entry, increment and offset), so their hold paths
+       cross two trees.
+     - minor
+     - Left to hold repair after the tree, as for the oscillator gates.
+     - hold census in the tree stage's log and sign-off ``slack`` (hold) of
+       the first routed run of release 1.1

@@ -65,8 +65,9 @@ fails when any file is missing or stale.
      - extracted parasitics, for every corner
      - the flow's final extraction
    * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
-     - constraints by mode
-     - ``flow/constraints/``, or the ECO's patched copy (func)
+     - constraints by mode, with resolved reference pins
+     - the routed database, with ``flow/constraints/`` or the ECO's patched
+       copy (func)
 
 The partition's LEF and Liberty views are the ones each revision's top was
 built against (``make partition-views``, ``make eco-partition-views``),
@@ -266,12 +267,24 @@ block's registers, not from the clock pin. Inputs are driven by
 - In scan_shift every port has 4.0 ns of its 10 ns clock, both ways.
 - In func ``scan_en`` and ``scan_mode`` must be held at 0.
 
-The SDCs source ``/opt/signoff/sdc.tcl`` from the sign-off installation for
-``at_mean_arrival``, which returns ``-clock CLOCK -reference_pin PIN`` with
-the register clock pin whose arrival is nearest the clock's mean. A chip
-flow without that installation must define the procedure before reading the
-SDCs. The Liberty models need none of this, since their arcs include the
-block's clock insertion delay.
+The delivered SDCs are self-contained and source no file. The flow's own
+SDCs take each port delay's reference from ``at_mean_arrival``, a procedure
+of the sign-off installation, so ``make handoff`` writes every mode's SDC
+again with ``write_sdc`` from the routed database and its SPEF, with the
+clocks propagated (``flow/lib/write_handoff_sdc.tcl``). Each port delay then
+names its clock and a ``-reference_pin``, the clock pin of the register whose
+arrival is nearest the clock's mean at the slow and fast corners. For the top
+that is one of its own registers, with the partitions read as their timing
+models. The written files keep every constraint but none of the comments,
+which stay in ``flow/constraints/``.
+
+Each written SDC is then read in a plain OpenSTA session (``sta``) with the
+kit's slow Liberty files, the memory and partition models and the delivered
+netlist, and with ``source`` refused (``flow/lib/read_handoff_sdc.tcl``).
+Any error or warning in that read, such as a pin or port that is not found,
+fails the file. The manifest also lists an SDC older than its level's
+database as made from an older database. The Liberty models need no
+reference pin, since their arcs include the block's clock insertion delay.
 
 Scan
 ----

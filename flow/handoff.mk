@@ -72,12 +72,42 @@ $(HANDOFF_OUT)/$(1)/$(3)/$(3).v: $$($(2)_NETLIST_$(3))
 
 $(HANDOFF_OUT)/$(1)/$(3)/$(3).spef: $$($(2)_SPEF_$(3))
 	$$(handoff_copy)
+endef
 
-$(HANDOFF_OUT)/$(1)/$(3)/$(3).func.sdc: $$($(2)_FUNC_SDC_$(3))
-	$$(handoff_copy)
+# SDC
+# The flow's SDCs take their port budgets' reference pins from at_mean_arrival, a procedure of the
+# sign-off installation, which chip integration does not have. Each mode's SDC is therefore written
+# by write_sdc from the routed database with its clocks propagated, which names every reference pin,
+# and is then read in a plain OpenSTA session on the delivered netlist. An error or warning in that
+# read fails the file.
+STA ?= sta
+sta_run ?= $(STA) -no_init -no_splash -exit
+handoff_sdc_source = $(if $(filter func,$(3)),$($(1)_FUNC_SDC_$(2)),flow/constraints/$(2).scan_shift.sdc)
+handoff_memory_egs_partition = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+handoff_memory_egs_top = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
-$(HANDOFF_OUT)/$(1)/$(3)/$(3).scan_shift.sdc: flow/constraints/$(3).scan_shift.sdc
-	$$(handoff_copy)
+# The top's macros at a corner are its memory and the revision's partition view of that corner.
+# $(1) revision, $(2) level, $(3) corner
+handoff_macros = $(strip $(handoff_memory_$(2)) \
+  $(if $(filter egs_top,$(2)),$(HANDOFF_OUT)/$(1)/egs_partition/egs_partition_$(3).lib))
+
+# The SDC is written and read in the logs folder, where a rejected one stays.
+# $(1) revision, $(2) its variable prefix, $(3) level, $(4) mode
+define handoff_sdc
+$(HANDOFF_OUT)/$(1)/$(3)/$(3).$(4).sdc: $$($(2)_ODB_$(3)) $$($(2)_SPEF_$(3)) $$(call handoff_sdc_source,$(2),$(3),$(4)) \
+  $(HANDOFF_OUT)/$(1)/$(3)/$(3).v $$(call handoff_macros,$(1),$(3),slow) $$(call handoff_macros,$(1),$(3),fast) \
+  flow/lib/write_handoff_sdc.tcl flow/lib/read_handoff_sdc.tcl
+	@mkdir -p $$(@D) $$(call handoff_logs,$(1))
+	FLOW_HOME=$$(FLOW_HOME) DATABASE=$$< SPEF=$$(word 2,$$^) SDC=$$(word 3,$$^) \
+	  MACRO_LIBS_SLOW="$$(call handoff_macros,$(1),$(3),slow)" MACRO_LIBS_FAST="$$(call handoff_macros,$(1),$(3),fast)" \
+	  OUTPUT=$$(call handoff_logs,$(1))/$$(@F) $$(openroad_run) flow/lib/write_handoff_sdc.tcl \
+	  > $$(call handoff_logs,$(1))/$(3)_$(4)_sdc.log || { tail -5 $$(call handoff_logs,$(1))/$(3)_$(4)_sdc.log; false; }
+	FLOW_HOME=$$(FLOW_HOME) NETLIST=$$(word 4,$$^) BLOCK=$(3) SDC=$$(call handoff_logs,$(1))/$$(@F) \
+	  MACRO_LIBS="$$(call handoff_macros,$(1),$(3),slow)" $$(sta_run) flow/lib/read_handoff_sdc.tcl \
+	  > $$(call handoff_logs,$(1))/$(3)_$(4)_sdc_read.log \
+	  || { grep -E "^(Error|Warning|FAIL)" $$(call handoff_logs,$(1))/$(3)_$(4)_sdc_read.log; false; }
+	tail -1 $$(call handoff_logs,$(1))/$(3)_$(4)_sdc_read.log
+	mv $$(call handoff_logs,$(1))/$$(@F) $$@
 endef
 
 # PARTITION VIEWS
@@ -113,6 +143,9 @@ endef
 
 $(foreach level,$(handoff_levels),$(eval $(call handoff_copies,base,HANDOFF_BASE,$(level))))
 $(foreach level,$(handoff_levels),$(eval $(call handoff_copies,eco,HANDOFF_ECO,$(level))))
+$(foreach level,$(handoff_levels),$(foreach mode,func scan_shift, \
+  $(eval $(call handoff_sdc,base,HANDOFF_BASE,$(level),$(mode))) \
+  $(eval $(call handoff_sdc,eco,HANDOFF_ECO,$(level),$(mode)))))
 $(eval $(call handoff_partition_views,base,HANDOFF_BASE))
 $(eval $(call handoff_partition_views,eco,HANDOFF_ECO))
 $(eval $(call handoff_top_views,base,HANDOFF_BASE))

@@ -20,8 +20,8 @@ KINDS = {
     "netlist": ("Verilog netlist, final, without physical-only cells", ""),
     # The kit's extraction rules hold one process corner, so one extraction serves every timing corner.
     "spef": ("SPEF, extracted from the routed database", "slow, typical and fast (one extraction corner)"),
-    "sdc_func": ("SDC", "func"),
-    "sdc_scan_shift": ("SDC", "scan_shift"),
+    "sdc_func": ("SDC, written from the routed database", "func"),
+    "sdc_scan_shift": ("SDC, written from the routed database", "scan_shift"),
 }
 
 NOMINAL_VOLTAGE = {"lib_slow": 0.63, "lib_typ": 0.70, "lib_fast": 0.77}
@@ -95,6 +95,8 @@ def content_problem(path, kind, level, period):
             return "no SPEF header"
         return None if re.search(rf'^\*DESIGN\s+"{level}"', head, re.M) else f"design is not {level}"
     if kind.startswith("sdc_"):
+        if first_match(path, r"^\s*source\b"):
+            return "sources another file"
         found = first_match(path, r"create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)")
         if not found:
             return "no clk_core clock"
@@ -167,6 +169,12 @@ def main():
         database = pathlib.Path(databases[level])
         if (status == "ok" and not kind.startswith("sdc_") and database.is_file()
                 and source_path.stat().st_mtime < database.stat().st_mtime):
+            status = "made from an older database"
+
+        # An SDC is made from the flow's SDC and written from the database, so it is held to the
+        # database's date itself.
+        if (status == "ok" and kind.startswith("sdc_") and database.is_file()
+                and path.stat().st_mtime < database.stat().st_mtime):
             status = "made from an older database"
         rows.append([arguments.revision, name, KINDS[kind][0], corner_or_mode(path, kind), size, digest, status,
                      made_from, databases[level], file_date(databases[level]), commit])
