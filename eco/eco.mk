@@ -45,6 +45,13 @@ ECO_VIEWS = $(ECO_OUT)/egs_partition/views
 ECO_VIEW_FILES = $(ECO_VIEWS)/egs_partition.lef $(ECO_VIEWS)/egs_partition_slow.lib \
   $(ECO_VIEWS)/egs_partition_typ.lib $(ECO_VIEWS)/egs_partition_fast.lib
 
+# A round first routes its changed nets with every other net held. If that round fails, or its
+# router leaves a violation, the round is run again with the whole block routed. signoff's routing
+# check judges the result either way.
+eco_round = FLOW_HOME=$(FLOW_HOME) INPUT_DB=$$database SPEF_SLOW=$$slow SPEF_FAST=$$fast \
+  SDC=$(ECO_CONSTRAINTS)/flow/constraints/$(1).func.sdc OUTPUT=$$folder ROUND=$$round \
+  PARTITION_VIEWS=$(ECO_VIEWS) ECO_ROUTE=$(2) $(eco_openroad) eco/$(1).tcl > $$folder/round.log 2>&1
+
 define eco_rounds
 	rm -rf $(ECO_OUT)/$(1)/rounds $(call eco_results,$(1))
 	mkdir -p $(ECO_OUT)/$(1)/rounds $(call eco_results,$(1))
@@ -52,10 +59,11 @@ define eco_rounds
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  folder=$(ECO_OUT)/$(1)/rounds/$$round; \
 	  mkdir -p $$folder; \
-	  FLOW_HOME=$(FLOW_HOME) INPUT_DB=$$database SPEF_SLOW=$$slow SPEF_FAST=$$fast \
-	    SDC=$(ECO_CONSTRAINTS)/flow/constraints/$(1).func.sdc OUTPUT=$$folder ROUND=$$round \
-	    PARTITION_VIEWS=$(ECO_VIEWS) $(eco_openroad) eco/$(1).tcl > $$folder/round.log 2>&1 \
-	    || { tail -20 $$folder/round.log; exit 1; }; \
+	  if ! $(call eco_round,$(1),held); then \
+	    tail -5 $$folder/round.log; \
+	    mv $$folder/round.log $$folder/round_held.log; \
+	    $(call eco_round,$(1),full) || { tail -20 $$folder/round.log; exit 1; }; \
+	  fi; \
 	  BLOCK=$(1) DATABASE=$$folder/6_final.odb LIMIT_PCT=28 $(eco_openroad) flow/reports/vt_share.tcl > $$folder/vt_share.log \
 	    || { cat $$folder/vt_share.log; exit 1; }; \
 	  grep "^SLVT" $$folder/vt_share.log >> $$folder/summary.txt; \

@@ -269,6 +269,7 @@ set log [open $output/touched.tsv w]
 puts $log "round\tinstance\tchange\tmaster_before\tmaster_after\tx_before\ty_before\tx_after\ty_after\tmove_um"
 set touched 0
 set moved_far {}
+set reshaped {}
 set reroute {}
 set counts {added 0 removed 0 resized 0 swapped 0 rewired 0 moved 0}
 array set now {}
@@ -311,6 +312,9 @@ foreach name [lsort [array names now]] {
   }
   foreach change $changes {
     dict incr counts $change
+  }
+  if {[lsearch -regexp $changes {^(added|resized|moved)$}] >= 0} {
+    lappend reshaped $name
   }
   incr touched
   puts $log [join [list $round $name [join $changes ,] $master_before $master $x_before $y_before \
@@ -373,11 +377,134 @@ foreach name [dict keys $reroute] {
 puts "[dict size $reroute] nets to route again, $rerouted of them still with wires"
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
-# The detailed router passes over the whole block, however few nets changed, so a round whose
-# only changes are Vt swaps in place leaves the wires as they are.
-if {[dict size $reroute] > 0} {
-  detailed_route -output_drc $output/route_drc.rpt -output_maze $output/maze.log -verbose 1
+# HELD WIRES
+# The detailed router reads every wire and passes over the whole block, however few nets lack wires,
+# and it moves neighbouring wires too. Every other net is held for its run instead: its shapes become
+# special wiring, which the router keeps clear of and leaves alone, and its guides and pins are set
+# aside meanwhile. The pins go because the router writes an access point for each pin of a special
+# net and crashes on them. A dont_touch cell or net refuses to let go of a pin, so the flag is lifted
+# for the run.
+proc hold_wires {block names} {
+  set nets {}
+  set lifted {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend lifted $net
+    }
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via == "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    set pins [$net getITerms]
+    foreach pin $pins {
+      set inst [$pin getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend lifted $inst
+      }
+      $pin disconnect
+    }
+    $wire detach
+    $net setSpecial
+    lappend nets $net $wire $guides $pins
+  }
+  return [list $nets $lifted]
 }
+
+proc release_wires {held} {
+  lassign $held nets lifted
+  foreach {net wire guides pins} $nets {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    if {[$net getWire] != "NULL"} {
+      error "[$net getName] was routed while held"
+    }
+    foreach pin $pins {
+      $pin connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper at_term
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $at_term
+    }
+  }
+  foreach object $lifted {
+    $object setDoNotTouch 1
+  }
+}
+
+# DETAILED ROUTE
+# A round whose only changes are Vt swaps in place leaves the wires as they are. Otherwise the nets
+# without wires are routed with every other net held, unless ECO_ROUTE is full, which routes the whole
+# block with every net free. The router takes no corner spacing against held wires into account, and
+# its state is stale once they are released, so a held route that is not clean stops the round, and
+# eco/eco.mk then repeats the round in full.
+set route_mode held
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) != ""} {
+  set route_mode $::env(ECO_ROUTE)
+}
+if {$route_mode ni {held full}} {
+  error "ECO_ROUTE is $route_mode, not held or full"
+}
+set routed_nets {}
+if {[dict size $reroute] > 0} {
+  set route_start [clock seconds]
+  if {$route_mode == "held"} {
+    set hold {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] == "NULL"} {
+        lappend routed_nets [$net getName]
+      } else {
+        lappend hold [$net getName]
+      }
+    }
+    set held [hold_wires $block $hold]
+    puts "[llength $routed_nets] nets to route, [llength $hold] held"
+    detailed_route -output_drc $output/route_drc.rpt -output_maze $output/maze.log -verbose 1
+    set violations [detailed_route_num_drvs]
+    release_wires $held
+    if {$violations > 0} {
+      utl::error FLW 35 "$violations violations with the other nets held."
+    }
+  } else {
+    detailed_route -output_drc $output/route_drc.rpt -output_maze $output/maze.log -verbose 1
+  }
+  puts [format "detailed route, %s: %.1f min" $route_mode [expr {([clock seconds] - $route_start) / 60.0}]]
+}
+
 check_antennas -report_file $output/antennas.log
 if {![design_is_routed]} {
   error "the design has unrouted nets"

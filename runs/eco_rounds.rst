@@ -29,8 +29,9 @@ A round does the following, in one OpenROAD session on 8 threads:
 - logs every added, removed, resized, swapped, rewired or moved instance
   with its move in ``touched.tsv``;
 - routes the changed nets again (incremental global route, then detailed
-  route), unless the only changes are Vt swaps in place, then places fill
-  and joins the supplies;
+  route of the nets without wires while every other net is held, below),
+  unless the only changes are Vt swaps in place, then places fill and joins
+  the supplies;
 - writes ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, and ``.spef``
   from a fresh extraction, and reports timing again on that extraction.
 
@@ -493,3 +494,164 @@ added ``hold6293`` (hold +4.0 to +6.7 ps at FF, setup +33.8 ps unchanged,
 passed with ``--release`` (30 and 31 checks, ``frozen``, ``equiv`` and
 ``record`` among them), and the ECO's own checks passed with run 16's
 figures.
+
+Routing only the changed nets
+-----------------------------
+
+Every round so far spent most of its time in the detailed router, on the
+whole block, for two to four changed nets. ``detailed_route`` has no option
+that names nets (``help detailed_route`` lists ``-droute_end_iter``,
+``-repair_pdn_vias``, ``-no_pin_access`` and options for debugging, and
+``set_nets_to_route`` belongs to the global router). It keeps the wires it
+reads, but it runs pin access on every instance, assigns tracks on every
+guide, makes its first passes over the whole die and rips up any net near a
+marker. On the partition below, with one hold buffer and two nets without
+wires, the full route took four passes::
+
+  [INFO DRT-0157] Number of guides:     454076
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 67.
+  [INFO DRT-0267] cpu time = 00:35:37, elapsed time = 00:09:16, memory = 16332.96 (MB), peak = 17228.08 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0199]   Number of violations = 67.
+  [INFO DRT-0267] cpu time = 00:39:07, elapsed time = 00:10:18, memory = 16568.24 (MB), peak = 17452.64 (MB)
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 67.
+  [INFO DRT-0195] Start 3rd guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 0.
+
+It also changed the routing of 32 nets, 20 of them clock nets (``clk_core``,
+``clk_core_regs``, the oscillator clocks and their root nets).
+
+The round now holds every net that keeps its wires while the router runs.
+Each held net's shapes are copied to special wiring of the same net, and its
+guides, its pins and any dont_touch flag on it or on its cells are set
+aside. The router then sees only the nets without wires and keeps clear of
+the held wiring. Afterwards the special wiring is removed and the wire,
+pins, guides and flags are put back. We met four problems on the way:
+
+- With the held nets' pins left connected, the router crashed while writing
+  access points (signal 11 in ``drt::io::Writer::updateDbAccessPoints``).
+- With their guides left in place, it stopped with ``[ERROR DRT-0218] Guide
+  is not connected to design``.
+- The first try on the partition stopped with ``[ERROR ODB-0370] Attempt to
+  disconnect term A of dont_touch instance clkbuf_leaf_55_...``, since the
+  round sets the clock tree dont_touch. The flag is now lifted for the run.
+- The router does not check corner spacing against the held wiring, and
+  its state is stale once the wiring is released. In six held routes on the
+  flow's gcd example, one left a ``Corner Spacing`` marker on M3 against a
+  held net, which a fresh ``drt::check_drc`` found and the router had not
+  counted. A second ``detailed_route`` in the same session stopped with
+  ``DRT-0218``.
+
+The last item means a held route cannot be repaired in its own session. A
+held route with violations stops the round with ``FLW-0035``, and
+``eco/eco.mk`` then runs the round again with ``ECO_ROUTE=full``, which
+routes the whole block as before, and keeps the first attempt's log as
+``round_held.log``. A marker that the router did not count, as on gcd, is
+left to signoff's ``routing`` check, which runs the router's checker afresh
+on the whole block. The trials below used a small script of the router's
+checker over the changed areas as well; it is not part of the flow, since
+that check is signoff's.
+
+Trial on a baseline rebuild of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both routes ran on copies of a baseline rebuild's databases (commit
+d5274a4, the same partition as run 17's: hold +4.0 ps at FF before the
+round), with ``make eco-partition eco-top ECO_CORES=4``, so on 4 threads.
+The full route on the partition is the fallback that followed the
+``ODB-0370`` stop above. The full route on the top is the same round run by
+hand with ``ECO_ROUTE=full`` on the same inputs. Both made the same changes
+as runs 15 to 17: ``hold6293`` in the partition, ``hold7708`` and
+``hold7709`` at the top. The rebuild's own partition round was stopped by
+the kernel's out-of-memory killer in its second pass, so it gives no
+figures.
+
+.. list-table:: Partition, one round
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - full route
+     - held route
+   * - detailed route
+     - 24.8 min (pin access 3.1 min, passes 9.3, 10.3, 1.1 and 0.7 min)
+     - 0.5 min, holding and release included
+   * - round
+     - 26.9 min
+     - 2.9 min (and 6 s for the trial's own checker run)
+   * - router's markers by pass
+     - 67, 67, 67, 0
+     - 0
+   * - router's peak memory
+     - 18.1 GB
+     - 5.0 GB
+   * - nets whose routing differs from the base (DEF)
+     - 32
+     - 2 (``net6292``, ``seg_slope[6]``)
+   * - setup slack SS, round / sign-off
+     - +33.8 / +34.9 ps
+     - +33.8 / +35.3 ps
+   * - hold slack FF, round / sign-off
+     - +6.7 / +6.7 ps
+     - +6.4 / +6.4 ps
+   * - sign-off ``frozen``
+     - pass, ``nets_rerouted=33``
+     - pass, ``nets_rerouted=2``
+   * - sign-off ``routing``
+     - pass: 0 violations, 0 opens, 0 shorts
+     - pass: 0 violations, 0 opens, 0 shorts
+
+.. list-table:: Top, one round, on the held partition's views
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - full route
+     - held route
+   * - detailed route
+     - 30.3 min (pin access 3.7 min, passes 12.6, 11.0, 0.8 and 1.8 min)
+     - 0.6 min, holding and release included
+   * - round
+     - 32.9 min
+     - 2.5 min (and 10 s for the trial's own checker run)
+   * - router's markers by pass
+     - 60, 59, 59, 0
+     - 5, 0
+   * - router's peak memory
+     - 14.7 GB
+     - 5.5 GB
+   * - nets whose routing differs from the base (DEF)
+     - 34, 16 of them clock nets
+     - 4 (``net7702``, ``net7703``, ``u_echo_mixer/_00255_``, ``u_sum_combiner/_0041_``)
+   * - setup slack SS, round / sign-off
+     - +22.7 / +22.7 ps
+     - +22.7 / +22.7 ps
+   * - hold slack FF, round / sign-off
+     - +6.3 / +6.3 ps
+     - +5.8 / +5.8 ps
+   * - sign-off ``frozen``
+     - pass, ``nets_rerouted=35``
+     - pass, ``nets_rerouted=4``
+   * - sign-off ``routing``
+     - pass: 0 violations, 0 opens, 0 shorts
+     - pass: 0 violations, 0 opens, 0 shorts
+
+Sign-off ran ``--only frozen,routing,timing`` on each result, and all ten
+checks passed on all four. At both levels the worst hold path is the same
+with either route (``g_target[3].u_target_channel.next_entry[12]`` in the
+partition, ``u_ramp_tracker/write_data[18]`` to
+``u_slope_fitter/segment_smooth[2]`` at the top). The held route gives 0.3
+and 0.5 ps less on it, because the full route also rerouted clock nets and
+moved the capture clock 0.4 to 0.5 ps earlier, while the held route leaves
+every clock wire as the base has it. The full round on 8 threads took 19.9
+and 18.3 minutes in run 17, so a held round with its check takes about a
+seventh of that.
+
+The partition's views and both GDS files were made by the same make
+commands. Not run: a held round with sized or moved cells (the stress
+round's kind), so the check's areas around changed cells were only tried on
+added ones; the other sign-off checks and the ECO's own checks (``make
+eco-signoff``, ``make eco-checks``); and the fallback after a failing
+check, whose check failed only on the gcd example. The fallback after a
+failing held round did run (the ``ODB-0370`` stop). The figures were taken
+beside other jobs on the same machine, so the times are rough.
