@@ -37,7 +37,8 @@ RTL = $(sort $(wildcard rtl/*.sv))
 COMMON = flow/dont_use.mk flow/common.mk
 
 # PARTITION
-PARTITION_SYNTH = $(RTL) $(COMMON) flow/egs_partition/config.mk flow/egs_partition/flow.sdc \
+PARTITION_RTL = $(sort $(shell python3 -c "import json; print(' '.join(json.load(open('designs/egs_partition.json'))['files']))"))
+PARTITION_SYNTH = $(PARTITION_RTL) designs/egs_partition.json $(COMMON) flow/egs_partition/config.mk flow/egs_partition/flow.sdc \
   flow/constraints/egs_partition.func.sdc
 PARTITION_FLOORPLAN = flow/egs_partition/floorplan.tcl flow/egs_partition/m6_plan.tcl \
   flow/egs_partition/pdn.tcl flow/egs_partition/supply_pins.tcl flow/lib/scan_insert.tcl

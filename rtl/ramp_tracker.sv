@@ -65,7 +65,7 @@ module ramp_tracker
   logic signed [SLOPE_WIDTH-1:0]         returned_data;
 
   // VALID BITS AND COUNTS
-  logic [SEGMENTS-1:0] entry_valid [2];
+  logic [1:0][SEGMENTS-1:0] entry_valid;
   logic [8:0]          count [2];
   logic [1:0]          valid_set;
 
@@ -325,7 +325,7 @@ module ramp_tracker
   logic [1:0]             sequencer_read_return;
   logic [1:0]             readback_read_return;
   logic                   sequencer_valid_issued;
-  logic [SLOPE_WIDTH-1:0] read_data [2];
+  logic [1:0][SLOPE_WIDTH-1:0] read_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin

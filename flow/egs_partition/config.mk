@@ -1,6 +1,10 @@
 export DESIGN_NAME = egs_partition
 include flow/common.mk
 
+# The partition's own sources, as signoff reads them, so that a change to a top-only module leaves
+# the partition's stages as they are
+export VERILOG_FILES = $(sort $(shell python3 -c "import json; print(' '.join(json.load(open('designs/egs_partition.json'))['files']))"))
+
 export SDC_FILE = flow/egs_partition/flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # The memory has a typical view only, which serves both corners.
