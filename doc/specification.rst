@@ -879,11 +879,16 @@ Clock trees and routing
 -----------------------
 
 Each level builds its own tree from LVT ``BUFx12_ASAP7_75t_L`` on M4 and
-above. The tree builder would put macros on a tree of their own, balanced
-apart from the registers, so the memories' clock pins are taken off the
-clock net before the tree is built and joined afterwards to the leaf net of
-the register tree nearest to each pin. A memory is then clocked with the
-flops around it.
+above, in clusters of up to 30 sinks within 60 um and with no dummy loads.
+The tree builder's own search had settled on clusters of 10 within 50 um and
+added dummy loads to balance them: in release 1.0 the partition's tree held
+548 buffers and 404 dummy loads for 4,464 registers and drew 4.19 mW of the
+partition's 36.88 (power measurement of release 1.0). The tree builder would put
+macros on a tree of their own, balanced apart from the registers, so the
+memories' clock gates are taken off the clock net before the tree is built
+and joined afterwards to the input net of the leaf buffer nearest to each
+gate. A memory is then clocked with the flops around it, its gate's delay in
+place of the leaf buffer's.
 
 At the top the partitions stay on the tree builder's macro tree, which
 balances each partition's clock pin against the insertion delay in the
@@ -1105,14 +1110,17 @@ flops would otherwise see no edge during reset and keep their old state.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 12b09a9. Two changes followed the first freeze
-(f0b6e32, from which runs 6 to 10 were built), each with its reason in its
-commit: the fractional ramp start (DR-13, DR-20 to DR-22) and the first
+The RTL is frozen at commit 5f53e3c, for release 1.1. Release 1.0 was
+frozen at 12b09a9, after two changes that followed the first freeze
+(f0b6e32): the fractional ramp start (DR-13, DR-20 to DR-22) and the first
 boundary slope's read after a two-segment ramp (DR-25). They add the
 partition port ``seg_fraction``, and the switch with the start offset now
-takes 31 cycles. A later change to ``rtl/`` needs a reason from a report, a
-review finding or a failing test, and its commit names that reason.
+takes 31 cycles. Release 1.1 adds the clock gates of the Clock gating
+section (01e30da, from the power measurement of release 1.0, DR-35 to
+DR-39) and maps the profile tracker's gated registers as packed arrays
+(5f53e3c), with no change of function. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and its commit
+names that reason.
 
 The netlist freeze, after which only the ECO's changes are allowed, comes
-with the run that closes the base revision at both levels. No routed
-database of the frozen RTL has signed off yet.
+with the run that closes the base revision at both levels.

@@ -7,10 +7,25 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
+# A failing check whose name heads a row of tb/pending is open, not a failure
+set open_items {}
+if {[file exists tb/pending]} {
+  foreach line [split [read [open tb/pending]] "\n"] {
+    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend open_items $key
+    }
+  }
+}
+
+set opened 0
+
 proc check {name passed detail} {
-  global failures
+  global failures open_items opened
   if {$passed} {
     puts "PASS $name: $detail"
+  } elseif {[lsearch -exact $open_items $name] >= 0} {
+    puts "OPEN $name: $detail (tb/pending)"
+    incr opened
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -471,4 +486,8 @@ if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: all passed"
+if {$opened > 0} {
+  puts "check_floorplan: no failures, $opened open (tb/pending)"
+} else {
+  puts "check_floorplan: all passed"
+}

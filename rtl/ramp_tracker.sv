@@ -111,7 +111,8 @@ module ramp_tracker
   assign front_count = count[front_select];
 
   // The front buffer of the segment's own ramp is the one it does not write
-  assign front_usable = ({1'b0, segment_index} < count[!segment_buffer]) && entry_valid[!segment_buffer][segment_index];
+  assign front_usable = ({1'b0, segment_index} < count[!segment_buffer]) &&
+    (segment_buffer ? entry_valid[0][segment_index] : entry_valid[1][segment_index]);
 
   // Rounding to nearest adds the bit below the cut as a carry in: round(d / 2^a) = (d >>> a) + d[a-1]
   assign smoothed = {old_slope, 1'b1} + {difference[SLOPE_WIDTH-1:0], round_up};
@@ -363,7 +364,7 @@ module ramp_tracker
 
   always_ff @(posedge clk) begin
     if (slope_read_valid)
-      sequencer_valid_issued <= entry_valid[front_select][slope_read_entry];
+      sequencer_valid_issued <= front_select ? entry_valid[1][slope_read_entry] : entry_valid[0][slope_read_entry];
     if (sequencer_read_issued != 2'b00)
       slope_read_entry_valid <= sequencer_valid_issued;
   end
