@@ -238,4 +238,5 @@ clean:
 FORCE:
 include flow/egs_top/top.mk
 include flow/handoff.mk
+include flow/reports/power.mk
 include eco/eco.mk

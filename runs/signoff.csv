@@ -4,35 +4,39 @@ egs_partition,bench_rx_to_tx_cycles,12
 egs_partition,bench_samples_per_cycle,1
 egs_partition,bench_traffic_end_ns,27153
 egs_partition,bench_traffic_start_ns,14088
-egs_partition,cell_area_um2,7293.6
+egs_partition,cell_area_um2,7079.73
 egs_partition,core_area_um2,18312.6
 egs_partition,die_area_um2,18925.6
+egs_partition,energy_per_cycle_pj,22.5592
 egs_partition,excepted_endpoints,0
 egs_partition,exceptions,2
-egs_partition,hold_slack_ns,0.005696
+egs_partition,hold_slack_ns,0.001605
+egs_partition,logic_energy_per_cycle_pj,9.49517
 egs_partition,period_ns,1.0416
-egs_partition,power_mw,36.8753
-egs_partition,setup_slack_ns,0.049204
-egs_partition,synth_cells,53883
-egs_partition,timed_endpoints,18624
-egs_partition,wire_length_um,227676
+egs_partition,power_mw,21.6582
+egs_partition,setup_slack_ns,0.048395
+egs_partition,synth_cells,52145
+egs_partition,timed_endpoints,18736
+egs_partition,wire_length_um,228256
 egs_partition_eco,bench_ramp_to_increment_cycles,31
 egs_partition_eco,bench_rx_to_tx_cycles,12
 egs_partition_eco,bench_samples_per_cycle,1
 egs_partition_eco,bench_traffic_end_ns,26625
 egs_partition_eco,bench_traffic_start_ns,14086
-egs_partition_eco,cell_area_um2,7293.67
+egs_partition_eco,cell_area_um2,7079.8
 egs_partition_eco,core_area_um2,18312.6
 egs_partition_eco,die_area_um2,18925.6
+egs_partition_eco,energy_per_cycle_pj,21.8724
 egs_partition_eco,excepted_endpoints,0
 egs_partition_eco,exceptions,2
-egs_partition_eco,hold_slack_ns,0.006742
+egs_partition_eco,hold_slack_ns,0.00502
+egs_partition_eco,logic_energy_per_cycle_pj,9.32876
 egs_partition_eco,period_ns,1
-egs_partition_eco,power_mw,37.7139
-egs_partition_eco,setup_slack_ns,0.034891
-egs_partition_eco,synth_cells,53883
-egs_partition_eco,timed_endpoints,18624
-egs_partition_eco,wire_length_um,227679
+egs_partition_eco,power_mw,21.8724
+egs_partition_eco,setup_slack_ns,0.034529
+egs_partition_eco,synth_cells,52145
+egs_partition_eco,timed_endpoints,18736
+egs_partition_eco,wire_length_um,228257
 egs_top,bench_ramp_to_increment_cycles,31
 egs_top,bench_rx_to_tx_cycles,12
 egs_top,bench_samples_per_cycle,1

@@ -306,6 +306,18 @@ Every run used 4 threads.
      - partition 55.5%, top 41.1% outside macros
      - partition 0.41%, top 2.50%
      - ``release_1.0.rst``
+   * - 18
+     - both levels, base revision, and the partition's ECO revision: the clock gates and shorter tree of release 1.1 (partition on the inputs of 01e30da, top of 5f53e3c), ``make -j2 -k signoff`` and ``make build/egs_top/final.gds``
+     - partition SIGNOFF PASS, base and ECO; top routed, sign-off without ``drc`` fails ``slack`` (hold), ``clocks`` (port skew, slew) and ``levels``; top ECO not built
+     - partition +48.4 ps / +35 ps; top +46.2 ps (clk_core, SS)
+     - 0
+     - partition +1.6 ps (FF), ECO +5 ps; top -1.8 ps (FF, 2 shift endpoints)
+     - 0 (global routing, both levels)
+     - 0 router violations; partition drc 0; top drc not run
+     - partition 52,462, 7,080 um2; top 44,306, 5,742 um2
+     - not measured (own checks not run)
+     - partition ECO round 0.04%; base not measured
+     - ``power_recovery.rst`` (power at TT: partition 21.66 mW, top 101.98 mW)
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8

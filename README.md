@@ -19,7 +19,11 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-The figures are those of run 17 (`runs/release_1.0.rst`), the release run
+The energy goals per clk_core cycle, and run 18's figures beside release
+1.0's, are those of release 1.1's work (below). Run 18 (`runs/power_recovery.rst`)
+is a development build of the release 1.1 changes, not a release run: the
+partition on the inputs of commit 01e30da and the top on those of 5f53e3c.
+Every other figure is that of run 17 (`runs/release_1.0.rst`), the release run
 of release 1.0: `make -j2 -k signoff SIGNOFF_FLAGS=--release` on a clean
 clone of commit dc4f275 in an empty build folder, which built both levels
 and both revisions from the RTL and ran every sign-off run and own check.
@@ -37,7 +41,7 @@ over both modes and the SS, TT and FF corners.
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | same RTL |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst (`model/test_spurs.py`) | same RTL |
 | SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 17) | partition 0.41%, top 2.50% (run 17) |
-| static IR drop, partition | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 17, signoff `ir`) | 0.388%, 2.717 mV (run 17) |
+| static IR drop, partition (estimate, as power) | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 17, signoff `ir`) | 0.388%, 2.717 mV (run 17) |
 | static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 17) | VDD 0.469%, VSS 0.502% (run 17) |
 | two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 17, `ir_sum`) | VDD 0.846%, VSS 0.890% (run 17, ECO `ir_sum`) |
 | partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
@@ -45,7 +49,11 @@ over both modes and the SS, TT and FF corners.
 | instances touched by the ECO | at most 3% per level, no move over 5 um | | partition 1 of 54,292, top 2 of 45,304 (hold buffers), no move (run 17) |
 | partition cells (estimate) | about 26,000 | 53,883 at synthesis, 54,288 placed and routed, 7,294 um2 | 54,289 |
 | top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 17) | 45,300 |
-| power at TT | | partition 36.88 mW; top 170.4 mW with the partitions (run 17) | partition 37.71 mW; top 174.4 mW (run 17) |
+| power at TT (estimate: typical-only memory Liberty) | | partition 36.88 mW; top 170.4 mW with the partitions (run 17); run 18: partition 21.66 mW, top 101.98 mW | partition 37.71 mW; top 174.4 mW (run 17); run 18: partition 21.87 mW |
+| partition `energy_per_cycle_pj` (estimate) | at most 30.7 | 38.41 (run 17); 22.56 (run 18) | 37.71 (run 17); 21.87 (run 18) |
+| partition `logic_energy_per_cycle_pj` (estimate) | at most 13.1 | 14.62 (run 17); 9.50 (run 18) | 14.44 (run 17); 9.33 (run 18) |
+| top `energy_per_cycle_pj` (estimate) | at most 141.9 | 177.45 (run 17); 106.23 (run 18) | 174.37 (run 17); not built in run 18 |
+| top `logic_energy_per_cycle_pj` (estimate) | at most 12.6 | 14.00 (run 17); 11.44 (run 18) | 13.88 (run 17); not built in run 18 |
 | mutants, coverage | bars of signoff's `mutants` and `coverage` | release bench: partition 26 of 30 mutants (86.7%), lines and branches 100%; top 27 of 30 (90.0%), lines 99.76%, branches 99.26% (run 17); with the extra benches, 27 and 28 of 30, top branches 99.55% (run 16) | same RTL and benches (run 17) |
 
 Sign-off verdicts (`signoff run --release`, run 17; `record` compares each
@@ -63,8 +71,11 @@ had no lock folder beside it); the four were repeated with the same command
 lines on the same databases with the lock folder in place, and the table
 gives those runs, whose figures equal the make's.
 
-Both revisions are signed off at both levels. `signoff/pending` lists one
-row, `sram_power_limit`, which is no failing check (below).
+Release 1.0's two revisions are signed off at both levels (run 17). Its
+open list was `signoff/pending`. signoff now allows one list, so the open
+items stand in `tb/pending`, whose locked copy (`*`) admits any row: it
+lists `sram_power_limit` (no failing check) and `utilization_floorplan`
+(below).
 
 The project's own checks on run 17 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
@@ -90,12 +101,12 @@ violation at either level or revision in runs 16 and 17.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 12b09a9. Two changes followed the first freeze
-(f0b6e32, from which runs 6 to 10 were built), each with its reason in its
-commit: the fractional ramp start (DR-13, DR-20 to DR-22) and the read of the
-first boundary slope after a two-segment ramp (DR-25, found by the bench
-case `two_segments`). The netlist of runs 15 and 16 is the base revision's; the
-1.0 GHz revision changes it only by the ECO rounds of `eco/`.
+The RTL is frozen at commit 26d9732 for release 1.1: the clock gates on the
+memories and the banks that hold most cycles (01e30da, with its reasons from
+`runs/power_measurement.rst`), the profile tracker's gated registers as packed
+arrays (5f53e3c) and their explicit muxes for Icarus (26d9732). Release 1.0
+was frozen at 12b09a9. The netlist of runs 15 to 17 is release 1.0's base
+revision; the 1.0 GHz revision changes it only by the ECO rounds of `eco/`.
 
 What is closed and what is open
 -------------------------------
@@ -135,6 +146,18 @@ Closed:
 - slew at the top: the 100 um wire limit before global routing
   (worst slew 0.242 ns at SS in run 16, against 0.371 ns on three AHB nets
   in run 10);
+- the power measurement of release 1.0 (`runs/power_measurement.rst`):
+  memory accesses, gateable banks, the trees' buffers, and power by unit
+  and cell class;
+- clock gates on the memories and the banks that hold most cycles, and a
+  shorter tree, reviewed by a fresh reviewer (DR-35 to DR-39): the
+  partition's energy fell from 38.41 to 22.56 pJ a cycle and its logic's
+  from 14.62 to 9.50 (run 18, SIGNOFF PASS in both revisions);
+- self-contained hand-off SDCs, written from the routed database and read
+  in plain OpenSTA by `make handoff` (`runs/handoff_sdc.rst`);
+- ECO rounds route only their changed nets, holding the rest: 2.4 minutes
+  for the partition's round in run 18, against 18 to 48 minutes
+  (`runs/eco_rounds.rst`);
 - the `rst_core_n` bound at the top: its pin on the west edge with both
   synchronizers at it, the register tree's delay buffers trimmed to the
   partitions' insertion (`runs/fourth_routing.rst`), and a clock branch of
@@ -160,12 +183,45 @@ Open:
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- `sram_power_limit` in `signoff/pending`: the locked memory powers are
-  added to each memory's Liberty power, so the power and IR figures are on
-  the safe side;
-- the ECO round's detailed route passes over the whole block however few
-  nets change: 44.5 and 48 minutes for two nets in run 16, 18 and 20
-  minutes in run 17;
+- release 1.1 is not declared: run 18 built the clock gates and shorter
+  tree, and the partition passes signoff in both revisions with the energy
+  goals met, but the top of run 18 fails `slack` (hold, -1.8 ps on two
+  shift paths at FF), `clocks` (port skew 70.7 ps against 52.1 at two slope
+  fitter registers, clock slew 60.27 ps against 60 at the bus side's reset
+  synchronizer) and `levels` (the partition's run predates a top-only
+  source); its tree clusters need settings of their own, and its `drc`,
+  ECO round, flat timing, own checks, `make handoff` and the release run
+  are still to come (`runs/power_recovery.rst`);
+- `utilization_floorplan` in `tb/pending`: without the banks' enable muxes
+  the partition synthesizes to 51.24% of its fixed core, against the 52%
+  starting utilization; the outline must shrink by about 1.5%, which moves
+  the top's floorplan;
+- the top's mutants by the release bench alone are 25 of 30 (83.3%) in the
+  draw of the new RTL (27 before), under the release bar of 26; the four
+  survivors are two constant bits in carry-save trees, a high bit of the
+  slope fitter's sum, and `memory_enable` stuck at 1 at `ce_in`, which the
+  gate makes harmless; the locked bench can't take new cases, so at a
+  release this check will fail unless better tests can be found;
+- a clock gate held open is invisible at the ports at seven of the eleven
+  new gates (DR-36), so such mutants survive (one seen in the partition's
+  draw, `u_partial_gate`);
+- `sram_power_limit` in `tb/pending`: the locked memory powers are added
+  to each memory's Liberty power, so the power and IR figures are on the
+  safe side; with the memory clocks gated the Liberty part is 0.135 mW a
+  trajectory memory;
+- the hand-off notes (`doc/integration.rst`) still quote run 10's power
+  and chain lengths; they are to take release 1.1's figures from its
+  release run;
+- the power estimate (`flow/reports/power_estimate.sh`) was run on the
+  partition only; it builds the whole bench in Verilator, 20 to 25
+  minutes a level;
+- release 1.0's ECO configurations were not measured by unit: the rebuild
+  that measured release 1.0 lost its ECO round to the out-of-memory killer
+  (`runs/power_measurement.rst`);
+- a held ECO route can leave a corner spacing marker against a held wire
+  that the router does not count (once in six trials on the kit's gcd);
+  signoff's `routing` check would then fail the round, which has not
+  happened on this design;
 - the flat timing logs at FF list 1,816 output pins under "min
   capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
   `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
@@ -181,9 +237,12 @@ a clean clone of dc4f275 in an empty build folder, 10:31 to 13:18 UTC on
 levels (the table above), with flat timing, the ECO revision within the
 disturbance limit and equivalent to the frozen netlist, and `make handoff`
 built both revisions' views from run 17's databases (manifests passing,
-naming dc4f275). `signoff/pending` holds one row, `sram_power_limit`, which
-is no failing check. The commits after dc4f275 change records and documents
+naming dc4f275). `signoff/pending` then held one row, `sram_power_limit`,
+which is no failing check. The commits after dc4f275 change records and documents
 alone.
+
+Release 1.1, the power recovery of both revisions, is not declared yet.
+Its RTL is frozen (26d9732); the open list above says what remains.
 
 Building and testing
 --------------------
@@ -212,6 +271,7 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
 | `make timing`, `make top-timing` | worst paths of each placed level at SS, against 1041.6 and 1000 ps |
 | `make images` | placed and routed layout pictures |
+| `make power-estimate` | workload power of each level at the tree stage and after global routing, from the stage's netlist (`flow/reports/power.mk`; `POWER_BLOCKS=egs_partition` for the partition alone) |
 | `make handoff` | the hand-off views of both revisions and levels, with a manifest each (`flow/handoff.mk`, variable `HANDOFF_OUT`) |
 | `make eco-partition`, `eco-partition-views`, `eco-top`, `eco-signoff`, `eco-checks` | the 1.0 GHz ECO rounds, views, sign-off and own checks (`eco/eco.mk`, variables `ECO_BASE` and `ECO_OUT`) |
 | `python3 model/generate_cases.py` | the bench's cases in `tests/cases`, from the reference model |
