@@ -142,17 +142,23 @@ Verilator build takes 20 to 25 minutes a level.
      - global route
      - signoff, routed
    * - release 1.0 rebuild
-     - (failed, SAIF line not read; fixed)
-     - 37.28 mW
+     - 36.92 mW
+     - 37.29 mW
      - 36.88 mW
    * - run 18
      - 21.71 mW
      - 21.99 mW
      - 21.66 mW
 
-The estimate at global routing reads 1.1% (release 1.0) and 1.5% (run 18)
-above signoff's routed figure, with 98.0% and 99.3% of the pins annotated.
-The top's estimate was not finished in this run.
+The estimate at the tree stage reads within 0.2% of signoff's routed
+figure, and at global routing 1.1% (release 1.0) and 1.5% (run 18) above
+it, mostly in switching power, since the global route's wire capacitance
+is above the extracted one; 98.3% and 99.6% of the pins were annotated. For
+the release 1.0 top the estimate read 170.65 mW at the tree stage and
+172.57 mW at global routing, against 170.36 mW from signoff. The top of
+run 18 was not estimated. The columns other than the release 1.0 top's
+global route reuse the workload activity of an earlier run of the same
+script, with the netlist and power steps run again.
 
 Timing and clocks
 -----------------

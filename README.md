@@ -212,9 +212,9 @@ Open:
 - the hand-off notes (`doc/integration.rst`) still quote run 10's power
   and chain lengths; they are to take release 1.1's figures from its
   release run;
-- the power estimate (`flow/reports/power_estimate.sh`) was run on the
-  partition only; it builds the whole bench in Verilator, 20 to 25
-  minutes a level;
+- the power estimate (`flow/reports/power_estimate.sh`) was not run on
+  run 18's top; it builds the whole bench in Verilator, 25 to 45 minutes a
+  stage;
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);

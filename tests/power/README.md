@@ -20,7 +20,7 @@ The make target runs both stages of each level, the partition first, from `flow/
 | `POWER_COMPILE_SECONDS` | 3600 | limit of the compile |
 | `POWER_RUN_SECONDS` | 3600 | limit of the workload run |
 
-The script prints a table of figures in mW and writes them to `summary.txt` in its scratch directory. It exits non-zero on a missing tool or file, a compile error, a crash, a time-out, a workload run without `BENCH PASS`, a bench period more than 1% from the constraints' period, a `[power]` window, workload, mode or corner in the sign-off configuration (which it does not follow), or fewer than 90% of the pins annotated. In the last case it prints no figure. One stage of the partition takes about 30 minutes with 2 threads: 20 to 25 minutes of compile, 4 to 5 minutes of workload with tracing (8 s without) and one minute in OpenROAD.
+The script prints a table of figures in mW and writes them to `summary.txt` in its scratch directory. It exits non-zero on a missing tool or file, a compile error, a crash, a time-out, a workload run without `BENCH PASS`, a bench period more than 1% from the constraints' period, a `[power]` window, workload, mode or corner in the sign-off configuration (which it does not follow), or fewer than 90% of the pins annotated. In the last case it prints no figure. With 2 threads on a shared machine, one stage of the partition took 25 to 31 minutes (20 to 26 minutes of compile, 4 to 5 minutes of workload with tracing, where it takes 8 s without, and one minute in OpenROAD), and one stage of the top about 45 minutes.
 
 ## Method
 
@@ -30,13 +30,13 @@ The script prints a table of figures in mW and writes them to `summary.txt` in i
 - OpenROAD reads the TT Liberty files of all three Vt flavours, the memory's Liberty (typical only), the stage's database, and the functional SDC with `clock_tree_built` set and propagated clocks. Parasitics use the layer values of `flow/lib/set_rc.tcl`, estimated from placement for `cts.odb` and from the global routes stored in `grt.odb`.
 - `read_saif` takes the activity of `egs_tb/dut/u_partition0` (the bench instance of `designs/egs_partition.json`) or `egs_tb/dut`. The reader annotates cell pins only, so the cell models are traced with their ports. Its parser takes no `/` in a name, even escaped, and the flattened top's instance names hold it, so it becomes `.` in the activity file and in the instance names held in memory.
 - OpenSTA starts its activity search at the register outputs of the Liberty functions and at pins without an arc into them. A memory's or partition's clock-to-output arc is neither, so its outputs, and the logic that they alone drive, would keep no activity (512 pins of the partition, 3,481 pins of the top, the adders of the partition sums among them). The script therefore reads copies of the memory Liberty and the partition view without those arcs.
-- Each memory is charged its allowance from the `[power]` table of the sign-off configuration beyond its Liberty power, 3.0 mW per 256x64 and 2.0 mW per 256x32. At the top, each partition is charged the partition's own estimate of the same stage, since its Liberty view carries no power.
+- Each memory is charged the specification's allowance beyond its Liberty power, 3.0 mW per 256x64 and 2.0 mW per 256x32, read from the `[power]` table of the sign-off configuration. At the top, each partition is charged the partition's own estimate of the same stage, since its Liberty view carries no power.
 
 The split follows OpenSTA's groups, which are also sign-off's figures: memories (`macro_power_mw`), clock network of buffers, inverters and clock gates (`clock_power_mw`), registers (`sequential_power_mw`) and other logic (`combinational_power_mw`). The internal, switching and leakage parts leave the allowances out, as sign-off's do.
 
 ## Results
 
-We ran the partition of a rebuild of release 1.0 and of the build with clock-gated memories and register banks, and the top of the rebuild, and compare them with sign-off's power check on each routed run. All figures rest on the typical-only fakeram model and are estimates.
+We ran the partition of a rebuild of release 1.0 and of the build with clock-gated memories and register banks, and the top of the rebuild, and compare them with sign-off's power check on each routed run. All figures rest on the typical-only fakeram model and are estimates. The top at grt ran the script as it stands from start to end. The other columns reuse the workload activity of earlier runs of the script, whose compile and workload steps were the same, and ran its netlist and power steps again.
 
 | figure (mW) | release 1.0 cts | release 1.0 grt | release 1.0 sign-off | gated cts | gated grt | gated sign-off |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -52,22 +52,22 @@ We ran the partition of a rebuild of release 1.0 and of the build with clock-gat
 
 The clock tree estimate is within 0.2% of the routed figure in both builds. The global routing estimate is 1.1% (release 1.0) and 1.5% (gated) high, because its wire capacitance is above the extracted one, which shows in switching power. Clock gating shows at both stages as in sign-off: 15.2 mW less at cts and 15.3 mW less at grt, against 15.2 mW less routed.
 
-The top of the rebuild at cts, with each partition charged its cts estimate:
+The top of the rebuild, with each partition charged the partition's estimate of the same stage:
 
-| figure (mW) | release 1.0 cts | release 1.0 sign-off |
-| --- | --- | --- |
-| power | 170.654 | 170.364 |
-| internal | 14.060 | 14.050 |
-| switching | 4.623 | 4.515 |
-| leakage | 0.293 | 0.299 |
-| memories | 9.424 | 9.423 |
-| partitions | 147.678 | 147.501 |
-| clock network | 4.044 | 3.989 |
-| registers | 4.944 | 4.918 |
-| other logic | 4.565 | 4.534 |
-| pins annotated | 97.13% | |
+| figure (mW) | release 1.0 cts | release 1.0 grt | release 1.0 sign-off |
+| --- | --- | --- | --- |
+| power | 170.654 | 172.574 | 170.364 |
+| internal | 14.060 | 14.104 | 14.050 |
+| switching | 4.623 | 5.014 | 4.515 |
+| leakage | 0.293 | 0.298 | 0.299 |
+| memories | 9.424 | 9.424 | 9.423 |
+| partitions | 147.678 | 149.159 | 147.501 |
+| clock network | 4.044 | 4.210 | 3.989 |
+| registers | 4.944 | 4.961 | 4.918 |
+| other logic | 4.565 | 4.821 | 4.534 |
+| pins annotated | 97.13% | 97.14% | |
 
-Sign-off gives the memories and partitions as one figure (`macro_power_mw`, 156.924 mW), split here by the partitions' charge. The top's own part is 22.976 mW against 22.863 mW routed.
+Sign-off gives the memories and partitions as one figure (`macro_power_mw`, 156.924 mW), split here by the partitions' charge. The top's own part is 22.976 mW at cts and 23.415 mW at grt, against 22.863 mW routed.
 
 ## Failing inputs
 
@@ -81,6 +81,7 @@ Each case ran the script on the partition of release 1.0 at cts. Where a case ne
 | bench period 1.0 ns | `FAIL, the bench ran clk_core at 1000.0 ps, the constraints give 1041.599976 ps` |
 | the bench printing `BENCH FAIL` | `FAIL, workload run did not pass: BENCH FAIL` |
 | `from_ns = 2000` added to `[power]` | `FAIL, signoff/egs_partition.toml: unhandled [power] from_ns = 2000` |
+| `cts.odb` given for the grt stage | `FAIL, .../cts.odb holds no global routes` |
 | a missing database, and stage `route` | `FAIL, missing database ...`, `FAIL, stage route is neither cts nor grt` |
 | the top without a partition estimate | `FAIL, no partition estimate ..., run egs_partition cts first` |
 
