@@ -377,6 +377,27 @@ foreach name [dict keys $reroute] {
 puts "[dict size $reroute] nets to route again, $rerouted of them still with wires"
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
+# A net can also lose its wires where the repair tried a change and took it back: the top's round on
+# the release 1.1 base touched no instance, yet left a net without wires. Every signal net with two
+# or more pins and no wires is routed, whatever the reason.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] != "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unwired [$net getName]
+  }
+}
+set unlisted {}
+foreach name $unwired {
+  if {![dict exists $reroute $name]} {
+    lappend unlisted $name
+  }
+}
+puts "[llength $unwired] nets without wires, [llength $unlisted] of them not among the changed nets\
+  [lrange $unlisted 0 9]"
+
 # HELD WIRES
 # The detailed router reads every wire and passes over the whole block, however few nets lack wires,
 # and it moves neighbouring wires too. Every other net is held for its run instead: its shapes become
@@ -477,7 +498,7 @@ if {$route_mode ni {held full}} {
   error "ECO_ROUTE is $route_mode, not held or full"
 }
 set routed_nets {}
-if {[dict size $reroute] > 0} {
+if {[llength $unwired] > 0} {
   set route_start [clock seconds]
   if {$route_mode == "held"} {
     set hold {}
