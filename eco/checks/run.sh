@@ -51,11 +51,22 @@ done
 # FLAT TIMING AT 1000 PS
 # The flow's flat timing script reads flow/constraints/egs_top.MODE.sdc, so it runs in the ECO's copy
 # of the constraints, with both levels' netlists and parasitics as signoff extracted them.
+# Each mode's constraints are first resolved at the ECO top, with the ECO partition's views, as in the
+# base revision's checks (flow/checks/run.sh).
 runs=$eco/signoff
+nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 for mode in func scan_shift; do
+  resolved=$out/egs_top.$mode.resolved.sdc
+  rm -f "$resolved"
+  check eco_resolved_sdc_$mode env DATABASE="$eco/egs_top/results/asap7/egs_top/eco/6_final.odb" \
+    SPEF="$runs/egs_top_eco/parasitics/SS.spef" SDC="$eco/constraints/flow/constraints/egs_top.$mode.sdc" \
+    OUTPUT="$resolved" \
+    MACRO_LIBS_SLOW="$nldm/fakeram7_256x32.lib $eco/egs_partition/views/egs_partition_slow.lib" \
+    MACRO_LIBS_FAST="$nldm/fakeram7_256x32.lib $eco/egs_partition/views/egs_partition_fast.lib" \
+    openroad -no_init -no_splash -threads 2 -exit flow/lib/write_handoff_sdc.tcl
   for corner in slow fast; do
     extraction=$( [ $corner = slow ] && echo SS || echo FF )
-    check eco_flat_timing_${mode}_$corner env -C "$eco/constraints" MODE=$mode CORNER=$corner \
+    check eco_flat_timing_${mode}_$corner env -C "$eco/constraints" MODE=$mode CORNER=$corner RESOLVED_SDC="$resolved" \
       TOP_NETLIST="$runs/egs_top_eco/layout/final.v" PARTITION_NETLIST="$runs/egs_partition_eco/layout/final.v" \
       TOP_SPEF="$runs/egs_top_eco/parasitics/$extraction.spef" \
       PARTITION_SPEF="$runs/egs_partition_eco/parasitics/$extraction.spef" \

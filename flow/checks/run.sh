@@ -57,10 +57,19 @@ check ir_sum python3 flow/reports/ir_sum.py --partition build/signoff/egs_partit
 
 # FLAT TIMING
 # Both levels' netlists and parasitics as signoff extracted them, the partition's once for each copy.
+# Each mode's constraints are first resolved at the top, with the partitions as their views, so that
+# every port budget names the reference register that the top's own sessions find
+# (flow/lib/flat_timing.tcl says why).
 for mode in func scan_shift; do
+  rm -f $out/egs_top.$mode.resolved.sdc
+  check resolved_sdc_$mode env DATABASE=$top/6_final.odb SPEF=build/signoff/egs_top/parasitics/SS.spef \
+    SDC=flow/constraints/egs_top.$mode.sdc OUTPUT=$out/egs_top.$mode.resolved.sdc \
+    MACRO_LIBS_SLOW="$nldm/fakeram7_256x32.lib build/egs_partition/views/egs_partition_slow.lib" \
+    MACRO_LIBS_FAST="$nldm/fakeram7_256x32.lib build/egs_partition/views/egs_partition_fast.lib" \
+    "${openroad_run[@]}" flow/lib/write_handoff_sdc.tcl
   for corner in slow fast; do
     extraction=$( [ $corner = slow ] && echo SS || echo FF )
-    check flat_timing_${mode}_$corner env MODE=$mode CORNER=$corner \
+    check flat_timing_${mode}_$corner env MODE=$mode CORNER=$corner RESOLVED_SDC=$out/egs_top.$mode.resolved.sdc \
       TOP_NETLIST=build/signoff/egs_top/layout/final.v PARTITION_NETLIST=build/signoff/egs_partition/layout/final.v \
       TOP_SPEF=build/signoff/egs_top/parasitics/$extraction.spef \
       PARTITION_SPEF=build/signoff/egs_partition/parasitics/$extraction.spef \
@@ -80,7 +89,7 @@ for block in egs_partition egs_top; do
 done
 for corner in slow fast; do
   extraction=$( [ $corner = slow ] && echo SS || echo FF )
-  check flat_timing_func_${corner}_1000ps env MODE=func CORNER=$corner PERIOD_PS=1000 \
+  check flat_timing_func_${corner}_1000ps env MODE=func CORNER=$corner PERIOD_PS=1000 RESOLVED_SDC=$out/egs_top.func.resolved.sdc \
     TOP_NETLIST=build/signoff/egs_top/layout/final.v PARTITION_NETLIST=build/signoff/egs_partition/layout/final.v \
     TOP_SPEF=build/signoff/egs_top/parasitics/$extraction.spef \
     PARTITION_SPEF=build/signoff/egs_partition/parasitics/$extraction.spef \

@@ -7,19 +7,30 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF MODE CORNER FLOW_HOME} {
+foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF RESOLVED_SDC MODE CORNER FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     fail "$name is not set"
   }
 }
-foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF} {
+foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF RESOLVED_SDC} {
   if {![file readable $::env($name)]} {
     fail "no file $::env($name)"
   }
 }
-set sdc flow/constraints/egs_top.$::env(MODE).sdc
-if {![file readable $sdc]} {
-  fail "no constraints $sdc"
+
+# The top's port budgets count from the mean clock arrival at its registers, as the top's own
+# sessions find it, where each partition is a timing view: signoff's, and the hand-off SDC's. In a
+# flat session at_mean_arrival would also average over the partitions' flops, four fifths of all,
+# and move every budget by their later insertion (in release 1.1's first build the flat mean at SS
+# came 65 ps after the top registers', and the rst_core_n bound read -17.2 ps here against +25.4 ps
+# at sign-off). So the flat run reads the mode's constraints as flow/lib/write_handoff_sdc.tcl writes
+# them from the top's routed database (RESOLVED_SDC): the same constraints, every reference pin named.
+set sdc $::env(RESOLVED_SDC)
+if {![regexp {Created by write_sdc} [read [open $sdc]]]} {
+  fail "$sdc was not written by write_sdc"
+}
+if {[regexp -line {^\s*source\s} [read [open $sdc]]]} {
+  fail "$sdc sources a file"
 }
 
 # A clk_core period other than the constraints' own (PERIOD_PS) reads a copy of them with only that
