@@ -25,9 +25,12 @@ set scaled build/checks/$block_name.func_1000ps.sdc
 set file [open $scaled w]
 puts $file $text
 close $file
+# The parasitics come before the constraints, as at sign-off: at_mean_arrival takes each port
+# budget's reference from the clock arrivals when the SDC is read, and without the SPEF it read the
+# top's rst_core_n bound 33 ps worse than sign-off in release 1.1's first build.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $scaled
-read_spef $::env(SPEF)
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 set setup [worst_slack -max]
