@@ -294,7 +294,9 @@ Scan is mux-D. After synthesis every flop is swapped for the
 ``scan_en`` (``flow/lib/scan_insert.tcl``), and after global placement the
 flops are stitched by location (``flow/lib/scan_stitch.tcl``). The reset
 synchronizers' flops stay out of the chains. Clock gates are
-``ICGx1_ASAP7_75t_R`` with their SE on ``scan_en``.
+``ICGx1_ASAP7_75t_R``, and ``ICGx8DC_ASAP7_75t_R`` where a gate drives a
+memory's clock pin alone, all with their SE on ``scan_en``, so every gated
+flop and memory is clocked while scan shifts.
 
 .. list-table::
    :header-rows: 1

@@ -944,7 +944,16 @@ is one flop's output to the next one's SI a few micrometres away, and after
 the reorder mostly on one leaf net, so it moves less from the estimate to
 sign-off. Flat timing showed no penalty over the blocks alone in run 10
 (+12.3 ps at FF, the top's own figure). Run 12's sign-off and flat timing
-are the test of both margins. Both passes may use the kit's hold buffers ``HB1xp67`` and
+are the test of both margins. At the top, the checks at the partitions'
+inputs are repaired with 25 ps more hold uncertainty (33 ps at the
+partitions' clock pins, in ``flow/egs_top/flow.sdc`` alone): a partition's
+Liberty view reads the partition's own clock path about a tenth shorter for
+hold than flat timing does, and with the longer tree of release 1.1 a path
+into ``u_partition2/chirp_enable[1]`` held by +17.0 ps on the view and missed
+by 3.9 ps flat at FF. Flat timing reads the top's constraints as the top's
+own session resolves them, every port budget's reference pin named, since a
+flat session's mean clock arrival would include the partitions' flops.
+Both passes may use the kit's hold buffers ``HB1xp67`` and
 ``HB2xp67``, which the platform's list bars with the other xp cells.
 ``HB4xp67`` stays barred: in run 11 two of them on a partition input
 overshot its hold need and broke its setup by 18.7 ps.

@@ -655,3 +655,37 @@ eco-signoff``, ``make eco-checks``); and the fallback after a failing
 check, whose check failed only on the gcd example. The fallback after a
 failing held round did run (the ``ODB-0370`` stop). The figures were taken
 beside other jobs on the same machine, so the times are rough.
+
+Release 1.1: a round with nothing to change
+-------------------------------------------
+
+Run 19 (``make -j2 -k signoff`` on the build of the release 1.1 RTL, the
+top as first rebuilt on 26d9732) stopped in the top's first ECO round, in
+both the held and the full route::
+
+  round 1 touched 0 of 44160 instances (0.00%): added 0 removed 0 resized 0 swapped 0 rewired 0 moved 0
+  0 nets to route again, 0 of them still with wires
+  Error: egs_top.tcl, 21 the design has unrouted nets
+
+The top met 1000 ps at both corners on the round's own timer, so the round
+changed nothing and skipped the detailed route, yet six nets of
+``u_ramp_detector`` had lost their wires: the repair had tried a buffer on
+``u_ramp_detector/_2382_/Y`` (``RSZ-0075 makeBufferedNet failed``) and taken
+it back, and the nets that it had rebuilt came back without wires. The base
+database itself was routed (``design_is_routed`` 1, no multi-pin net
+without wires).
+
+``eco/round.tcl`` now routes every signal net of two or more pins that has
+no wires after the edits, whether or not it is among the changed nets, and
+prints the ones that are not. The same round on the same database, run by
+hand into a scratch folder::
+
+  0 nets to route again, 0 of them still with wires
+  6 nets without wires, 6 of them not among the changed nets u_ramp_detector/_0689_ u_ramp_detector/_0690_ u_ramp_detector/_0791_ u_ramp_detector/_0794_ u_ramp_detector/_0795_ u_ramp_detector/_0797_
+  7 nets to route, 44631 held
+  detailed route, held: 0.9 min
+  eco round 1: closed
+
+In the rounds of earlier runs such nets were routed too, since a round with
+changes routes every net without wires; only a round without changes
+skipped them.
