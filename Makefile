@@ -84,7 +84,8 @@ build/egs_partition/cts.hash: FORCE | build/egs_partition/placed.odb
 
 build/egs_top/cts.hash: FORCE | build/egs_top/placed.odb
 	$(call hash,build/egs_top/place.hash $(BACKEND) flow/egs_top/backend.mk flow/egs_top/long_wires.tcl \
-	  flow/egs_top/cts_finish.tcl flow/egs_top/clock_balance.tcl flow/egs_top/isolated_sinks.tcl)
+	  flow/egs_top/cts_finish.tcl flow/egs_top/clock_balance.tcl flow/egs_top/isolated_sinks.tcl \
+	  flow/egs_top/wide_leaves.tcl)
 
 # Nothing is an intermediate: a stage's result and hash file stay, and their dates tell the stages apart.
 .NOTINTERMEDIATE:
