@@ -42,38 +42,38 @@ egs_top,bench_rx_to_tx_cycles,12
 egs_top,bench_samples_per_cycle,1
 egs_top,bench_traffic_end_ns,27153
 egs_top,bench_traffic_start_ns,14088
-egs_top,cell_area_um2,5683.34
+egs_top,cell_area_um2,5683.24
 egs_top,core_area_um2,93491.4
 egs_top,die_area_um2,94830.5
-egs_top,energy_per_cycle_pj,106.184
+egs_top,energy_per_cycle_pj,106.191
 egs_top,excepted_endpoints,272
 egs_top,exceptions,13
-egs_top,hold_slack_ns,0.003698
-egs_top,logic_energy_per_cycle_pj,11.3952
+egs_top,hold_slack_ns,0.004146
+egs_top,logic_energy_per_cycle_pj,11.4016
 egs_top,max_delays_ns,1
 egs_top,period_ns,1.0416
-egs_top,power_mw,101.943
-egs_top,setup_slack_ns,0.016998
+egs_top,power_mw,101.95
+egs_top,setup_slack_ns,0.018367
 egs_top,synth_cells,43419
 egs_top,timed_endpoints,16664
-egs_top,wire_length_um,208144
+egs_top,wire_length_um,208061
 egs_top_eco,bench_ramp_to_increment_cycles,31
 egs_top_eco,bench_rx_to_tx_cycles,12
 egs_top_eco,bench_samples_per_cycle,1
 egs_top_eco,bench_traffic_end_ns,26625
 egs_top_eco,bench_traffic_start_ns,14086
-egs_top_eco,cell_area_um2,5683.49
+egs_top_eco,cell_area_um2,5683.31
 egs_top_eco,core_area_um2,93491.4
 egs_top_eco,die_area_um2,94830.5
-egs_top_eco,energy_per_cycle_pj,103.136
+egs_top_eco,energy_per_cycle_pj,103.142
 egs_top_eco,excepted_endpoints,272
 egs_top_eco,exceptions,13
-egs_top_eco,hold_slack_ns,0.005013
-egs_top_eco,logic_energy_per_cycle_pj,11.2736
+egs_top_eco,hold_slack_ns,0.005476
+egs_top_eco,logic_energy_per_cycle_pj,11.2798
 egs_top_eco,max_delays_ns,1
 egs_top_eco,period_ns,1
-egs_top_eco,power_mw,103.136
-egs_top_eco,setup_slack_ns,0.014838
+egs_top_eco,power_mw,103.142
+egs_top_eco,setup_slack_ns,0.015223
 egs_top_eco,synth_cells,43419
 egs_top_eco,timed_endpoints,16664
-egs_top_eco,wire_length_um,208147
+egs_top_eco,wire_length_um,208061
