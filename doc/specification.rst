@@ -914,6 +914,17 @@ other registers: on the split's centre buffer its clock pins saw 87.5 ps of
 slew at TT in run 15, and on its branch of four buffers the top's worst
 clock slew is 42.0 ps elsewhere (run 16).
 
+At the top, a leaf net whose registers lie more than 25 um from its buffer
+on both sides of one axis, and span more than 60 um along it, is split at
+its buffer after those branches and before the long-leaf split: a second
+buffer of the same kind, beside the first and on the same input net, takes
+the registers of the side whose farthest register is farther
+(``flow/egs_top/wide_leaves.tcl``). Both groups stay at the same depth of
+the tree. The tree builder's clusters can exceed their 60 um diameter: in
+run 20 a leaf of 30 registers spread 33 um west and 42 um east of its
+buffer, which the long-leaf split does not take, and its west end saw
+60.66 ps of clock slew at TT.
+
 At the top the repairs after the tree and after global routing keep slew
 and capacitance to 80% of their limits (``SLEW_MARGIN`` and ``CAP_MARGIN``
 of 20), since nets along the spine came out of routing slower than the
@@ -929,7 +940,10 @@ partition's worst hold slack fell from 16.7 ps at the tree's estimate to
 margin covers the routed parasitics. The scan flops' SI checks are disabled
 for that pass, since the kit's SDFH checks SI whatever SE holds. Then hold is
 repaired with ``scan_en`` free to 8 ps, which only the shift paths still
-miss, and so is every path at the repair after global routing. The paths
+miss, and so is every path at the repair after global routing; in the
+partition that margin is 14 ps (``flow/egs_partition/backend.mk``), since in
+runs 21 and 22 a shift path inside it held by +1.6 ps alone at FF and
+missed by 1.6 ps in flat timing. The paths
 from the partition's ``scan_in`` ports to the first flop of each chain are
 seen only in that second pass, so the partition's flow SDC lowers those
 ports' minimum input delay from 0 to -12 ps, and they are repaired to the

@@ -689,3 +689,49 @@ hand into a scratch folder::
 In the rounds of earlier runs such nets were routed too, since a round with
 changes routes every net without wires; only a round without changes
 skipped them.
+
+Release 1.1: the rounds of runs 20 to 22
+----------------------------------------
+
+With ``eco/round.tcl`` as fixed above (776547a), every round of runs 20,
+21 and 22 closed on its first pass with the held route. Each round's
+summary (``build/eco/BLOCK/rounds/1/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before (1000 ps)
+     - after
+     - touched
+     - routed
+     - time
+   * - partition, run 20 (kept in run 21)
+     - setup +34.6 ps (SS), hold +1.6 ps (FF), +9.1 ps (SS)
+     - hold +5.2 ps (FF)
+     - 1 of 52,466 (one hold buffer), no move
+     - 3 nets, 52,818 held; detailed route 0.5 min
+     - 2.4 min
+   * - top, run 20 (before the wide-leaf split)
+     - setup +14.8 ps, hold +3.7 ps (FF), +20.8 ps (SS)
+     - hold +5.0 ps (FF)
+     - 2 of 44,084 (two hold buffers), no move
+     - 5 nets, 44,559 held; 1.1 min
+     - 3.9 min
+   * - top, run 21
+     - setup +15.2 ps, hold +4.1 ps (FF), +22.3 ps (SS)
+     - hold +5.5 ps (FF)
+     - 1 of 44,080 (one hold buffer), no move
+     - 3 nets, 44,556 held; 0.5 min
+     - 2.5 min
+   * - partition and top, run 22
+     - as runs 20 (partition) and 21 (top)
+     - the same
+     - the same
+     - the same
+     -
+
+SLVT stayed at 0.04% of the partition's cells and 1.65% of the top's
+(``eco/checks``, limit 28%), and ``equiv`` and ``frozen`` passed at both
+levels. The held route took 0.5 to 1.1 minutes a round, against 18 to 48
+for the whole-block route of release 1.0's rounds.

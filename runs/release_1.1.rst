@@ -3,10 +3,14 @@ Release 1.1
 
 Release 1.1 is the power recovery of both revisions (the clock gates and
 the shorter clock tree of ``runs/power_recovery.rst``) with the hand-off
-fixes H1 to H3. This record carries the three runs after run 18: run 19,
-which built the top on the frozen RTL and found three faults of the flow;
-run 20, the development run on the fixed flow that recorded the figures
-in ``runs/signoff.csv``; and run 21, the release run.
+fixes H1 to H3. This record carries the runs after run 18: run 19, which
+built the top on the frozen RTL and found three faults of the flow; run 20,
+the fixed flow from an empty build folder, whose top failed clock slew;
+run 21, the development run with the top's wide leaves split, which
+recorded the figures in ``runs/signoff.csv``; and run 22, the release run
+on the same inputs. Release 1.1 is not declared: run 22 passes
+``signoff run --release`` on all four configurations, but flat timing of
+the base revision misses hold by 1.6 ps at FF.
 
 Run 19: the top on the frozen RTL
 ---------------------------------
@@ -24,8 +28,7 @@ those read off its reports during the run, and its databases are lost.
   101.95 mW, ``energy_per_cycle_pj`` 106.20, ``logic_energy_per_cycle_pj``
   11.407; setup +25.4 ps (the ``rst_core_n`` bound), hold +6.6 ps at FF;
   port skew 27.2 ps at SS and clock slew 51.5 ps (run 18 had failed both
-  and hold with the same tree settings on 5f53e3c); IR 0.565%; cell area
-  5,691 um2.
+  and hold with the same tree settings on 5f53e3c); cell area 5,691 um2.
 - The top's ECO round stopped on an unrouted design: it had nothing to
   change, yet its repair had left six nets without wires
   (``runs/eco_rounds.rst``, Release 1.1: a round with nothing to change).
@@ -74,3 +77,426 @@ floorplan check (the specification's 52%), 54.1% placed, no overflow, and
 +46.5 ps of setup after the global route's repair (4 endpoints repaired,
 against 34 in the present outline); it was stopped in detailed routing and
 is not part of release 1.1, since the top's floorplan moves with it.
+
+Run 20: the fixed flow from an empty build folder
+-------------------------------------------------
+
+``make -j2 -k signoff`` on a clean clone of bed70f3 (the flow with the
+three fixes of run 19) in an empty build folder, with the lock folder beside
+the clone, 04:34 to 07:10 UTC on 2026-12-23. Its figures are those of
+``runs/signoff.csv`` in 7c7a1b5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``egs_partition``, base
+     - SIGNOFF PASS, 28 checks; run 19's figures
+   * - ``egs_partition``, ECO
+     - SIGNOFF PASS, 29 checks; one hold buffer, 2 nets routed in 0.5 minutes with the rest held
+   * - ``egs_top``, base
+     - SIGNOFF FAIL: 28 passed, ``clocks`` failed; setup +17.0 ps (the ``rst_core_n`` bound; clk_core +56.4 ps), hold +3.7 ps at FF, 101.94 mW, 106.18 / 11.40 pJ a cycle, drc 0
+   * - ``egs_top``, ECO
+     - SIGNOFF FAIL: 29 passed, ``clocks`` failed; setup +14.8 ps, hold +5.0 ps, 103.14 mW, 103.14 / 11.27 pJ a cycle; two hold buffers, 5 nets routed in 1.1 minutes with the rest held
+
+``clocks`` failed at both revisions of the top on one leaf net::
+
+  fail slew/func/TT: 60.659 ps (at most 60), u_segment_sequencer/delayed_slope[21]$_DFFE_PP_/CLK; 3 of 3903 pins over
+
+The leaf ``clknet_leaf_56_clk_core_regs`` held 30 registers in two groups,
+from 144.8 to 164.1 um and from 195.8 to 220.5 um in x, with its
+``BUFx12`` at 178.0 um between them: 76 um in all, against the tree
+builder's cluster diameter of 60 um. No register was more than 50 um from
+the buffer (the farthest, east, 49.5 um), so the shared long-leaf split
+did not take it, and the west group's far end saw the slowest edge. Run 19,
+whose top had the same tree settings, read 51.5 ps; its databases are
+lost, so where its tree differed was not seen. The top now splits such a leaf at its buffer
+(``flow/egs_top/wide_leaves.tcl``, 44976ab): a leaf whose registers lie
+more than 25 um from its buffer on both sides of one axis and span more
+than 60 um along it gets a second buffer of the same kind beside the first,
+on the same input net, which takes the registers of the farther side. On
+run 20's tree database the rule takes this leaf alone (12 of its 30
+registers). Both groups stay at the same depth of the tree.
+
+Since signoff-top failed, ``make -k`` ran neither revision's own checks.
+
+Run 21: the top with its wide leaves split
+------------------------------------------
+
+``make -j2 -k signoff`` on a clean clone of 44976ab, 06:53 to 09:04 UTC,
+in a build folder seeded with run 20's partition, ECO partition and top
+databases: the stages whose inputs' content had not changed were kept (the
+partition and its ECO round, the top to placement), and the top was built
+again from its tree stage. Every sign-off run of the make ran in full.
+Its figures are ``runs/signoff.csv`` in a582645.
+
+The tree stage split the one wide leaf, as on run 20's database::
+
+  [INFO FLW-0030] clknet_leaf_56_clk_core_regs: registers 33.6 and 42.1 um either side of clkbuf_leaf_56_clk_core_regs (x), 12 of 30 moved to clkbuf_wide_0.
+  [INFO FLW-0031] Wide clock leaves split: 1.
+
+and the top's worst clock slew at TT fell from 60.66 to 57.50 ps, still at
+``u_segment_sequencer/delayed_slope[21]``, the west group's far end, which
+keeps the leaf's first buffer. All four configurations passed signoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``egs_partition``, base
+     - SIGNOFF PASS, 28 checks
+   * - ``egs_partition``, ECO
+     - SIGNOFF PASS, 29 checks, ``frozen`` and ``equiv`` among them
+   * - ``egs_top``, base
+     - SIGNOFF PASS, 29 checks, ``levels`` and ``drc`` among them
+   * - ``egs_top``, ECO
+     - SIGNOFF PASS, 30 checks, ``frozen``, ``equiv`` and ``levels`` among them
+
+Run 22: the release run
+-----------------------
+
+``make -j2 -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of 44976ab
+in an empty build folder, with the lock folder beside the clone, 06:54 to
+09:59 UTC, beside run 21. Its top's sign-off runs had to compare their
+figures with run 21's, so the clone was fast-forwarded twice while it ran,
+to 7c7a1b5 and a582645, which change ``runs/signoff.csv`` alone (no stage
+reads it), and the run was stopped (SIGSTOP) for 2 minutes, 08:40 to
+08:42, once its top was routed, until run 21's rows were committed. An
+earlier release run on bed70f3 was stopped at 06:55, once run 20's top had
+failed ``clocks``.
+
+All four configurations gave **SIGNOFF PASS** under ``--release``, with
+``lock`` (93 locked files) and ``record`` (every figure equal to run 21's)
+passing: the partition 29 checks, its ECO revision 30, the top 30 and its
+ECO revision 31. Every timing, power, IR, area and cell figure equals run
+21's. The release bench alone gives the partition 26 of 30 mutants
+(86.7%, control 18 of 20) and the top 28 of 30 (93.3%, control 19 of 20),
+lines 100% and 99.76%, branches 100% and 99.25%. The top's survivors are
+the scan-mode reset bypass of the bus side's synchronizer (#25, caught by
+the extra bench ``scan_reset``) and bit 15 of ``-sine_first`` stuck at 1
+(#32); the partition's are two terms of ``chirp_due``'s fetch condition
+(#2, #22), a constant bit of the table port's ready reset (#4) and a clock
+gate's reset term held at 0 (#10).
+
+The own checks gave run 21's rows, and the make ended with exit code 2 on
+the one failing row, flat timing func FF of the base revision. So release
+1.1 is not declared, and ``make handoff`` was not run on it.
+
+Figures
+-------
+
+Runs 21 and 22 give the same figures. Power is signoff's at TT on the
+workload, with the memories' typical-only Liberty and the locked allowance,
+so every power and energy figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - level, revision
+     - release 1.0 (run 17)
+     - runs 21 and 22
+     - bar
+   * - ``energy_per_cycle_pj``
+     - egs_partition, base
+     - 38.41
+     - 22.56
+     - 30.7
+   * - ``logic_energy_per_cycle_pj``
+     - egs_partition, base
+     - 14.62
+     - 9.50
+     - 13.1
+   * - ``energy_per_cycle_pj``
+     - egs_partition, ECO
+     - 37.71
+     - 21.87
+     - 30.7
+   * - ``logic_energy_per_cycle_pj``
+     - egs_partition, ECO
+     - 14.44
+     - 9.33
+     - 13.1
+   * - ``energy_per_cycle_pj``
+     - egs_top, base
+     - 177.45
+     - 106.19
+     - 141.9
+   * - ``logic_energy_per_cycle_pj``
+     - egs_top, base
+     - 14.00
+     - 11.40
+     - 12.6
+   * - ``energy_per_cycle_pj``
+     - egs_top, ECO
+     - 174.37
+     - 103.14
+     - 141.9
+   * - ``logic_energy_per_cycle_pj``
+     - egs_top, ECO
+     - 13.88
+     - 11.28
+     - 12.6
+
+Power by part, base revision, in mW (signoff's figures; at the top the
+partitions count at their own run's power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - partition, 1.0
+     - partition, 1.1
+     - top, 1.0
+     - top, 1.1
+   * - memories and partitions (``macro_power_mw``)
+     - 22.84
+     - 12.54
+     - 156.92
+     - 91.00
+   * - clock network
+     - 4.19
+     - 1.36
+     - 3.99
+     - 2.21
+   * - sequential
+     - 4.72
+     - 2.72
+     - 4.92
+     - 4.27
+   * - combinational
+     - 5.12
+     - 5.04
+     - 4.53
+     - 4.46
+   * - leakage
+     - 0.55
+     - 0.54
+     - 0.30
+     - 0.29
+   * - total
+     - 36.88
+     - 21.66
+     - 170.36
+     - 101.95
+
+The power estimate before routing (``flow/reports/power_estimate.sh``,
+``runs/power_recovery.rst``) ran on run 20's databases, whose top differs
+from run 21's by the one split leaf: the partition read 21.70 mW at the
+tree stage and 21.99 mW at global routing, the top 102.24 and 103.78 mW,
+against signoff's 21.66 and 101.94 mW on run 20's routed databases (the
+estimate at the tree stage within 0.3%, at global routing 1.5% and 1.8%
+above, 99.6% and 98.0% of the pins annotated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, base / ECO
+     - top, base / ECO
+   * - setup slack, func SS
+     - +48.4 ps (1041.6 ps) / +34.5 ps (1000 ps)
+     - +18.4 ps / +15.2 ps (the ``rst_core_n`` bound; the clk_core group +56.8 ps at 1041.6 ps)
+   * - hold slack, FF
+     - +1.6 ps / +5.0 ps
+     - +4.1 ps / +5.5 ps
+   * - clock slew, TT
+     - 49.7 ps
+     - 57.5 ps
+   * - port skew, SS (clk_core)
+     -
+     - 26.9 ps (limit 52.1)
+   * - static IR drop, worst rail
+     - 0.313% / 0.326%
+     - 0.420% / 0.437%
+   * - cells placed and routed
+     - 52,462 / 52,463
+     - 44,074 / 44,075
+   * - cell area
+     - 7,080 um2
+     - 5,683 um2
+   * - drc
+     - 0 / 0
+     - 0 / 0
+
+Worst setup paths, base partition, func SS (``timing/func/SS/setup.rpt``;
+the partition's inputs, each with a third of the period)::
+
+    +48.4 ps  table_wdata[19]  -> table_wdata_q[19]
+    +49.3 ps  table_wdata[28]  -> table_wdata_q[28]
+    +52.2 ps  table_wdata[16]  -> table_wdata_q[16]
+    +52.8 ps  table_wdata[15]  -> table_wdata_q[15]
+    +53.5 ps  table_wdata[14]  -> table_wdata_q[14]
+
+Worst hold paths, base partition, func FF::
+
+    +1.6 ps  g_target[0].u_target_channel.memory_address[3]       -> ...read_data[63] (SI)
+    +5.0 ps  seg_slope[25]                                        -> seg_slope_q[25]
+    +5.4 ps  g_target[2]...u_sine_cosine.cosine_sum_2[15]          -> g_target[2]...read_data[19]
+    +6.1 ps  seg_slope[18]                                        -> seg_slope_q[18]
+    +6.2 ps  g_target[2]...u_sine_cosine.cosine_sum_2[18]          -> g_target[2]...read_data[5]
+
+Worst setup paths, base top, func SS: the ``rst_core_n`` bound (its own
+path group, a 1 ns maximum delay), then clk_core::
+
+    +18.4 ps  rst_core_n                 -> u_core_reset/_08_/B
+    +18.4 ps  rst_core_n                 -> u_access_handshake/u_core_reset_release/_08_/B
+    +28.4 ps  rst_core_n                 -> u_access_handshake/u_core_reset_release/stage[1]
+    +56.8 ps  u_echo_mixer/sample_i[9]   -> u_echo_mixer/i_sine[59]
+    +57.5 ps  u_echo_mixer/sample_i[9]   -> u_echo_mixer/i_sine[58]
+    +58.6 ps  u_echo_mixer/sample_q[1]   -> u_echo_mixer/q_cosine[58]
+
+Worst hold paths, base top, func FF::
+
+    +4.1 ps  u_sum_combiner/combined_i[22]                 -> u_slope_fitter/sum_second[27] (SI)
+    +5.5 ps  u_frequency_estimator/previous_i_negative[1]  -> u_frequency_estimator/previous_q_triple[5]
+    +5.8 ps  u_echo_mixer/delayed_q[39]                    -> u_echo_mixer/delayed_q[51]
+    +6.4 ps  u_segment_sequencer/rounded[4]                -> u_segment_sequencer/partition_first_slope[9]
+    +6.8 ps  u_frequency_estimator/product_qi[0][22]       -> u_frequency_estimator/product_qi[0][7]
+
+The base top's worst setup is now the ``rst_core_n`` bound, a maximum
+delay that does not scale with the period: +18.4 ps at 1041.6 ps and
++15.2 ps at 1000 ps. Its clk_core paths keep +56.8 ps at 1041.6 ps, the
+margin of about 45 ps toward 1000 ps that the base revision is built with.
+
+Global routing (``5_1_grt.log``, final congestion report), no overflow on
+any layer at either level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition usage
+     - top usage
+   * - M2
+     - 32.5%
+     - 23.9%
+   * - M3
+     - 32.1%
+     - 23.5%
+   * - M4
+     - 12.6%
+     - 9.2%
+   * - M5
+     - 5.0%
+     - 6.4%
+   * - M6
+     - 1.6%
+     - 5.2%
+   * - M7
+     -
+     - 0.05%
+
+The ECO rounds
+--------------
+
+One round a level, each closed on its first pass, with the round's
+changed nets routed and every other net held (``runs/eco_rounds.rst``,
+Release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - partition, before / after
+     - top, before / after
+   * - setup slack, SS (the round's own timer)
+     - +34.6 / +34.6 ps
+     - +15.2 / +15.2 ps
+   * - hold slack, FF / SS
+     - +1.6 / +9.1 ps, then +5.2 / +9.1 ps
+     - +4.1 / +22.3 ps, then +5.5 / +22.3 ps
+   * - instances touched
+     - 1 of 52,466 (one hold buffer), no move; 3 nets routed, 52,818 held
+     - 1 of 44,080 (one hold buffer), no move; 3 nets routed, 44,556 held
+   * - detailed route / round
+     - 0.5 / 2.4 minutes
+     - 0.5 / 2.5 minutes
+   * - SLVT (own check)
+     - 0.04% of cells
+     - 1.65% of cells
+
+The partition's round is run 20's, kept in run 21 since its inputs were
+unchanged; the top's is run 21's, on the rebuilt top. Run 20's top round,
+on the top before the split, added two hold buffers (2 of 44,084, 5 nets
+routed with 44,559 held, 1.1 minutes of detailed routing).
+
+Own checks
+----------
+
+``flow/checks/run.sh`` (base) and ``eco/checks/run.sh`` (ECO) in run 21
+(``build/checks/summary.txt``, ``build/eco/checks/summary.txt``); run 22
+gave the same rows (below). Every row passes but one:
+
+- SLVT 0.04% of the partition's cells and 1.65% of the top's (limits 22%
+  and 28%); instances touched 1 and 1 (0.00%, limit 3%), largest move 0 um;
+- utilization: partition 54.3% with its memories, 47.4% of the core less
+  memories and halos; top 87.9% with partitions and memories; channels
+  11.918 um;
+- clock trees at SS and FF at both levels;
+- flat timing at 1041.6 ps: func SS setup +22.5 ps, hold +5.4 ps; func FF
+  setup +201.7 ps, **hold -1.6 ps (FAIL)**; scan_shift hold +27.5 ps (SS) and
+  +5.5 ps (FF);
+- flat timing of the ECO revision at 1000 ps: func SS setup +15.2 ps, hold
+  +13.1 ps; func FF hold +4.2 ps; scan_shift hold +27.5 ps (SS), +5.5 ps
+  (FF);
+- slack at 1000 ps (reported only): partition +34.5 ps, top +15.2 ps, flat
+  +15.2 ps at SS and hold -1.6 ps at FF;
+- IR sum against 2.5%: VDD 0.313% + 0.390% = 0.704%, VSS 0.295% + 0.420% =
+  0.715% (base); VDD 0.326% + 0.406% = 0.732%, VSS 0.307% + 0.437% =
+  0.744% (ECO);
+- scan shift: partition chains of 1,118, 1,119, 1,118 and 1,119 flops; top
+  chains of 5,424, 5,428, 5,424 and 5,428 and an hclk chain of 89;
+- the four-state reset run on the netlists (914 clk_core and 232 hclk
+  cycles, 4 chirp starts, 592 valid tx samples); 28 gate-level runs;
+- the resolved constraints for flat timing, both modes, at both revisions.
+
+The failing row, from ``build/checks/flat_timing_func_fast.log``::
+
+  Startpoint: u_partition0/g_target[0].u_target_channel.memory_address[3]$_DFFE_PP_
+  Endpoint: u_partition0/g_target[0].u_target_channel.read_data[63]$_DFF_P_
+                 304.0  304.0   clock network delay (propagated)
+    3.3   24.4   36.7  340.8 v .../memory_address[3]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+          24.6    1.0  341.7 v .../read_data[63]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                 340.0  340.0   clock network delay (propagated)
+                   8.0  348.0   clock uncertainty
+                  -9.9  338.1   clock reconvergence pessimism
+                   5.2  343.3   library hold time
+                        -1.6   slack (VIOLATED)
+
+The same path misses by 1.1 ps in ``u_partition1`` and 0.6 ps in
+``u_partition2``; the partition alone holds it by +1.6 ps at FF, its worst
+hold path. It is a shift path (a flop's QN to the next flop's SI), whose
+capture flop is clocked 36 ps after its launch flop. Flat timing reads it
+3.2 ps worse than the partition alone; the difference was not traced
+further (the partition alone is clocked from its own port, in flat timing
+through the top's tree), and is within what ``signoff help closing``
+gives for hold inside a block in flat timing, 4 to 6 ps. An STA of the routed partition alone at
+FF (the functional constraints, extracted parasitics) counts the
+endpoints under a hold margin: 1 under 4 ps, 3 under 6 ps, 17 under 8 ps,
+161 under 14 ps, 151 of them on SI pins. The ECO revision's round found
+that one endpoint under its target and buffered it, so the 1.0 GHz
+revision passes flat timing.
+
+Next
+----
+
+The partition needs more hold margin inside it, so that flat timing holds
+where the partition alone holds by a few ps. ``flow/egs_partition/backend.mk``
+now repairs the partition's shift paths, and every path at the repair after
+global routing, to 14 ps in place of 8 (not committed
+in 44976ab). A trial of that change only, on a copy of run 21's build
+folder, rebuilt the partition from its tree stage: the repairs added 123
+hold buffers (258 and 39 against 155 and 19), the partition alone then held
+by +8.5 ps at FF with setup +46.3 ps at SS (``signoff run --only slack``),
+and flat timing func FF with that partition and run 21's top read hold
++4.1 ps (a top path) and passed. The top was not rebuilt on the trial's
+views, and no other check ran on it. The partition's views
+change with it, so the top is built again on them, then a recorded run and
+the release run.
+
+Pictures: ``partition_routed_run21.png`` and ``top_routed_run21.png``
+(metal layers, ``make images``'s script on run 21's GDS, which run 22
+repeats).

@@ -318,6 +318,54 @@ Every run used 4 threads.
      - not measured (own checks not run)
      - partition ECO round 0.04%; base not measured
      - ``power_recovery.rst`` (power at TT: partition 21.66 mW, top 101.98 mW)
+   * - 19
+     - both levels and revisions, the top rebuilt on the RTL freeze (26d9732), ``make -j2 -k signoff``
+     - partition SIGNOFF PASS, base and ECO; top SIGNOFF PASS; top ECO round stopped on unwired nets; flat timing failed (three rows); cut off by the machine's stop
+     - partition +48.4 / +34.5 ps; top +25.4 ps
+     - 0
+     - partition +1.6 ps, ECO +5.0 ps; top +6.6 ps (FF)
+     - 0
+     - drc 0 at both levels
+     - top 5,691 um2
+     - not recorded
+     - not recorded
+     - ``release_1.1.rst``
+   * - 20
+     - both levels and revisions on bed70f3 from an empty build folder, ``make -j2 -k signoff``
+     - partition SIGNOFF PASS, base and ECO; top and ECO top fail ``clocks`` (slew 60.66 ps at TT); own checks not run
+     - partition +48.4 / +34.5 ps; top +17.0 / +14.8 ps
+     - 0
+     - partition +1.6 / +5.0 ps; top +3.7 / +5.0 ps (FF)
+     - 0 (global routing, both levels)
+     - 0 router violations; drc 0 at both levels and revisions
+     - partition 52,462, 7,080 um2; top 5,683 um2
+     - not measured
+     - ECO rounds 0.04% and 1.57% (round's count)
+     - ``release_1.1.rst``
+   * - 21
+     - the top on 44976ab from its tree stage (wide leaves split), the rest kept from run 20, ``make -j2 -k signoff``
+     - SIGNOFF PASS on all four configurations; own checks pass but flat timing func FF of the base revision (hold -1.6 ps)
+     - partition +48.4 / +34.5 ps; top +18.4 / +15.2 ps
+     - 0
+     - partition +1.6 / +5.0 ps; top +4.1 / +5.5 ps (FF)
+     - 0 (global routing, both levels)
+     - 0 router violations; drc 0 at both levels and revisions
+     - partition 52,462, 7,080 um2; top 44,074, 5,683 um2
+     - partition 54.3%, top 87.9% with partitions and memories
+     - partition 0.04%, top 1.65%
+     - ``release_1.1.rst`` (power at TT: partition 21.66 mW, top 101.95 mW)
+   * - 22
+     - release run on 44976ab, ``make -j2 -k signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+     - SIGNOFF PASS with ``--release`` on all four configurations (``lock`` and ``record`` passing); every own check passes but flat timing func FF of the base revision (hold -1.6 ps); make exit code 2
+     - run 21's
+     - 0
+     - run 21's
+     - 0
+     - drc 0 at both levels and revisions
+     - run 21's
+     - run 21's
+     - run 21's
+     - ``release_1.1.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
@@ -335,6 +383,8 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_kept_hierarchy_placed.png`` (run 2) and
 ``partition_flat_placed.png`` (run 3), ``top_first_placed.png`` (run 4),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
-``partition_routed.png`` (run 15, also runs 16 and 17) and ``top_routed.png`` (runs 16 and 17), metal layers only,
+``partition_routed.png`` (run 15, also runs 16 and 17) and ``top_routed.png`` (runs 16 and 17),
+``partition_routed_run18.png`` and ``top_routed_run18.png`` (run 18),
+``partition_routed_run21.png`` and ``top_routed_run21.png`` (runs 21 and 22), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

@@ -2,3 +2,11 @@ include flow/egs_partition/config.mk
 include flow/lib/backend.mk
 
 export BLOCK_SDC = flow/egs_partition/flow.sdc
+
+# HOLD MARGIN OF THE PARTITION (ps)
+# Flat timing reads hold inside the partition a few ps worse than the partition alone. In runs 21
+# and 22 the partition's worst hold at FF, a shift path (memory_address[3] to read_data[63]'s SI),
+# held by +1.6 ps alone, repaired to 8 ps before routing, and missed by 1.6 ps flat. The shift
+# paths, and every path at the repair after global routing, are repaired to 14 ps here: routing
+# took up to 6.4 ps from that path and flat timing 3.2 ps more.
+export HOLD_SLACK_MARGIN = 14

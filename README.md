@@ -10,7 +10,7 @@ It is built in ASAP7 as a top (`egs_top`) with four copies of one hardened
 partition (`egs_partition`, four targets each), for 960 MHz at SS and, by a
 later timing ECO, 1.0 GHz.
 
-<img src="runs/top_routed.png" alt="Routed top with its four partitions" width="360">
+<img src="runs/top_routed_run21.png" alt="Routed top with its four partitions (run 21)" width="360">
 
 The specification is `doc/specification.rst`, the ports and registers are
 `doc/interface.rst`, the review findings with their tests are
@@ -19,84 +19,89 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-The energy goals per clk_core cycle, and run 18's figures beside release
-1.0's, are those of release 1.1's work (below). Run 18 (`runs/power_recovery.rst`)
-is a development build of the release 1.1 changes, not a release run: the
-partition on the inputs of commit 01e30da and the top on those of 5f53e3c.
-Every other figure is that of run 17 (`runs/release_1.0.rst`), the release run
-of release 1.0: `make -j2 -k signoff SIGNOFF_FLAGS=--release` on a clean
-clone of commit dc4f275 in an empty build folder, which built both levels
-and both revisions from the RTL and ran every sign-off run and own check.
-Run 17 reproduced run 16's databases and figures (`runs/fifth_routing.rst`,
-`runs/eco_rounds.rst`) exactly; only the mutant and coverage figures
-differ, since a release counts the twelve-run bench alone. Timing is
+Release 1.1's figures are those of run 22 (`runs/release_1.1.rst`):
+`make -j2 -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+44976ab in an empty build folder, with the lock folder beside the clone,
+which built both levels and both revisions from the RTL and ran every
+sign-off run and own check. Run 22 gave the figures of run 21, the
+recorded development run on the same inputs (`runs/signoff.csv`). Release
+1.1 is not declared: one own check fails (flat timing, below). Release 1.0's figures are those of its
+release run, run 17 (`runs/release_1.0.rst`, commit dc4f275). Timing is
 signoff's, with extracted parasitics, 5% OCV and 30 ps setup uncertainty,
-over both modes and the SS, TT and FF corners.
+over both modes and the SS, TT and FF corners. Power is signoff's at TT on
+the workload; it rests on the memories' typical-only Liberty and the
+locked allowance added to each memory, so every power, energy and IR
+figure is an estimate.
 
-| target | limit | base revision (960 MHz) | ECO revision (1.0 GHz) |
+| target | limit | base revision (960 MHz): 1.0 / 1.1 | ECO revision (1.0 GHz): 1.0 / 1.1 |
 | --- | --- | --- | --- |
-| clk_core | 1041.6 ps base, 1000 ps ECO | partition: setup +49.2 ps, hold +5.7 ps; top: setup +64.3 ps, hold +3.1 ps; flat across both levels: setup +55.5 ps, hold +3.0 ps (run 17) | partition: setup +34.9 ps, hold +6.7 ps; top: setup +22.7 ps, hold +6.3 ps; flat: setup +22.7 ps, hold +3.3 ps (run 17) |
-| output samples per cycle | at least 1.0 | 1.0 (bench `workload`, run 17) | 1.0 (run 17) |
-| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`, run 17) | 12 (run 17) |
+| clk_core, partition | 1041.6 ps base, 1000 ps ECO | setup +49.2 / +48.4 ps, hold +5.7 / +1.6 ps | setup +34.9 / +34.5 ps, hold +6.7 / +5.0 ps |
+| clk_core, top | same | setup +64.3 / +18.4 ps (1.1: the `rst_core_n` bound; the clk_core group +56.8 ps), hold +3.1 / +4.1 ps | setup +22.7 / +15.2 ps, hold +6.3 / +5.5 ps |
+| clk_core, flat across both levels | same | 1.0: setup +55.5 ps, hold +3.0 ps; 1.1: setup +22.5 ps, hold -1.6 ps (FF, fails: below) | 1.0: setup +22.7 ps, hold +3.3 ps; 1.1: setup +15.2 ps, hold +4.2 ps |
+| output samples per cycle | at least 1.0 | 1.0 (bench `workload`) | 1.0 |
+| rx pin to tx pin | at most 20 cycles | 12 (bench `workload`) | 12 |
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | same RTL |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst (`model/test_spurs.py`) | same RTL |
-| SLVT share | at most 22% base, 28% ECO, per level | partition 0.41%, top 2.50% (run 17) | partition 0.41%, top 2.50% (run 17) |
-| static IR drop, partition (estimate, as power) | 1.0% per rail | 0.373% worst rail, 2.609 mV (run 17, signoff `ir`) | 0.388%, 2.717 mV (run 17) |
-| static IR drop, top | 1.5% per rail | VDD 0.459%, VSS 0.491% (run 17) | VDD 0.469%, VSS 0.502% (run 17) |
-| two-level IR sum | 2.5% | VDD 0.821%, VSS 0.863% (run 17, `ir_sum`) | VDD 0.846%, VSS 0.890% (run 17, ECO `ir_sum`) |
+| SLVT share | at most 22% base, 28% ECO, per level | 1.0: partition 0.41%, top 2.50%; 1.1: partition 0.04%, top 1.65% | the same as the base |
+| static IR drop, partition | 1.0% per rail | 0.373% / 0.313% worst rail | 0.388% / 0.326% |
+| static IR drop, top | 1.5% per rail | VDD 0.459% / 0.390%, VSS 0.491% / 0.420% | VDD 0.469% / 0.406%, VSS 0.502% / 0.437% |
+| two-level IR sum | 2.5% | 1.0: VDD 0.821%, VSS 0.863%; 1.1: VDD 0.704%, VSS 0.715% | 1.0: VDD 0.846%, VSS 0.890%; 1.1: VDD 0.732%, VSS 0.744% |
 | partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
-| instances touched by the ECO | at most 3% per level, no move over 5 um | | partition 1 of 54,292, top 2 of 45,304 (hold buffers), no move (run 17) |
-| partition cells (estimate) | about 26,000 | 53,883 at synthesis, 54,288 placed and routed, 7,294 um2 | 54,289 |
-| top cells (estimate) | about 15,000 | 44,113 at synthesis, 45,298 placed and routed, 5,809 um2 (run 17) | 45,300 |
-| power at TT (estimate: typical-only memory Liberty) | | partition 36.88 mW; top 170.4 mW with the partitions (run 17); run 18: partition 21.66 mW, top 101.98 mW | partition 37.71 mW; top 174.4 mW (run 17); run 18: partition 21.87 mW |
-| partition `energy_per_cycle_pj` (estimate) | at most 30.7 | 38.41 (run 17); 22.56 (run 18) | 37.71 (run 17); 21.87 (run 18) |
-| partition `logic_energy_per_cycle_pj` (estimate) | at most 13.1 | 14.62 (run 17); 9.50 (run 18) | 14.44 (run 17); 9.33 (run 18) |
-| top `energy_per_cycle_pj` (estimate) | at most 141.9 | 177.45 (run 17); 106.23 (run 18) | 174.37 (run 17); not built in run 18 |
-| top `logic_energy_per_cycle_pj` (estimate) | at most 12.6 | 14.00 (run 17); 11.44 (run 18) | 13.88 (run 17); not built in run 18 |
-| mutants, coverage | bars of signoff's `mutants` and `coverage` | release bench: partition 26 of 30 mutants (86.7%), lines and branches 100%; top 27 of 30 (90.0%), lines 99.76%, branches 99.26% (run 17); with the extra benches, 27 and 28 of 30, top branches 99.55% (run 16) | same RTL and benches (run 17) |
+| instances touched by the ECO | at most 3% per level, no move over 5 um | | 1.0: partition 1 of 54,292, top 2 of 45,304; 1.1: partition 1 of 52,466, top 1 of 44,080 (hold buffers), no move |
+| partition cells (estimate) | about 26,000 | 1.0: 53,883 at synthesis, 54,288 placed and routed, 7,294 um2; 1.1: 52,145, 52,462, 7,080 um2 | 1.1: 52,463 |
+| top cells (estimate) | about 15,000 | 1.0: 44,113 at synthesis, 45,298 placed and routed, 5,809 um2; 1.1: 43,419, 44,074, 5,683 um2 | 1.1: 44,075 |
+| power at TT (estimate) | | partition 36.88 / 21.66 mW; top with its partitions 170.4 / 101.95 mW | partition 37.71 / 21.87 mW; top 174.4 / 103.14 mW |
+| partition `energy_per_cycle_pj` (estimate) | at most 30.7 | 38.41 / 22.56 | 37.71 / 21.87 |
+| partition `logic_energy_per_cycle_pj` (estimate) | at most 13.1 | 14.62 / 9.50 | 14.44 / 9.33 |
+| top `energy_per_cycle_pj` (estimate) | at most 141.9 | 177.45 / 106.19 | 174.37 / 103.14 |
+| top `logic_energy_per_cycle_pj` (estimate) | at most 12.6 | 14.00 / 11.40 | 13.88 / 11.28 |
+| clock slew at TT | at most 60 ps | partition 36.2 / 49.7 ps; top 42.0 / 57.5 ps | the same as the base |
+| mutants, coverage (release bench) | bars of signoff's `mutants` and `coverage` | 1.0: partition 26 of 30 (86.7%), top 27 of 30 (90.0%); 1.1: partition 26 of 30 (86.7%), lines and branches 100%; top 28 of 30 (93.3%), lines 99.76%, branches 99.25%; control 90% and 95% | same RTL and benches |
 
-Sign-off verdicts (`signoff run --release`, run 17; `record` compares each
+Sign-off verdicts of run 22 (`signoff run --release`; `lock` compares the
+project's locked files and limits with the lock folder, `record` each
 run's figures with the committed `runs/signoff.csv`):
 
-| level | run | verdict |
-| --- | --- | --- |
-| `egs_partition`, base | 17 (commit dc4f275) | SIGNOFF PASS, 29 checks passed, `lock` and `record` among them |
-| `egs_top`, base | 17 | SIGNOFF PASS, 30 checks passed, `lock`, `levels` and `record` among them; `clocks` worst slew 42.0 ps at TT (60 ps) |
-| `egs_partition`, ECO | 17 | SIGNOFF PASS, 30 checks passed, `frozen` (0 changes to logic, ports, pins, pin order, outline, clock tree) and `equiv` among them |
-| `egs_top`, ECO | 17 | SIGNOFF PASS, 31 checks passed, `frozen`, `equiv` and `levels` among them |
+| level | verdict |
+| --- | --- |
+| `egs_partition`, base | SIGNOFF PASS, 29 checks passed, `lock` and `record` among them |
+| `egs_top`, base | SIGNOFF PASS, 30 checks passed, `lock`, `levels`, `record` and `drc` among them |
+| `egs_partition`, ECO | SIGNOFF PASS, 30 checks passed, `frozen` and `equiv` among them |
+| `egs_top`, ECO | SIGNOFF PASS, 31 checks passed, `frozen`, `equiv` and `levels` among them |
 
-In the make, the four runs passed with `lock` not applicable (the clone
-had no lock folder beside it); the four were repeated with the same command
-lines on the same databases with the lock folder in place, and the table
-gives those runs, whose figures equal the make's.
+Release 1.1's open items stand in `tb/pending`, whose locked copy (`*`)
+admits any row: `sram_power_limit` (no failing check) and
+`utilization_floorplan` (below).
 
-Release 1.0's two revisions are signed off at both levels (run 17). Its
-open list was `signoff/pending`. signoff now allows one list, so the open
-items stand in `tb/pending`, whose locked copy (`*`) admits any row: it
-lists `sram_power_limit` (no failing check) and `utilization_floorplan`
-(below).
-
-The project's own checks on run 17 (`flow/checks/run.sh` and
+The project's own checks on run 22 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
-`build/eco/checks/summary.txt`), all passing:
+`build/eco/checks/summary.txt`):
 
 | check | base revision | ECO revision |
 | --- | --- | --- |
-| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.41%, top 2.50% of cells, against 22% | the same, against 28% |
-| instances touched and moves (`eco/checks/disturbance.sh`) | | partition 1, top 2 (0.00%, limit 3%); largest move 0 um |
-| utilization and channels | partition 55.5%; top 41.1% outside macros, channels 11.918 um | |
-| clock tree, SS and FF, both levels | pass; top registers 366.5 / 382.9 / 442.0 ps at SS (min / mean / max), partition pins 154 to 161 ps, hclk up to 331.0 ps | |
-| scan shift simulation (`tests/scan`) | partition chains of 1,116 flops; top chains of 5,416 and an hclk chain of 89 | |
+| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.04%, top 1.65% of cells, against 22%: pass | the same, against 28%: pass |
+| instances touched and moves (`eco/checks/disturbance.sh`) | | partition 1, top 1 (0.00%, limit 3%); largest move 0 um: pass |
+| utilization and channels | partition 54.3% with its memories (47.4% of the core less memories and halos); top 87.9% with its partitions and memories, channels 11.918 um: pass | |
+| clock tree, SS and FF, both levels | pass | |
+| scan shift simulation (`tests/scan`) | partition chains of 1,118 and 1,119 flops; top chains of 5,424 and 5,428 and an hclk chain of 89: pass | |
 | four-state reset run on the netlists (`tests/fourstate`) | pass | |
 | gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 28 runs | |
-| flat timing in OpenSTA, both modes, SS and FF | func SS setup +55.5 ps, hold +17.4 ps; func FF setup +221.1 ps, hold +3.0 ps; scan_shift hold +24.7 ps (SS), +6.3 ps (FF) | at 1000 ps: func SS setup +22.7 ps, hold +17.3 ps; func FF hold +3.3 ps; scan_shift hold +24.7 ps (SS), +6.3 ps (FF) |
-| slack at 1000 ps, per level and flat (reported only) | partition +38.9 ps, top +22.7 ps, flat +22.7 ps at SS | |
-| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.362% + 0.459% = 0.821%, VSS 0.373% + 0.491% = 0.863% | VDD 0.377% + 0.469% = 0.846%, VSS 0.388% + 0.502% = 0.890% |
+| flat timing in OpenSTA, both modes, SS and FF | func SS setup +22.5 ps, hold +5.4 ps: pass; func FF hold **-1.6 ps: FAIL**; scan_shift hold +27.5 ps (SS), +5.5 ps (FF): pass | at 1000 ps: func SS setup +15.2 ps, hold +13.1 ps; func FF hold +4.2 ps; scan_shift hold +27.5 ps (SS), +5.5 ps (FF): pass |
+| slack at 1000 ps, per level and flat (reported only) | partition +34.5 ps, top +15.2 ps, flat +15.2 ps at SS | |
+| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.313% + 0.390% = 0.704%, VSS 0.295% + 0.420% = 0.715%: pass | VDD 0.326% + 0.406% = 0.732%, VSS 0.307% + 0.437% = 0.744%: pass |
+
+The failing row is a shift path inside each partition, which the flat
+session reads 3.2 ps worse than the partition alone:
+`g_target[0].u_target_channel.memory_address[3]` to
+`read_data[63]`'s SI, -1.6 ps in `u_partition0` (-1.1 and -0.6 ps in
+`u_partition1` and `u_partition2`), where the partition's own sign-off
+reads +1.6 ps at FF, its worst hold. The ECO revision's round found that
+endpoint alone under its hold target and buffered it (the partition's worst
+hold +5.2 ps alone, flat +4.2 ps), so only the base revision fails.
 
 The drc check runs the kit's deck (258 rules at the top); it found no
-violation at either level or revision in runs 16 and 17.
-
+violation at either level or revision in runs 17, 21 and 22.
 
 RTL freeze
 ----------
@@ -158,6 +163,24 @@ Closed:
 - ECO rounds route only their changed nets, holding the rest: 2.4 minutes
   for the partition's round in run 18, against 18 to 48 minutes
   (`runs/eco_rounds.rst`);
+- release 1.1's power recovery, built from the RTL in runs 20 to 22: both
+  revisions pass `signoff` at both levels with the four energy goals met
+  (partition 22.56 and 21.87 pJ a cycle, logic 9.50 and 9.33; top 106.19
+  and 103.14, logic 11.40 and 11.28), and `signoff run --release` passes on
+  all four configurations in run 22 with `lock` and `record`;
+- the 1.0 GHz ECO round on the new base: one hold buffer in the partition
+  and one at the top (0.00% of instances, no move), SLVT 0.04% and 1.65%,
+  `equiv` and `frozen` passing (run 22);
+- the top's own clock settings: a leaf that spreads on both sides of its
+  buffer is split at it (`flow/egs_top/wide_leaves.tcl`), clock slew 57.5 ps
+  at TT against 60.66 ps in run 20;
+- flat timing reads the top's constraints as its routed session resolves
+  them (`flow/lib/write_handoff_sdc.tcl`), so that the port budgets'
+  references are the top's own registers;
+- the hand-off notes' figures (`doc/integration.rst`) taken from run 22;
+- the power estimate before routing on the new top: 102.24 mW at the tree
+  stage and 103.78 mW at global routing against signoff's 101.94 mW
+  (`runs/release_1.1.rst`);
 - the `rst_core_n` bound at the top: its pin on the west edge with both
   synchronizers at it, the register tree's delay buffers trimmed to the
   partitions' insertion (`runs/fourth_routing.rst`), and a clock branch of
@@ -183,25 +206,19 @@ Open:
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- release 1.1 is not declared: run 18 built the clock gates and shorter
-  tree, and the partition passes signoff in both revisions with the energy
-  goals met, but the top of run 18 fails `slack` (hold, -1.8 ps on two
-  shift paths at FF), `clocks` (port skew 70.7 ps against 52.1 at two slope
-  fitter registers, clock slew 60.27 ps against 60 at the bus side's reset
-  synchronizer) and `levels` (the partition's run predates a top-only
-  source); its tree clusters need settings of their own, and its `drc`,
-  ECO round, flat timing, own checks, `make handoff` and the release run
-  are still to come (`runs/power_recovery.rst`);
+- release 1.1 is not declared: flat timing of the base revision misses
+  hold by 1.6 ps at FF on a shift path inside each partition (above), whose
+  partition alone holds by +1.6 ps. The partition's hold margin after the
+  tree and global routing is now 14 ps (`flow/egs_partition/backend.mk`,
+  after run 22): in a trial of the partition alone it held by +8.5 ps at
+  FF, and flat timing with run 21's top passed at +4.1 ps. The top is to be
+  built again on the new views, then a recorded run and a release run;
 - `utilization_floorplan` in `tb/pending`: without the banks' enable muxes
   the partition synthesizes to 51.24% of its fixed core, against the 52%
   starting utilization; the outline must shrink by about 1.5%, which moves
-  the top's floorplan;
-- the top's mutants by the release bench alone are 25 of 30 (83.3%) in the
-  draw of the new RTL (27 before), under the release bar of 26; the four
-  survivors are two constant bits in carry-save trees, a high bit of the
-  slope fitter's sum, and `memory_enable` stuck at 1 at `ce_in`, which the
-  gate makes harmless; the locked bench can't take new cases, so at a
-  release this check will fail unless better tests can be found;
+  the top's floorplan. One trial outline, 137.573 x 135.456 um, read 52.07%
+  and routed globally without overflow, but was cut off before detailed
+  routing and is not in release 1.1 (`runs/release_1.1.rst`);
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36), so such mutants survive (one seen in the partition's
   draw, `u_partial_gate`);
@@ -209,12 +226,12 @@ Open:
   to each memory's Liberty power, so the power and IR figures are on the
   safe side; with the memory clocks gated the Liberty part is 0.135 mW a
   trajectory memory;
-- the hand-off notes (`doc/integration.rst`) still quote run 10's power
-  and chain lengths; they are to take release 1.1's figures from its
-  release run;
-- the power estimate (`flow/reports/power_estimate.sh`) was not run on
-  run 18's top; it builds the whole bench in Verilator, 25 to 45 minutes a
-  stage;
+- the partition's fast Liberty view reads the partition's clock path about
+  a tenth short for hold, so the top's flow adds 25 ps of hold uncertainty
+  at the partitions' clock pins (`flow/egs_top/flow.sdc`); the cause in the
+  view is not found;
+- the top's clock slew passes with 2.5 ps to spare (57.5 ps at TT against
+  60, on the west group of the leaf that is now split);
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
@@ -234,15 +251,17 @@ Release 1.0 is commit dc4f275. Its release run is run 17
 (`runs/release_1.0.rst`): `make -j2 -k signoff SIGNOFF_FLAGS=--release` on
 a clean clone of dc4f275 in an empty build folder, 10:31 to 13:18 UTC on
 2026-12-22, exit code 0. Both revisions pass `signoff run --release` at both
-levels (the table above), with flat timing, the ECO revision within the
-disturbance limit and equivalent to the frozen netlist, and `make handoff`
-built both revisions' views from run 17's databases (manifests passing,
-naming dc4f275). `signoff/pending` then held one row, `sram_power_limit`,
-which is no failing check. The commits after dc4f275 change records and documents
-alone.
+levels, with flat timing, the ECO revision within the disturbance limit and
+equivalent to the frozen netlist, and `make handoff` built both revisions'
+views from run 17's databases (manifests passing, naming dc4f275).
+`signoff/pending` then held one row, `sram_power_limit`, which is no
+failing check. Release 1.0 is built from dc4f275 itself; the commits after
+it carry release 1.1's work.
 
-Release 1.1, the power recovery of both revisions, is not declared yet.
-Its RTL is frozen (26d9732); the open list above says what remains.
+Release 1.1, the power recovery of both revisions, is not declared. Its
+RTL is frozen (26d9732). Its release run, run 22 on 44976ab, passed
+`signoff run --release` on all four configurations and every own check but
+the base revision's flat timing at FF (the open list above).
 
 Building and testing
 --------------------
@@ -288,7 +307,8 @@ ECO partition's sign-off run 26 minutes and the ECO top's 74, and about
 40 minutes of own checks (the gate-level runs most of it). From an empty
 build folder, `make -j2 -k signoff` should take about 5.7 hours; run 17, on
 a machine whose detailed router took 28 to 30 minutes a level, took 2 hours
-47 minutes.
+47 minutes, and run 20 (release 1.1's flow, with held ECO routes) 2 hours
+36 minutes to the end of the four sign-off runs, beside another build.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the
