@@ -4,20 +4,20 @@ egs_partition,bench_rx_to_tx_cycles,12
 egs_partition,bench_samples_per_cycle,1
 egs_partition,bench_traffic_end_ns,27153
 egs_partition,bench_traffic_start_ns,14088
-egs_partition,cell_area_um2,7079.73
+egs_partition,cell_area_um2,7089.01
 egs_partition,core_area_um2,18312.6
 egs_partition,die_area_um2,18925.6
-egs_partition,energy_per_cycle_pj,22.5592
+egs_partition,energy_per_cycle_pj,22.563
 egs_partition,excepted_endpoints,0
 egs_partition,exceptions,2
-egs_partition,hold_slack_ns,0.001605
-egs_partition,logic_energy_per_cycle_pj,9.49517
+egs_partition,hold_slack_ns,0.008512
+egs_partition,logic_energy_per_cycle_pj,9.49895
 egs_partition,period_ns,1.0416
-egs_partition,power_mw,21.6582
-egs_partition,setup_slack_ns,0.048395
+egs_partition,power_mw,21.6619
+egs_partition,setup_slack_ns,0.046339
 egs_partition,synth_cells,52145
 egs_partition,timed_endpoints,18736
-egs_partition,wire_length_um,228256
+egs_partition,wire_length_um,228267
 egs_partition_eco,bench_ramp_to_increment_cycles,31
 egs_partition_eco,bench_rx_to_tx_cycles,12
 egs_partition_eco,bench_samples_per_cycle,1
