@@ -23,57 +23,57 @@ egs_partition_eco,bench_rx_to_tx_cycles,12
 egs_partition_eco,bench_samples_per_cycle,1
 egs_partition_eco,bench_traffic_end_ns,26625
 egs_partition_eco,bench_traffic_start_ns,14086
-egs_partition_eco,cell_area_um2,7079.8
+egs_partition_eco,cell_area_um2,7089.01
 egs_partition_eco,core_area_um2,18312.6
 egs_partition_eco,die_area_um2,18925.6
-egs_partition_eco,energy_per_cycle_pj,21.8724
+egs_partition_eco,energy_per_cycle_pj,21.8761
 egs_partition_eco,excepted_endpoints,0
 egs_partition_eco,exceptions,2
-egs_partition_eco,hold_slack_ns,0.00502
-egs_partition_eco,logic_energy_per_cycle_pj,9.32876
+egs_partition_eco,hold_slack_ns,0.008512
+egs_partition_eco,logic_energy_per_cycle_pj,9.3325
 egs_partition_eco,period_ns,1
-egs_partition_eco,power_mw,21.8724
-egs_partition_eco,setup_slack_ns,0.034529
+egs_partition_eco,power_mw,21.8761
+egs_partition_eco,setup_slack_ns,0.032472
 egs_partition_eco,synth_cells,52145
 egs_partition_eco,timed_endpoints,18736
-egs_partition_eco,wire_length_um,228257
+egs_partition_eco,wire_length_um,228267
 egs_top,bench_ramp_to_increment_cycles,31
 egs_top,bench_rx_to_tx_cycles,12
 egs_top,bench_samples_per_cycle,1
 egs_top,bench_traffic_end_ns,27153
 egs_top,bench_traffic_start_ns,14088
-egs_top,cell_area_um2,5683.24
+egs_top,cell_area_um2,5685.95
 egs_top,core_area_um2,93491.4
 egs_top,die_area_um2,94830.5
-egs_top,energy_per_cycle_pj,106.191
+egs_top,energy_per_cycle_pj,106.205
 egs_top,excepted_endpoints,272
 egs_top,exceptions,13
-egs_top,hold_slack_ns,0.004146
-egs_top,logic_energy_per_cycle_pj,11.4016
+egs_top,hold_slack_ns,0.004748
+egs_top,logic_energy_per_cycle_pj,11.4009
 egs_top,max_delays_ns,1
 egs_top,period_ns,1.0416
-egs_top,power_mw,101.95
-egs_top,setup_slack_ns,0.018367
+egs_top,power_mw,101.963
+egs_top,setup_slack_ns,0.011628
 egs_top,synth_cells,43419
 egs_top,timed_endpoints,16664
-egs_top,wire_length_um,208061
+egs_top,wire_length_um,209428
 egs_top_eco,bench_ramp_to_increment_cycles,31
 egs_top_eco,bench_rx_to_tx_cycles,12
 egs_top_eco,bench_samples_per_cycle,1
 egs_top_eco,bench_traffic_end_ns,26625
 egs_top_eco,bench_traffic_start_ns,14086
-egs_top_eco,cell_area_um2,5683.31
+egs_top_eco,cell_area_um2,5686.03
 egs_top_eco,core_area_um2,93491.4
 egs_top_eco,die_area_um2,94830.5
-egs_top_eco,energy_per_cycle_pj,103.142
+egs_top_eco,energy_per_cycle_pj,103.157
 egs_top_eco,excepted_endpoints,272
 egs_top_eco,exceptions,13
-egs_top_eco,hold_slack_ns,0.005476
-egs_top_eco,logic_energy_per_cycle_pj,11.2798
+egs_top_eco,hold_slack_ns,0.006744
+egs_top_eco,logic_energy_per_cycle_pj,11.2791
 egs_top_eco,max_delays_ns,1
 egs_top_eco,period_ns,1
-egs_top_eco,power_mw,103.142
-egs_top_eco,setup_slack_ns,0.015223
+egs_top_eco,power_mw,103.157
+egs_top_eco,setup_slack_ns,0.011622
 egs_top_eco,synth_cells,43419
 egs_top_eco,timed_endpoints,16664
-egs_top_eco,wire_length_um,208061
+egs_top_eco,wire_length_um,209428
