@@ -304,7 +304,7 @@ flop and memory is clocked while scan shifts.
    * - chain
      - clock
      - path
-     - flops (routed netlists of run 22)
+     - flops (routed netlists of run 24)
    * - 0 to 3
      - clk_core
      - ``scan_in[k]``, chain k of ``u_partition0`` to ``u_partition3`` in
@@ -343,15 +343,15 @@ of the current.
 The block's static IR limit of 2.5% per rail is counted from the M9 pins,
 which its sign-off feeds at the nominal supply. We split it 1.0% to the
 partitions and 1.5% to the top. Any drop in the chip's grid down to the M9
-pins comes on top of that. The sign-off power of run 22, the release run on
-44976ab, is 101.95 mW at TT in the sustained workload for the base
-revision, each partition 21.66 mW, and 103.14 mW for the 1.0 GHz revision,
-each partition 21.87 mW, with the specification's 3 mW added for each
+pins comes on top of that. The sign-off power of run 24, the release run of
+release 1.1 on 859d4da, is 101.96 mW at TT in the sustained workload for
+the base revision, each partition 21.66 mW, and 103.16 mW for the 1.0 GHz
+revision, each partition 21.88 mW, with the specification's 3 mW added for each
 ``fakeram_256x64`` and 2 mW for each ``fakeram7_256x32`` on top of their
 typical-only Liberty power. These are estimates: the memories have no
 slow or fast view, and the allowance stands in for what their Liberty
-leaves out. Static IR drop in run 22 is 0.313% inside the partition and
-0.420% in the top (base revision), 0.715% summed on the worse rail.
+leaves out. Static IR drop in run 24 is 0.313% inside the partition and
+0.426% in the top (base revision), 0.739% summed on the worse rail (VDD).
 
 Layers
 ------

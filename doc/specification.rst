@@ -943,7 +943,8 @@ repaired with ``scan_en`` free to 8 ps, which only the shift paths still
 miss, and so is every path at the repair after global routing; in the
 partition that margin is 14 ps (``flow/egs_partition/backend.mk``), since in
 runs 21 and 22 a shift path inside it held by +1.6 ps alone at FF and
-missed by 1.6 ps in flat timing. The paths
+missed by 1.6 ps in flat timing; with 14 ps the partition alone holds by
++8.5 ps at FF in runs 23 and 24, and flat timing by +4.7 ps. The paths
 from the partition's ``scan_in`` ports to the first flop of each chain are
 seen only in that second pass, so the partition's flow SDC lowers those
 ports' minimum input delay from 0 to -12 ps, and they are repaired to the

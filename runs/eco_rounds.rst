@@ -735,3 +735,40 @@ SLVT stayed at 0.04% of the partition's cells and 1.65% of the top's
 (``eco/checks``, limit 28%), and ``equiv`` and ``frozen`` passed at both
 levels. The held route took 0.5 to 1.1 minutes a round, against 18 to 48
 for the whole-block route of release 1.0's rounds.
+
+Release 1.1: the rounds of runs 23 and 24
+-----------------------------------------
+
+Runs 23 and 24 built the partition with 14 ps of hold margin (15868c9) and
+the top on its new views, and ran the same scripts. Each round's summary
+(``build/eco/BLOCK/rounds/1/summary.txt``, run 23; run 24
+repeated both rounds exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before (1000 ps)
+     - after
+     - touched
+     - routed
+     - time
+   * - partition, run 23
+     - setup +32.7 ps (SS), hold +8.5 ps (FF), +21.6 ps (SS)
+     - unchanged
+     - 0 of 52,590: no endpoint under the round's targets
+     - no net
+     - 1.8 min
+   * - top, run 23
+     - setup +11.6 ps, hold +4.7 ps (FF), +26.0 ps (SS)
+     - hold +6.7 ps (FF), +26.1 ps (SS)
+     - 1 of 44,076 (one hold buffer, ``hold7411``), no move
+     - 3 nets, 44,552 held; detailed route 0.4 min
+     - 2.6 min
+
+The partition's round closed with nothing to change, the case of "a round
+with nothing to change" above: in its database signoff counts no cell
+added, removed, resized or moved and no net routed again, and the
+partition's ECO revision passed ``frozen`` and ``equiv`` on it. SLVT
+stayed at 0.04% of the partition's cells and 1.62% of the top's
+(``eco/checks``, limit 28%).

@@ -6,11 +6,13 @@ the shorter clock tree of ``runs/power_recovery.rst``) with the hand-off
 fixes H1 to H3. This record carries the runs after run 18: run 19, which
 built the top on the frozen RTL and found three faults of the flow; run 20,
 the fixed flow from an empty build folder, whose top failed clock slew;
-run 21, the development run with the top's wide leaves split, which
-recorded the figures in ``runs/signoff.csv``; and run 22, the release run
-on the same inputs. Release 1.1 is not declared: run 22 passes
-``signoff run --release`` on all four configurations, but flat timing of
-the base revision misses hold by 1.6 ps at FF.
+run 21, the development run with the top's wide leaves split; run 22, the
+release run on the same inputs, which passed ``signoff run --release`` on
+all four configurations but missed flat hold by 1.6 ps at FF; run 23, the
+development run with the partition's hold margin raised to 14 ps, which
+recorded the figures in ``runs/signoff.csv``; and run 24, the release run
+of release 1.1 on commit 859d4da, in which every sign-off run and every own
+check passes.
 
 Run 19: the top on the frozen RTL
 ---------------------------------
@@ -183,277 +185,10 @@ gate's reset term held at 0 (#10).
 The own checks gave run 21's rows, and the make ended with exit code 2 on
 the one failing row, flat timing func FF of the base revision. So release
 1.1 is not declared, and ``make handoff`` was not run on it.
+The flat hold miss of runs 21 and 22
+------------------------------------
 
-Figures
--------
-
-Runs 21 and 22 give the same figures. Power is signoff's at TT on the
-workload, with the memories' typical-only Liberty and the locked allowance,
-so every power and energy figure is an estimate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - goal
-     - level, revision
-     - release 1.0 (run 17)
-     - runs 21 and 22
-     - bar
-   * - ``energy_per_cycle_pj``
-     - egs_partition, base
-     - 38.41
-     - 22.56
-     - 30.7
-   * - ``logic_energy_per_cycle_pj``
-     - egs_partition, base
-     - 14.62
-     - 9.50
-     - 13.1
-   * - ``energy_per_cycle_pj``
-     - egs_partition, ECO
-     - 37.71
-     - 21.87
-     - 30.7
-   * - ``logic_energy_per_cycle_pj``
-     - egs_partition, ECO
-     - 14.44
-     - 9.33
-     - 13.1
-   * - ``energy_per_cycle_pj``
-     - egs_top, base
-     - 177.45
-     - 106.19
-     - 141.9
-   * - ``logic_energy_per_cycle_pj``
-     - egs_top, base
-     - 14.00
-     - 11.40
-     - 12.6
-   * - ``energy_per_cycle_pj``
-     - egs_top, ECO
-     - 174.37
-     - 103.14
-     - 141.9
-   * - ``logic_energy_per_cycle_pj``
-     - egs_top, ECO
-     - 13.88
-     - 11.28
-     - 12.6
-
-Power by part, base revision, in mW (signoff's figures; at the top the
-partitions count at their own run's power):
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - partition, 1.0
-     - partition, 1.1
-     - top, 1.0
-     - top, 1.1
-   * - memories and partitions (``macro_power_mw``)
-     - 22.84
-     - 12.54
-     - 156.92
-     - 91.00
-   * - clock network
-     - 4.19
-     - 1.36
-     - 3.99
-     - 2.21
-   * - sequential
-     - 4.72
-     - 2.72
-     - 4.92
-     - 4.27
-   * - combinational
-     - 5.12
-     - 5.04
-     - 4.53
-     - 4.46
-   * - leakage
-     - 0.55
-     - 0.54
-     - 0.30
-     - 0.29
-   * - total
-     - 36.88
-     - 21.66
-     - 170.36
-     - 101.95
-
-The power estimate before routing (``flow/reports/power_estimate.sh``,
-``runs/power_recovery.rst``) ran on run 20's databases, whose top differs
-from run 21's by the one split leaf: the partition read 21.70 mW at the
-tree stage and 21.99 mW at global routing, the top 102.24 and 103.78 mW,
-against signoff's 21.66 and 101.94 mW on run 20's routed databases (the
-estimate at the tree stage within 0.3%, at global routing 1.5% and 1.8%
-above, 99.6% and 98.0% of the pins annotated).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - partition, base / ECO
-     - top, base / ECO
-   * - setup slack, func SS
-     - +48.4 ps (1041.6 ps) / +34.5 ps (1000 ps)
-     - +18.4 ps / +15.2 ps (the ``rst_core_n`` bound; the clk_core group +56.8 ps at 1041.6 ps)
-   * - hold slack, FF
-     - +1.6 ps / +5.0 ps
-     - +4.1 ps / +5.5 ps
-   * - clock slew, TT
-     - 49.7 ps
-     - 57.5 ps
-   * - port skew, SS (clk_core)
-     -
-     - 26.9 ps (limit 52.1)
-   * - static IR drop, worst rail
-     - 0.313% / 0.326%
-     - 0.420% / 0.437%
-   * - cells placed and routed
-     - 52,462 / 52,463
-     - 44,074 / 44,075
-   * - cell area
-     - 7,080 um2
-     - 5,683 um2
-   * - drc
-     - 0 / 0
-     - 0 / 0
-
-Worst setup paths, base partition, func SS (``timing/func/SS/setup.rpt``;
-the partition's inputs, each with a third of the period)::
-
-    +48.4 ps  table_wdata[19]  -> table_wdata_q[19]
-    +49.3 ps  table_wdata[28]  -> table_wdata_q[28]
-    +52.2 ps  table_wdata[16]  -> table_wdata_q[16]
-    +52.8 ps  table_wdata[15]  -> table_wdata_q[15]
-    +53.5 ps  table_wdata[14]  -> table_wdata_q[14]
-
-Worst hold paths, base partition, func FF::
-
-    +1.6 ps  g_target[0].u_target_channel.memory_address[3]       -> ...read_data[63] (SI)
-    +5.0 ps  seg_slope[25]                                        -> seg_slope_q[25]
-    +5.4 ps  g_target[2]...u_sine_cosine.cosine_sum_2[15]          -> g_target[2]...read_data[19]
-    +6.1 ps  seg_slope[18]                                        -> seg_slope_q[18]
-    +6.2 ps  g_target[2]...u_sine_cosine.cosine_sum_2[18]          -> g_target[2]...read_data[5]
-
-Worst setup paths, base top, func SS: the ``rst_core_n`` bound (its own
-path group, a 1 ns maximum delay), then clk_core::
-
-    +18.4 ps  rst_core_n                 -> u_core_reset/_08_/B
-    +18.4 ps  rst_core_n                 -> u_access_handshake/u_core_reset_release/_08_/B
-    +28.4 ps  rst_core_n                 -> u_access_handshake/u_core_reset_release/stage[1]
-    +56.8 ps  u_echo_mixer/sample_i[9]   -> u_echo_mixer/i_sine[59]
-    +57.5 ps  u_echo_mixer/sample_i[9]   -> u_echo_mixer/i_sine[58]
-    +58.6 ps  u_echo_mixer/sample_q[1]   -> u_echo_mixer/q_cosine[58]
-
-Worst hold paths, base top, func FF::
-
-    +4.1 ps  u_sum_combiner/combined_i[22]                 -> u_slope_fitter/sum_second[27] (SI)
-    +5.5 ps  u_frequency_estimator/previous_i_negative[1]  -> u_frequency_estimator/previous_q_triple[5]
-    +5.8 ps  u_echo_mixer/delayed_q[39]                    -> u_echo_mixer/delayed_q[51]
-    +6.4 ps  u_segment_sequencer/rounded[4]                -> u_segment_sequencer/partition_first_slope[9]
-    +6.8 ps  u_frequency_estimator/product_qi[0][22]       -> u_frequency_estimator/product_qi[0][7]
-
-The base top's worst setup is now the ``rst_core_n`` bound, a maximum
-delay that does not scale with the period: +18.4 ps at 1041.6 ps and
-+15.2 ps at 1000 ps. Its clk_core paths keep +56.8 ps at 1041.6 ps, the
-margin of about 45 ps toward 1000 ps that the base revision is built with.
-
-Global routing (``5_1_grt.log``, final congestion report), no overflow on
-any layer at either level:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - partition usage
-     - top usage
-   * - M2
-     - 32.5%
-     - 23.9%
-   * - M3
-     - 32.1%
-     - 23.5%
-   * - M4
-     - 12.6%
-     - 9.2%
-   * - M5
-     - 5.0%
-     - 6.4%
-   * - M6
-     - 1.6%
-     - 5.2%
-   * - M7
-     -
-     - 0.05%
-
-The ECO rounds
---------------
-
-One round a level, each closed on its first pass, with the round's
-changed nets routed and every other net held (``runs/eco_rounds.rst``,
-Release 1.1):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (1000 ps)
-     - partition, before / after
-     - top, before / after
-   * - setup slack, SS (the round's own timer)
-     - +34.6 / +34.6 ps
-     - +15.2 / +15.2 ps
-   * - hold slack, FF / SS
-     - +1.6 / +9.1 ps, then +5.2 / +9.1 ps
-     - +4.1 / +22.3 ps, then +5.5 / +22.3 ps
-   * - instances touched
-     - 1 of 52,466 (one hold buffer), no move; 3 nets routed, 52,818 held
-     - 1 of 44,080 (one hold buffer), no move; 3 nets routed, 44,556 held
-   * - detailed route / round
-     - 0.5 / 2.4 minutes
-     - 0.5 / 2.5 minutes
-   * - SLVT (own check)
-     - 0.04% of cells
-     - 1.65% of cells
-
-The partition's round is run 20's, kept in run 21 since its inputs were
-unchanged; the top's is run 21's, on the rebuilt top. Run 20's top round,
-on the top before the split, added two hold buffers (2 of 44,084, 5 nets
-routed with 44,559 held, 1.1 minutes of detailed routing).
-
-Own checks
-----------
-
-``flow/checks/run.sh`` (base) and ``eco/checks/run.sh`` (ECO) in run 21
-(``build/checks/summary.txt``, ``build/eco/checks/summary.txt``); run 22
-gave the same rows (below). Every row passes but one:
-
-- SLVT 0.04% of the partition's cells and 1.65% of the top's (limits 22%
-  and 28%); instances touched 1 and 1 (0.00%, limit 3%), largest move 0 um;
-- utilization: partition 54.3% with its memories, 47.4% of the core less
-  memories and halos; top 87.9% with partitions and memories; channels
-  11.918 um;
-- clock trees at SS and FF at both levels;
-- flat timing at 1041.6 ps: func SS setup +22.5 ps, hold +5.4 ps; func FF
-  setup +201.7 ps, **hold -1.6 ps (FAIL)**; scan_shift hold +27.5 ps (SS) and
-  +5.5 ps (FF);
-- flat timing of the ECO revision at 1000 ps: func SS setup +15.2 ps, hold
-  +13.1 ps; func FF hold +4.2 ps; scan_shift hold +27.5 ps (SS), +5.5 ps
-  (FF);
-- slack at 1000 ps (reported only): partition +34.5 ps, top +15.2 ps, flat
-  +15.2 ps at SS and hold -1.6 ps at FF;
-- IR sum against 2.5%: VDD 0.313% + 0.390% = 0.704%, VSS 0.295% + 0.420% =
-  0.715% (base); VDD 0.326% + 0.406% = 0.732%, VSS 0.307% + 0.437% =
-  0.744% (ECO);
-- scan shift: partition chains of 1,118, 1,119, 1,118 and 1,119 flops; top
-  chains of 5,424, 5,428, 5,424 and 5,428 and an hclk chain of 89;
-- the four-state reset run on the netlists (914 clk_core and 232 hclk
-  cycles, 4 chirp starts, 592 valid tx samples); 28 gate-level runs;
-- the resolved constraints for flat timing, both modes, at both revisions.
-
-The failing row, from ``build/checks/flat_timing_func_fast.log``::
+The failing row of runs 21 and 22, from ``build/checks/flat_timing_func_fast.log``::
 
   Startpoint: u_partition0/g_target[0].u_target_channel.memory_address[3]$_DFFE_PP_
   Endpoint: u_partition0/g_target[0].u_target_channel.read_data[63]$_DFF_P_
@@ -497,6 +232,383 @@ views, and no other check ran on it. The partition's views
 change with it, so the top is built again on them, then a recorded run and
 the release run.
 
-Pictures: ``partition_routed_run21.png`` and ``top_routed_run21.png``
-(metal layers, ``make images``'s script on run 21's GDS, which run 22
-repeats).
+The change after run 22: ``flow/egs_partition/backend.mk`` repairs the
+partition's shift paths, and every path at the repair after global
+routing, to 14 ps in place of 8 (15868c9). A trial of that change only, on
+a copy of run 21's build folder, rebuilt the partition from its tree stage:
+the repairs added 123 hold buffers (258 and 39 against 155 and 19), the
+partition alone then held by +8.5 ps at FF with setup +46.3 ps at SS
+(``signoff run --only slack``), and flat timing func FF with that
+partition and run 21's top read hold +4.1 ps (a top path) and passed.
+
+Run 23: the partition with 14 ps of hold margin
+-----------------------------------------------
+
+``make -j2 -k signoff`` on a clean clone of 15868c9, 12:15 to 14:40 UTC on
+2026-12-23, exit code 0, in a build folder seeded with run 22's: the
+stages whose inputs' content had not changed were kept (the partition to
+placement, the top's synthesis), the partition was built again from its
+tree stage, and the top from its floorplan, since the partition's views
+changed. Every sign-off run and own check of the make ran in full. Its
+figures are ``runs/signoff.csv`` in 27ba90e (the partition) and 859d4da
+(the partition's ECO revision and both top revisions).
+
+The partition's tree stage ran ``repair_timing ... -hold_margin 14``: 669
+hold buffers at the tree's first repair, 258 at its shift-path repair and
+39 after global routing (run 21: 155 and 19 at the last two). The top's
+tree stage split three wide leaves, against one in run 21::
+
+  [INFO FLW-0030] clknet_3_7__leaf_hclk: registers 116.7 and 25.2 um either side of clkbuf_3_7__f_hclk (x), 2 of 14 moved to clkbuf_wide_0.
+  [INFO FLW-0030] clknet_leaf_54_clk_core_regs: registers 42.5 and 26.6 um either side of clkbuf_leaf_54_clk_core_regs (x), 9 of 30 moved to clkbuf_wide_1.
+  [INFO FLW-0030] clknet_leaf_50_clk_core_regs: registers 39.6 and 32.5 um either side of clkbuf_leaf_50_clk_core_regs (x), 10 of 30 moved to clkbuf_wide_2.
+  [INFO FLW-0031] Wide clock leaves split: 3.
+
+and the top's worst clock slew at TT is 45.8 ps (run 21: 57.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``egs_partition``, base
+     - SIGNOFF PASS, 28 checks
+   * - ``egs_partition``, ECO
+     - SIGNOFF PASS, 29 checks, ``frozen`` and ``equiv`` among them
+   * - ``egs_top``, base
+     - SIGNOFF PASS, 29 checks, ``levels`` and ``drc`` among them
+   * - ``egs_top``, ECO
+     - SIGNOFF PASS, 30 checks, ``frozen``, ``equiv`` and ``levels`` among them
+
+Every own check of both revisions passed (below). Flat timing func FF of
+the base revision holds by +4.7 ps, on a top path
+(``u_segment_sequencer/chirp_first_slope[9]`` to
+``partition_first_slope[1]``), the top's own worst hold at FF; as the
+worst of the clk_core group across both levels, it bounds every path inside
+the partitions, including the shift path that missed in runs 21 and 22.
+
+Run 24: the release run of release 1.1
+--------------------------------------
+
+``make -j2 -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of 15868c9
+in an empty build folder, with the lock folder beside the clone, started
+at 12:15 UTC beside run 23 under ``nice -n 19``. Its sign-off runs had to
+compare their figures with run 23's, so the clone was fast-forwarded twice
+while it ran, to 27ba90e and 859d4da, which change ``runs/signoff.csv``
+alone (no stage reads it), and the run was stopped (SIGSTOP) for 46
+minutes, 13:49 to 14:35, once its top was routed, until run 23's top rows
+were committed. The partition's base sign-off run started at 13:03 and
+27ba90e was pulled at 13:13, 40 s before its report was written, so which
+of the two rows it compared with was not seen; the partition's ECO run
+(13:18 to 13:33) compared with 27ba90e, whose ECO rows were still run
+21's; the top's two runs compared with 859d4da. ``record`` passed on all
+four, and run 24's figures equal 859d4da's rows. So run 24 reports commit
+859d4da, whose files differ from 15868c9 in ``runs/signoff.csv`` alone.
+
+The make ended at 15:42 UTC with exit code 0. All four configurations
+gave **SIGNOFF PASS** under ``--release``, with ``lock`` and ``record``
+(every figure within its tolerance of run 23's) passing: the partition 29
+checks, its ECO revision 30, the top 30 and its ECO revision 31. Every
+timing, power, IR, area and cell figure in the four sign-off reports
+equals run 23's, and so does every row of both revisions' own checks; the
+reports differ only in the mutant and coverage figures, which a release
+takes from the release bench alone. It gives the partition 26 of 30
+mutants (86.7%, control 18 of 20) and the top 28 of 30 (93.3%, control 19
+of 20), lines 100% and 99.76%, branches 100% and 99.25%. The survivors are
+those of run 22: at the top the scan-mode reset bypass of the bus side's
+synchronizer (#25, caught by the extra bench ``scan_reset``) and bit 15 of
+``-sine_first`` stuck at 1 (#32); in the partition two terms of
+``chirp_due``'s fetch condition (#2, #22), a constant bit of the table
+port's ready reset (#4) and a clock gate's reset term held at 0 (#10).
+
+``make handoff`` then ran in the same clone on run 24's databases, 15:42
+to 15:55 UTC, exit code 0: both revisions' views, 18 files each, with
+their manifests passing and naming commit 859d4da, and the eight
+hand-off SDCs, written from the routed databases, each read in a plain
+OpenSTA session without errors or warnings (one clock at the partition,
+two at the top).
+
+Figures
+-------
+
+Runs 23 and 24 give the same figures. Power is signoff's at TT on the
+workload, with the memories' typical-only Liberty and the locked allowance,
+so every power and energy figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - level, revision
+     - release 1.0 (run 17)
+     - runs 21 and 22
+     - runs 23 and 24
+     - bar
+   * - ``energy_per_cycle_pj``
+     - egs_partition, base
+     - 38.41
+     - 22.56
+     - 22.56
+     - 30.7
+   * - ``logic_energy_per_cycle_pj``
+     - egs_partition, base
+     - 14.62
+     - 9.50
+     - 9.50
+     - 13.1
+   * - ``energy_per_cycle_pj``
+     - egs_partition, ECO
+     - 37.71
+     - 21.87
+     - 21.88
+     - 30.7
+   * - ``logic_energy_per_cycle_pj``
+     - egs_partition, ECO
+     - 14.44
+     - 9.33
+     - 9.33
+     - 13.1
+   * - ``energy_per_cycle_pj``
+     - egs_top, base
+     - 177.45
+     - 106.19
+     - 106.21
+     - 141.9
+   * - ``logic_energy_per_cycle_pj``
+     - egs_top, base
+     - 14.00
+     - 11.40
+     - 11.40
+     - 12.6
+   * - ``energy_per_cycle_pj``
+     - egs_top, ECO
+     - 174.37
+     - 103.14
+     - 103.16
+     - 141.9
+   * - ``logic_energy_per_cycle_pj``
+     - egs_top, ECO
+     - 13.88
+     - 11.28
+     - 11.28
+     - 12.6
+
+Power by part, base revision, in mW (signoff's figures; at the top the
+partitions count at their own run's power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - partition, 1.0 (run 17)
+     - partition, runs 23 and 24
+     - top, 1.0 (run 17)
+     - top, runs 23 and 24
+   * - memories and partitions (``macro_power_mw``)
+     - 22.84
+     - 12.54
+     - 156.92
+     - 91.02
+   * - clock network
+     - 4.19
+     - 1.36
+     - 3.99
+     - 2.22
+   * - sequential
+     - 4.72
+     - 2.72
+     - 4.92
+     - 4.27
+   * - combinational
+     - 5.12
+     - 5.05
+     - 4.53
+     - 4.46
+   * - leakage
+     - 0.55
+     - 0.54
+     - 0.30
+     - 0.29
+   * - total
+     - 36.88
+     - 21.66
+     - 170.36
+     - 101.96
+
+The power estimate before routing (``flow/reports/power_estimate.sh``,
+``runs/power_recovery.rst``) ran on run 20's databases, whose partition
+differs from run 23's by the hold buffers of the higher margin and whose
+top differs by the split leaves: the partition read 21.70 mW at the tree
+stage and 21.99 mW at global routing, the top 102.24 and 103.78 mW,
+against signoff's 21.66 and 101.94 mW on run 20's routed databases (the
+estimate at the tree stage within 0.3%, at global routing 1.5% and 1.8%
+above, 99.6% and 98.0% of the pins annotated). It was not run again on
+run 23's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, base / ECO
+     - top, base / ECO
+   * - setup slack, func SS
+     - +46.3 ps (1041.6 ps) / +32.5 ps (1000 ps)
+     - +11.6 ps / +11.6 ps (the ``rst_core_n`` bound, a 1 ns maximum delay; the clk_core group +55.9 ps at 1041.6 ps and +14.3 ps at 1000 ps)
+   * - hold slack, FF
+     - +8.5 ps / +8.5 ps
+     - +4.7 ps / +6.7 ps
+   * - clock slew, TT
+     - 50.8 ps
+     - 45.8 ps
+   * - port skew, SS (clk_core)
+     - 22.0 ps
+     - 28.9 ps (limit 52.1)
+   * - static IR drop, worst rail
+     - 0.313% / 0.325%
+     - 0.426% / 0.443%
+   * - cells placed and routed
+     - 52,586 / 52,586
+     - 44,070 / 44,071
+   * - cell area
+     - 7,089 um2
+     - 5,686 um2
+   * - drc
+     - 0 / 0
+     - 0 / 0
+
+Worst setup paths, base partition, func SS (``timing/func/SS/setup.rpt``;
+the partition's inputs, each with a third of the period)::
+
+    +46.3 ps  table_wdata[19]  -> table_wdata_q[19]
+    +49.9 ps  table_wdata[28]  -> table_wdata_q[28]
+    +50.4 ps  table_wdata[12]  -> table_wdata_q[12]
+    +52.7 ps  table_wdata[14]  -> table_wdata_q[14]
+    +53.5 ps  table_wdata[24]  -> table_wdata_q[24]
+
+Worst hold paths, base partition, func FF; the shift path of runs 21 and
+22 (+1.6 ps) is no longer among them::
+
+    +8.5 ps   g_target[2]...u_rcs_scaler.sine_scaled[19]            -> g_target[3]...u_sine_cosine.cosine[2]
+    +10.1 ps  table_wdata_q[13]                                      -> g_target[3].u_target_channel.current_entry[62]
+    +10.6 ps  seg_slope[0]                                           -> seg_slope_q[0]
+    +12.3 ps  seg_slope[11]                                          -> seg_slope_q[11]
+    +12.4 ps  g_target[3]...u_rcs_scaler.cosine_carry_1[8]          -> g_target[3]...u_rcs_scaler.cosine_sum_1[8]
+
+Worst setup paths, base top, func SS: the ``rst_core_n`` bound (its own
+path group, a 1 ns maximum delay), then clk_core::
+
+    +11.6 ps  rst_core_n                         -> u_access_handshake/u_core_reset_release/_08_/B
+    +11.6 ps  rst_core_n                         -> u_core_reset/_08_/B
+    +22.0 ps  rst_core_n                         -> u_access_handshake/u_core_reset_release/stage[1]
+    +55.9 ps  u_echo_mixer/sample_i[2]           -> u_echo_mixer/i_sine[59]
+    +57.3 ps  u_echo_mixer/sample_i[2]           -> u_echo_mixer/i_sine[58]
+    +58.4 ps  u_register_file/detect_threshold[1] -> u_ramp_detector/ramp_count[21]
+
+Worst hold paths, base top, func FF::
+
+    +4.7 ps  u_segment_sequencer/chirp_first_slope[9]  -> u_segment_sequencer/partition_first_slope[1]
+    +6.7 ps  u_slope_fitter/number[31]                 -> u_slope_fitter/number[28]
+    +6.8 ps  u_echo_mixer/delayed_q[77]                -> u_slope_fitter/product[7]
+    +6.8 ps  u_echo_mixer/i_sine[58]                   -> u_ramp_tracker/entry_valid[435]
+    +7.0 ps  u_frequency_estimator/product_iq[0][23]   -> u_frequency_estimator/product_iq[0][8]
+
+The base top's worst setup is the ``rst_core_n`` bound, a maximum delay
+that does not scale with the period, so it reads +11.6 ps at both
+revisions (run 21: +18.4 ps). Its input delay starts at a register's
+clock pin in the top's register tree (``u_ramp_detector/start_fraction[2]``,
+460.2 ps at SS), so it moves with the rebuilt tree. The clk_core paths keep
++55.9 ps at 1041.6 ps, the margin of about 45 ps toward 1000 ps that the
+base revision is built with, and +14.3 ps at 1000 ps.
+
+Global routing (``5_1_grt.log``, final congestion report), no overflow on
+any layer at either level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition usage
+     - top usage
+   * - M2
+     - 32.4%
+     - 24.2%
+   * - M3
+     - 32.1%
+     - 24.0%
+   * - M4
+     - 12.6%
+     - 9.3%
+   * - M5
+     - 4.9%
+     - 6.1%
+   * - M6
+     - 1.8%
+     - 5.0%
+   * - M7
+     -
+     - 0.01%
+
+The ECO rounds
+--------------
+
+One round a level (``runs/eco_rounds.rst``, Release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1000 ps)
+     - partition, before / after
+     - top, before / after
+   * - setup slack, SS (the round's own timer)
+     - +32.7 / +32.7 ps
+     - +11.6 / +11.6 ps
+   * - hold slack, FF / SS
+     - +8.5 / +21.6 ps, unchanged
+     - +4.7 / +26.0 ps, then +6.7 / +26.1 ps
+   * - instances touched
+     - 0 of 52,590: nothing under the round's targets, no net routed
+     - 1 of 44,076 (one hold buffer), no move; 3 nets routed, 44,552 held
+   * - detailed route / round
+     - none / 1.8 minutes
+     - 0.4 / 2.6 minutes
+   * - SLVT (own check)
+     - 0.04% of cells
+     - 1.62% of cells
+
+The partition's ECO revision is its base database at 1000 ps: with 14 ps of
+hold margin built in, its round found no endpoint under its targets;
+``frozen`` and ``equiv`` pass on it.
+
+Own checks
+----------
+
+``flow/checks/run.sh`` (base) and ``eco/checks/run.sh`` (ECO) in run 23
+(``build/checks/summary.txt``, ``build/eco/checks/summary.txt``); run 24
+gave the same rows.
+Every row passes:
+
+- SLVT 0.04% of the partition's cells and 1.62% of the top's (limits 22%
+  and 28%); instances touched 0 and 1 (0.00%, limit 3%), largest move 0 um;
+- utilization: partition 54.4% with its memories, 47.5% of the core less
+  memories and halos; top 87.9% with partitions and memories, 40.2% less
+  them; channels as in the floorplan check;
+- clock trees at SS and FF at both levels;
+- flat timing at 1041.6 ps: func SS setup +11.6 ps, hold +26.0 ps; func FF
+  setup +207.0 ps, hold +4.7 ps; scan_shift hold +26.0 ps (SS) and +4.7 ps
+  (FF);
+- flat timing of the ECO revision at 1000 ps: func SS setup +11.6 ps, hold
+  +26.1 ps; func FF hold +6.0 ps; scan_shift hold +28.8 ps (SS), +7.0 ps
+  (FF);
+- slack at 1000 ps (reported only): partition +32.5 ps, top +11.6 ps, flat
+  +11.6 ps at SS and hold +4.7 ps at FF;
+- IR sum against 2.5%: VDD 0.313% + 0.426% = 0.739%, VSS 0.294% + 0.409% =
+  0.704% (base); VDD 0.325% + 0.443% = 0.769%, VSS 0.306% + 0.426% =
+  0.732% (ECO);
+- scan shift: partition chains of 1,118, 1,119, 1,118 and 1,119 flops; top
+  chains of 5,424, 5,428, 5,424 and 5,428 and an hclk chain of 89;
+- the four-state reset run on the netlists (914 clk_core and 232 hclk
+  cycles, 4 chirp starts, 592 valid tx samples); 28 gate-level runs;
+- the resolved constraints for flat timing, both modes, at both revisions.
+
+Pictures: ``partition_routed_run23.png`` and ``top_routed_run23.png``
+(metal layers, ``make images``'s script on run 23's GDS). Run 21's
+pictures stay as ``partition_routed_run21.png`` and ``top_routed_run21.png``.

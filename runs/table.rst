@@ -366,6 +366,30 @@ Every run used 4 threads.
      - run 21's
      - run 21's
      - ``release_1.1.rst``
+   * - 23
+     - the partition from its tree stage with 14 ps of hold margin and the top from its floorplan on the new views (15868c9), the rest kept from run 22, ``make -j2 -k signoff``
+     - SIGNOFF PASS on all four configurations; every own check passes; make exit code 0
+     - partition +46.3 / +32.5 ps; top +11.6 / +11.6 ps (the ``rst_core_n`` bound; clk_core +55.9 / +14.3 ps)
+     - 0
+     - partition +8.5 / +8.5 ps; top +4.7 / +6.7 ps (FF); flat +4.7 ps
+     - 0 (global routing, both levels)
+     - 0 router violations; drc 0 at both levels and revisions
+     - partition 52,586, 7,089 um2; top 44,070, 5,686 um2
+     - partition 54.4%, top 87.9% with partitions and memories
+     - partition 0.04%, top 1.62%
+     - ``release_1.1.rst`` (power at TT: partition 21.66 mW, top 101.96 mW)
+   * - 24
+     - release run of release 1.1 on 859d4da, ``make -j2 -k signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+     - SIGNOFF PASS with ``--release`` on all four configurations (``lock`` and ``record`` passing); every own check passes; make exit code 0; ``make handoff`` on its databases
+     - run 23's
+     - 0
+     - run 23's
+     - 0
+     - drc 0 at both levels and revisions
+     - run 23's
+     - run 23's
+     - run 23's
+     - ``release_1.1.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
@@ -385,6 +409,7 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_placed.png`` and ``top_placed.png`` (run 5),
 ``partition_routed.png`` (run 15, also runs 16 and 17) and ``top_routed.png`` (runs 16 and 17),
 ``partition_routed_run18.png`` and ``top_routed_run18.png`` (run 18),
-``partition_routed_run21.png`` and ``top_routed_run21.png`` (runs 21 and 22), metal layers only,
+``partition_routed_run21.png`` and ``top_routed_run21.png`` (runs 21 and 22),
+``partition_routed_run23.png`` and ``top_routed_run23.png`` (runs 23 and 24), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

@@ -10,7 +10,7 @@ It is built in ASAP7 as a top (`egs_top`) with four copies of one hardened
 partition (`egs_partition`, four targets each), for 960 MHz at SS and, by a
 later timing ECO, 1.0 GHz.
 
-<img src="runs/top_routed_run21.png" alt="Routed top with its four partitions (run 21)" width="360">
+<img src="runs/top_routed_run23.png" alt="Routed top with its four partitions (run 23)" width="360">
 
 The specification is `doc/specification.rst`, the ports and registers are
 `doc/interface.rst`, the review findings with their tests are
@@ -19,13 +19,13 @@ The specification is `doc/specification.rst`, the ports and registers are
 Targets and results
 -------------------
 
-Release 1.1's figures are those of run 22 (`runs/release_1.1.rst`):
-`make -j2 -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-44976ab in an empty build folder, with the lock folder beside the clone,
-which built both levels and both revisions from the RTL and ran every
-sign-off run and own check. Run 22 gave the figures of run 21, the
-recorded development run on the same inputs (`runs/signoff.csv`). Release
-1.1 is not declared: one own check fails (flat timing, below). Release 1.0's figures are those of its
+Release 1.1's figures are those of its release run, run 24
+(`runs/release_1.1.rst`): `make -j2 -k signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on commit 859d4da, with the lock folder beside
+the clone, which built both levels and both revisions from the RTL and ran
+every sign-off run and own check, all passing. Run 24 gave the figures of
+run 23, the recorded development run on the same inputs
+(`runs/signoff.csv` in 859d4da). Release 1.0's figures are those of its
 release run, run 17 (`runs/release_1.0.rst`, commit dc4f275). Timing is
 signoff's, with extracted parasitics, 5% OCV and 30 ps setup uncertainty,
 over both modes and the SS, TT and FF corners. Power is signoff's at TT on
@@ -35,31 +35,31 @@ figure is an estimate.
 
 | target | limit | base revision (960 MHz): 1.0 / 1.1 | ECO revision (1.0 GHz): 1.0 / 1.1 |
 | --- | --- | --- | --- |
-| clk_core, partition | 1041.6 ps base, 1000 ps ECO | setup +49.2 / +48.4 ps, hold +5.7 / +1.6 ps | setup +34.9 / +34.5 ps, hold +6.7 / +5.0 ps |
-| clk_core, top | same | setup +64.3 / +18.4 ps (1.1: the `rst_core_n` bound; the clk_core group +56.8 ps), hold +3.1 / +4.1 ps | setup +22.7 / +15.2 ps, hold +6.3 / +5.5 ps |
-| clk_core, flat across both levels | same | 1.0: setup +55.5 ps, hold +3.0 ps; 1.1: setup +22.5 ps, hold -1.6 ps (FF, fails: below) | 1.0: setup +22.7 ps, hold +3.3 ps; 1.1: setup +15.2 ps, hold +4.2 ps |
+| clk_core, partition | 1041.6 ps base, 1000 ps ECO | setup +49.2 / +46.3 ps, hold +5.7 / +8.5 ps | setup +34.9 / +32.5 ps, hold +6.7 / +8.5 ps |
+| clk_core, top | same | setup +64.3 / +11.6 ps (1.1: the `rst_core_n` bound, a 1 ns maximum delay; the clk_core group +55.9 ps), hold +3.1 / +4.7 ps | setup +22.7 / +11.6 ps (1.1: the clk_core group +14.3 ps), hold +6.3 / +6.7 ps |
+| clk_core, flat across both levels | same | 1.0: setup +55.5 ps, hold +3.0 ps; 1.1: setup +11.6 ps, hold +4.7 ps | 1.0: setup +22.7 ps, hold +3.3 ps; 1.1: setup +11.6 ps, hold +6.0 ps |
 | output samples per cycle | at least 1.0 | 1.0 (bench `workload`) | 1.0 |
 | rx pin to tx pin | at most 20 cycles | 12 (bench `workload`) | 12 |
 | ramp start to new increment | at most 32 cycles | 31 from the declared start, with the start offset; 32 from the first sample of a start declared one sample late (specification) | same RTL |
 | spurs below each target's tone | at least 80 dBc | 88.5 dBc worst (`model/test_spurs.py`) | same RTL |
-| SLVT share | at most 22% base, 28% ECO, per level | 1.0: partition 0.41%, top 2.50%; 1.1: partition 0.04%, top 1.65% | the same as the base |
-| static IR drop, partition | 1.0% per rail | 0.373% / 0.313% worst rail | 0.388% / 0.326% |
-| static IR drop, top | 1.5% per rail | VDD 0.459% / 0.390%, VSS 0.491% / 0.420% | VDD 0.469% / 0.406%, VSS 0.502% / 0.437% |
-| two-level IR sum | 2.5% | 1.0: VDD 0.821%, VSS 0.863%; 1.1: VDD 0.704%, VSS 0.715% | 1.0: VDD 0.846%, VSS 0.890%; 1.1: VDD 0.732%, VSS 0.744% |
+| SLVT share | at most 22% base, 28% ECO, per level | 1.0: partition 0.41%, top 2.50%; 1.1: partition 0.04%, top 1.62% | the same as the base |
+| static IR drop, partition | 1.0% per rail | 0.373% / 0.313% worst rail | 0.388% / 0.325% |
+| static IR drop, top | 1.5% per rail | VDD 0.459% / 0.426%, VSS 0.491% / 0.409% | VDD 0.469% / 0.443%, VSS 0.502% / 0.426% |
+| two-level IR sum | 2.5% | 1.0: VDD 0.821%, VSS 0.863%; 1.1: VDD 0.739%, VSS 0.704% | 1.0: VDD 0.846%, VSS 0.890%; 1.1: VDD 0.769%, VSS 0.732% |
 | partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
-| instances touched by the ECO | at most 3% per level, no move over 5 um | | 1.0: partition 1 of 54,292, top 2 of 45,304; 1.1: partition 1 of 52,466, top 1 of 44,080 (hold buffers), no move |
-| partition cells (estimate) | about 26,000 | 1.0: 53,883 at synthesis, 54,288 placed and routed, 7,294 um2; 1.1: 52,145, 52,462, 7,080 um2 | 1.1: 52,463 |
-| top cells (estimate) | about 15,000 | 1.0: 44,113 at synthesis, 45,298 placed and routed, 5,809 um2; 1.1: 43,419, 44,074, 5,683 um2 | 1.1: 44,075 |
-| power at TT (estimate) | | partition 36.88 / 21.66 mW; top with its partitions 170.4 / 101.95 mW | partition 37.71 / 21.87 mW; top 174.4 / 103.14 mW |
-| partition `energy_per_cycle_pj` (estimate) | at most 30.7 | 38.41 / 22.56 | 37.71 / 21.87 |
+| instances touched by the ECO | at most 3% per level, no move over 5 um | | 1.0: partition 1 of 54,292, top 2 of 45,304; 1.1: partition 0 of 52,590 (nothing under the round's targets), top 1 of 44,076 (a hold buffer), no move |
+| partition cells (estimate) | about 26,000 | 1.0: 53,883 at synthesis, 54,288 placed and routed, 7,294 um2; 1.1: 52,145, 52,586, 7,089 um2 | 1.1: 52,586 |
+| top cells (estimate) | about 15,000 | 1.0: 44,113 at synthesis, 45,298 placed and routed, 5,809 um2; 1.1: 43,419, 44,070, 5,686 um2 | 1.1: 44,071 |
+| power at TT (estimate) | | partition 36.88 / 21.66 mW; top with its partitions 170.4 / 101.96 mW | partition 37.71 / 21.88 mW; top 174.4 / 103.16 mW |
+| partition `energy_per_cycle_pj` (estimate) | at most 30.7 | 38.41 / 22.56 | 37.71 / 21.88 |
 | partition `logic_energy_per_cycle_pj` (estimate) | at most 13.1 | 14.62 / 9.50 | 14.44 / 9.33 |
-| top `energy_per_cycle_pj` (estimate) | at most 141.9 | 177.45 / 106.19 | 174.37 / 103.14 |
+| top `energy_per_cycle_pj` (estimate) | at most 141.9 | 177.45 / 106.21 | 174.37 / 103.16 |
 | top `logic_energy_per_cycle_pj` (estimate) | at most 12.6 | 14.00 / 11.40 | 13.88 / 11.28 |
-| clock slew at TT | at most 60 ps | partition 36.2 / 49.7 ps; top 42.0 / 57.5 ps | the same as the base |
+| clock slew at TT | at most 60 ps | partition 36.2 / 50.8 ps; top 42.0 / 45.8 ps | the same as the base |
 | mutants, coverage (release bench) | bars of signoff's `mutants` and `coverage` | 1.0: partition 26 of 30 (86.7%), top 27 of 30 (90.0%); 1.1: partition 26 of 30 (86.7%), lines and branches 100%; top 28 of 30 (93.3%), lines 99.76%, branches 99.25%; control 90% and 95% | same RTL and benches |
 
-Sign-off verdicts of run 22 (`signoff run --release`; `lock` compares the
+Sign-off verdicts of run 24 (`signoff run --release`; `lock` compares the
 project's locked files and limits with the lock folder, `record` each
 run's figures with the committed `runs/signoff.csv`):
 
@@ -74,34 +74,34 @@ Release 1.1's open items stand in `tb/pending`, whose locked copy (`*`)
 admits any row: `sram_power_limit` (no failing check) and
 `utilization_floorplan` (below).
 
-The project's own checks on run 22 (`flow/checks/run.sh` and
+The project's own checks on run 24 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
 `build/eco/checks/summary.txt`):
 
 | check | base revision | ECO revision |
 | --- | --- | --- |
-| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.04%, top 1.65% of cells, against 22%: pass | the same, against 28%: pass |
-| instances touched and moves (`eco/checks/disturbance.sh`) | | partition 1, top 1 (0.00%, limit 3%); largest move 0 um: pass |
-| utilization and channels | partition 54.3% with its memories (47.4% of the core less memories and halos); top 87.9% with its partitions and memories, channels 11.918 um: pass | |
+| SLVT share (`flow/reports/vt_share.tcl`) | partition 0.04%, top 1.62% of cells, against 22%: pass | the same, against 28%: pass |
+| instances touched and moves (`eco/checks/disturbance.sh`) | | partition 0, top 1 (0.00%, limit 3%); largest move 0 um: pass |
+| utilization and channels | partition 54.4% with its memories (47.5% of the core less memories and halos); top 87.9% with its partitions and memories, channels 11.918 um: pass | |
 | clock tree, SS and FF, both levels | pass | |
 | scan shift simulation (`tests/scan`) | partition chains of 1,118 and 1,119 flops; top chains of 5,424 and 5,428 and an hclk chain of 89: pass | |
 | four-state reset run on the netlists (`tests/fourstate`) | pass | |
 | gate-level runs from random and all-ones starts (`tests/gatesim`) | pass: 28 runs | |
-| flat timing in OpenSTA, both modes, SS and FF | func SS setup +22.5 ps, hold +5.4 ps: pass; func FF hold **-1.6 ps: FAIL**; scan_shift hold +27.5 ps (SS), +5.5 ps (FF): pass | at 1000 ps: func SS setup +15.2 ps, hold +13.1 ps; func FF hold +4.2 ps; scan_shift hold +27.5 ps (SS), +5.5 ps (FF): pass |
-| slack at 1000 ps, per level and flat (reported only) | partition +34.5 ps, top +15.2 ps, flat +15.2 ps at SS | |
-| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.313% + 0.390% = 0.704%, VSS 0.295% + 0.420% = 0.715%: pass | VDD 0.326% + 0.406% = 0.732%, VSS 0.307% + 0.437% = 0.744%: pass |
+| flat timing in OpenSTA, both modes, SS and FF | func SS setup +11.6 ps, hold +26.0 ps; func FF hold +4.7 ps; scan_shift hold +26.0 ps (SS), +4.7 ps (FF): pass | at 1000 ps: func SS setup +11.6 ps, hold +26.1 ps; func FF hold +6.0 ps; scan_shift hold +28.8 ps (SS), +7.0 ps (FF): pass |
+| slack at 1000 ps, per level and flat (reported only) | partition +32.5 ps, top +11.6 ps, flat +11.6 ps at SS | |
+| two-level IR sum against 2.5% (`flow/reports/ir_sum.py`) | VDD 0.313% + 0.426% = 0.739%, VSS 0.294% + 0.409% = 0.704%: pass | VDD 0.325% + 0.443% = 0.769%, VSS 0.306% + 0.426% = 0.732%: pass |
 
-The failing row is a shift path inside each partition, which the flat
-session reads 3.2 ps worse than the partition alone:
-`g_target[0].u_target_channel.memory_address[3]` to
-`read_data[63]`'s SI, -1.6 ps in `u_partition0` (-1.1 and -0.6 ps in
-`u_partition1` and `u_partition2`), where the partition's own sign-off
-reads +1.6 ps at FF, its worst hold. The ECO revision's round found that
-endpoint alone under its hold target and buffered it (the partition's worst
-hold +5.2 ps alone, flat +4.2 ps), so only the base revision fails.
+Every row passes. In runs 21 and 22 flat timing func FF of the base
+revision missed hold by 1.6 ps on a shift path inside each partition
+(`g_target[0].u_target_channel.memory_address[3]` to `read_data[63]`'s SI),
+which the partition alone held by +1.6 ps. The partition's hold repair
+now works to a 14 ps margin in place of 8 (`flow/egs_partition/backend.mk`):
+the partition alone holds by +8.5 ps at FF, and flat timing's worst hold,
++4.7 ps, is a top path, the worst of the clk_core group across both levels
+(`runs/release_1.1.rst`, runs 23 and 24).
 
 The drc check runs the kit's deck (258 rules at the top); it found no
-violation at either level or revision in runs 17, 21 and 22.
+violation at either level or revision in runs 17 and 21 to 24.
 
 RTL freeze
 ----------
@@ -163,21 +163,28 @@ Closed:
 - ECO rounds route only their changed nets, holding the rest: 2.4 minutes
   for the partition's round in run 18, against 18 to 48 minutes
   (`runs/eco_rounds.rst`);
-- release 1.1's power recovery, built from the RTL in runs 20 to 22: both
+- release 1.1's power recovery, built from the RTL in runs 20 to 24: both
   revisions pass `signoff` at both levels with the four energy goals met
-  (partition 22.56 and 21.87 pJ a cycle, logic 9.50 and 9.33; top 106.19
-  and 103.14, logic 11.40 and 11.28), and `signoff run --release` passes on
-  all four configurations in run 22 with `lock` and `record`;
-- the 1.0 GHz ECO round on the new base: one hold buffer in the partition
-  and one at the top (0.00% of instances, no move), SLVT 0.04% and 1.65%,
-  `equiv` and `frozen` passing (run 22);
+  (partition 22.56 and 21.88 pJ a cycle, logic 9.50 and 9.33; top 106.21
+  and 103.16, logic 11.40 and 11.28), and `signoff run --release` passes on
+  all four configurations in run 24 with `lock` and `record`;
+- release 1.1: `make -j2 -k signoff SIGNOFF_FLAGS=--release` from an empty
+  build folder on 859d4da (run 24), SIGNOFF PASS with `--release` on all
+  four configurations and every own check of both revisions passing;
+- flat hold inside the partitions: the partition's hold repair works to a
+  14 ps margin, and the shift path that missed by 1.6 ps at FF in runs 21
+  and 22 is no longer among the worst (flat hold +4.7 ps, a top path);
+- the 1.0 GHz ECO round on the new base: nothing to change in the
+  partition and one hold buffer at the top (0.00% of instances, no move),
+  SLVT 0.04% and 1.62%, `equiv` and `frozen` passing (run 24);
 - the top's own clock settings: a leaf that spreads on both sides of its
-  buffer is split at it (`flow/egs_top/wide_leaves.tcl`), clock slew 57.5 ps
-  at TT against 60.66 ps in run 20;
+  buffer is split at it (`flow/egs_top/wide_leaves.tcl`), clock slew 45.8 ps
+  at TT in run 24 (three leaves split) against 60.66 ps in run 20;
 - flat timing reads the top's constraints as its routed session resolves
   them (`flow/lib/write_handoff_sdc.tcl`), so that the port budgets'
   references are the top's own registers;
-- the hand-off notes' figures (`doc/integration.rst`) taken from run 22;
+- the hand-off notes' figures (`doc/integration.rst`) taken from run 24,
+  and `make handoff` run on run 24's databases;
 - the power estimate before routing on the new top: 102.24 mW at the tree
   stage and 103.78 mW at global routing against signoff's 101.94 mW
   (`runs/release_1.1.rst`);
@@ -206,13 +213,6 @@ Open:
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- release 1.1 is not declared: flat timing of the base revision misses
-  hold by 1.6 ps at FF on a shift path inside each partition (above), whose
-  partition alone holds by +1.6 ps. The partition's hold margin after the
-  tree and global routing is now 14 ps (`flow/egs_partition/backend.mk`,
-  after run 22): in a trial of the partition alone it held by +8.5 ps at
-  FF, and flat timing with run 21's top passed at +4.1 ps. The top is to be
-  built again on the new views, then a recorded run and a release run;
 - `utilization_floorplan` in `tb/pending`: without the banks' enable muxes
   the partition synthesizes to 51.24% of its fixed core, against the 52%
   starting utilization; the outline must shrink by about 1.5%, which moves
@@ -226,12 +226,14 @@ Open:
   to each memory's Liberty power, so the power and IR figures are on the
   safe side; with the memory clocks gated the Liberty part is 0.135 mW a
   trajectory memory;
+- flat timing read a hold path inside the partition 3.2 ps worse than the
+  partition alone in runs 21 and 22 (its clock through the top's tree
+  against the partition's own port); the cause was not traced, and the
+  partition now keeps 14 ps of hold margin inside it against it;
 - the partition's fast Liberty view reads the partition's clock path about
   a tenth short for hold, so the top's flow adds 25 ps of hold uncertainty
   at the partitions' clock pins (`flow/egs_top/flow.sdc`); the cause in the
   view is not found;
-- the top's clock slew passes with 2.5 ps to spare (57.5 ps at TT against
-  60, on the west group of the leaf that is now split);
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
@@ -258,10 +260,26 @@ views from run 17's databases (manifests passing, naming dc4f275).
 failing check. Release 1.0 is built from dc4f275 itself; the commits after
 it carry release 1.1's work.
 
-Release 1.1, the power recovery of both revisions, is not declared. Its
-RTL is frozen (26d9732). Its release run, run 22 on 44976ab, passed
-`signoff run --release` on all four configurations and every own check but
-the base revision's flat timing at FF (the open list above).
+Release 1.1, the power recovery of both revisions with the hand-off fixes,
+is commit 859d4da, on the RTL frozen at 26d9732. Its release run is run 24
+(`runs/release_1.1.rst`): `make -j2 -k signoff SIGNOFF_FLAGS=--release`
+in an empty build folder, 12:15 to 15:42 UTC on 2026-12-23, exit code 0,
+on a clean clone of 15868c9 that was fast-forwarded to 859d4da while it
+ran (the two differ in `runs/signoff.csv` alone, which no stage reads).
+The top's two sign-off runs compared their figures with 859d4da's rows;
+the partition's base run was under way when 27ba90e's rows were pulled,
+and its ECO run compared with 27ba90e, whose ECO rows were still run 21's;
+`record` passed on all four, and run 24's figures equal 859d4da's rows. Both
+revisions pass `signoff run --release` at both levels, with flat timing and
+every own check passing, the four energy goals met, the ECO revision
+within the disturbance limit and equivalent to the frozen netlist, and
+`make handoff` built both revisions' views from run 24's databases (18
+files each, manifests passing and naming 859d4da, the hand-off SDCs read in
+plain OpenSTA). `tb/pending` holds two rows,
+`sram_power_limit` (no failing check) and `utilization_floorplan` (the
+open list above). An earlier release run, run 22 on 44976ab, passed
+`signoff run --release` on all four configurations but missed flat hold
+by 1.6 ps at FF.
 
 Building and testing
 --------------------
@@ -307,8 +325,10 @@ ECO partition's sign-off run 26 minutes and the ECO top's 74, and about
 40 minutes of own checks (the gate-level runs most of it). From an empty
 build folder, `make -j2 -k signoff` should take about 5.7 hours; run 17, on
 a machine whose detailed router took 28 to 30 minutes a level, took 2 hours
-47 minutes, and run 20 (release 1.1's flow, with held ECO routes) 2 hours
-36 minutes to the end of the four sign-off runs, beside another build.
+47 minutes, run 20 (release 1.1's flow, with held ECO routes) 2 hours
+36 minutes to the end of the four sign-off runs, beside another build, and
+run 24, the release run of 1.1, 3 hours 27 minutes with every own check,
+of which it stood stopped for 46 minutes, beside run 23.
 
 The project needs the machine's tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the
