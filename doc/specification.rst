@@ -831,8 +831,8 @@ Layers and supply:
   15, whose 0.072 um spacing blocks tracks 0 to 20, then a band of 15
   tracks (21 to 35) for the top, and 9 tracks (36 to 44) for the partition's
   own signals (``flow/egs_partition/m6_plan.tcl``). The first period starts
-at track 20, so that its VDD strap lies wholly over the M5 VDD straps, which
-begin at the first VDD rail (y = 1.327 um). The 47 strap pairs are
+  at track 20, so that its VDD strap lies wholly over the M5 VDD straps, which
+  begin at the first VDD rail (y = 1.327 um). The 47 strap pairs are
   the partition's supply pins, and a routing blockage over each band keeps
   partition metal off it (DR-23).
 - Below the first strap pair and above the last one, where no strap fits,

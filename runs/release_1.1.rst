@@ -185,6 +185,7 @@ gate's reset term held at 0 (#10).
 The own checks gave run 21's rows, and the make ended with exit code 2 on
 the one failing row, flat timing func FF of the base revision. So release
 1.1 is not declared, and ``make handoff`` was not run on it.
+
 The flat hold miss of runs 21 and 22
 ------------------------------------
 
@@ -214,23 +215,6 @@ endpoints under a hold margin: 1 under 4 ps, 3 under 6 ps, 17 under 8 ps,
 161 under 14 ps, 151 of them on SI pins. The ECO revision's round found
 that one endpoint under its target and buffered it, so the 1.0 GHz
 revision passes flat timing.
-
-Next
-----
-
-The partition needs more hold margin inside it, so that flat timing holds
-where the partition alone holds by a few ps. ``flow/egs_partition/backend.mk``
-now repairs the partition's shift paths, and every path at the repair after
-global routing, to 14 ps in place of 8 (not committed
-in 44976ab). A trial of that change only, on a copy of run 21's build
-folder, rebuilt the partition from its tree stage: the repairs added 123
-hold buffers (258 and 39 against 155 and 19), the partition alone then held
-by +8.5 ps at FF with setup +46.3 ps at SS (``signoff run --only slack``),
-and flat timing func FF with that partition and run 21's top read hold
-+4.1 ps (a top path) and passed. The top was not rebuilt on the trial's
-views, and no other check ran on it. The partition's views
-change with it, so the top is built again on them, then a recorded run and
-the release run.
 
 The change after run 22: ``flow/egs_partition/backend.mk`` repairs the
 partition's shift paths, and every path at the repair after global
