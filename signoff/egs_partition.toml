@@ -29,6 +29,14 @@ files = ["tb/models/fakeram_256x64.sv", "tb/partition_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=table_reset", "+test=chirp_reset +spacing=12"]
 
+# Gated clock edges of every clock gate counted against the loads that the pins call for, and one
+# edge per reset cycle at every gate with its enable low and in mid-traffic (DR-04).
+[[extra_bench]]
+top = "partition_gate_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/partition_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gate_loads", "+test=gate_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/egs_partition.func.sdc"]
