@@ -56,7 +56,8 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - bench run ``enables``; ``tests/fourstate/run.sh`` (also on the routed
        netlists of run 7); ``tests/gatesim/run.sh``, every bench run from
        random and all-ones starts, and a clock gate that misses its reset
-       fails every run
+       fails every run; extra bench run ``gate_reset`` (every partition
+       gate passes one edge in each reset cycle)
    * - DR-05
      - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
        index, and a fit that ends after the swap lands in the wrong buffer.
@@ -341,8 +342,10 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - The specification now names the four banks where an open gate changes
        data. Such mutants stay listed among the open items, since only power
        shows them and the bench cannot look inside the block.
-     - mutants of ``signoff`` (survivor on ``u_partial_gate`` seen in the
-       partition's draw)
+     - mutants of ``signoff``; the partition's gates by the extra bench
+       runs ``gate_loads`` and ``gate_reset``, which count each gate's
+       edges (the ``u_partial_gate`` survivor is now caught). The top's
+       profile memory and read register gates are not counted by any run
    * - DR-37
      - The specification cited a power measurement record that did not exist
        yet, and the freeze section still named the first release's freeze.

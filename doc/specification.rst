@@ -1046,7 +1046,7 @@ bit-exactly in every cycle. The partitions are tested where they stand.
        saturated at -2^31, a Doppler-only target held at a rounding step of
        the cosine correction, ``hresetn`` alone and during a write
 
-Three more runs are extra benches in the sign-off configurations, which
+Six more runs are extra benches in the sign-off configurations, which
 count for mutants and coverage but not at a release, because the bench takes
 twelve runs:
 
@@ -1066,6 +1066,11 @@ twelve runs:
        alone)
      - ``table_ready`` only in answer to a request across resets, and the
        first chirp 12 cycles after the partition's reset
+   * - ``gate_loads``, ``gate_reset`` (``tb/partition_gate_tb.sv``,
+       partition alone)
+     - every clock gate's edges against the loads that the pins call for,
+       no edge where none is called for, and one edge in every reset cycle
+       at every gate, with its enable low and in mid-traffic (DR-04, DR-36)
 
 Outside the bench: ``model/test_spurs.py`` (spur level),
 ``model/test_model.py`` (arithmetic against hand-worked cases),

@@ -220,8 +220,10 @@ Open:
   and routed globally without overflow, but was cut off before detailed
   routing and is not in release 1.1 (`runs/release_1.1.rst`);
 - a clock gate held open is invisible at the ports at seven of the eleven
-  new gates (DR-36), so such mutants survive (one seen in the partition's
-  draw, `u_partial_gate`);
+  new gates (DR-36). The partition's extra bench `tb/partition_gate_tb.sv`
+  counts each of its gates' edges and catches such mutants, but extra
+  benches do not count at a release, and the top's profile memory and read
+  register gates are counted by no run;
 - `sram_power_limit` in `tb/pending`: the locked memory powers are added
   to each memory's Liberty power, so the power and IR figures are on the
   safe side; with the memory clocks gated the Liberty part is 0.135 mW a
