@@ -360,3 +360,150 @@ Not covered
   none of the twelve runs reaches them.
 
 Not run: gate-level simulation, which needs the routed netlists.
+
+Clock gate survivors
+--------------------
+
+On the release 1.1 RTL the partition's draw left four survivors, all in the
+clock gates of a target. We confirmed them with
+``signoff run signoff/egs_partition.toml --only bench,mutants -j 2``:
+
+- draws 2 and 22, ``target_channel.sv:178``, one term of ``chirp_due``
+  stuck at 1 (targets 2 and 1). The target then launches a chirp job in
+  every cycle without another job, and the operand, partial product and
+  ``increment_next_chirp`` banks load every cycle. Each job reads the
+  current operands, so every value at the pins is as in the design;
+- draw 10, the reset term of the operand gate's enable stuck at 0
+  (target 2). The operand bank has no reset and its loads during reset are
+  never used;
+- control draw 105, the partial product gate's enable stuck at 1
+  (target 1), one of the seven gates of DR-36.
+
+None of these changes a pin, but each breaks a rule of the specification's
+Clock gating section: a bank loads only when its load is called for, and the
+gate passes every edge while the reset is asserted (DR-04). The earlier
+note that no test from the specification can catch ``chirp_due`` stuck at 1
+looked only at the pins.
+
+The new bench ``tb/partition_gate_tb.sv`` drives the partition at its pins
+and binds a probe into every ``ICGx1``/``ICGx8DC`` cell. The probe counts
+the cell's gated clock edges under a path that is the same in the RTL and
+in the flattened netlist that the mutant runs use. The bench counts the
+loads that its own stimulus calls for from the specification and the
+interface document, and compares them with the edges counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``gate_loads``
+     - Table loads and reads, a write to the fetched next entry, a write to
+       the playing entry, a lone high word, first-segment, fraction and
+       boundary slopes, and two chirps with targets dropped. Memory and
+       read register edges equal fetches plus reads plus committed writes,
+       next entry edges equal fetches plus writes to the fetched entry,
+       current entry edges equal chirp starts, and offset edges equal two
+       per fraction slope. ``increment_next_chirp`` and
+       ``increment_next_segment`` loads lie between the operand changes
+       that need a new increment and all operand changes. Operand loads
+       equal results, and partial product loads equal operand loads. In
+       windows of 48 cycles with nothing called for, no gate pulses except
+       an active target's oscillator, which pulses in every cycle.
+   * - ``gate_reset``
+     - Resets of 1 and 4 cycles with every enable low, and of 1, 1 and 3
+       cycles that meet a fraction slope in mid-chirp, a boundary slope and
+       a table read. Every gate must pass exactly one edge in each reset
+       cycle, and none in a quiet window after the reset.
+
+Windows start 16 cycles after the last stimulus, the interface's margin
+from a slope or table write to its use. For the multiplier the bench
+accepts a range because the specification does not say whether the cleared
+first-segment slope at a chirp start and the fetch that follows it make one
+job or two.
+
+Both runs pass from 20 random starts (``+verilator+rand+reset+2``, seeds
+1 to 20), on the RTL and on the draw's netlist with no mutant selected. On
+the draw's netlist (``+signoff_mutant=N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - ``gate_loads``
+     - ``gate_reset``
+   * - none
+     - PASS
+     - PASS
+   * - 2, ``chirp_due`` term stuck at 1, target 2
+     - FAIL, 15 errors
+     - FAIL, 15 errors
+   * - 22, ``chirp_due`` term stuck at 1, target 1
+     - FAIL, 15 errors
+     - FAIL, 15 errors
+   * - 10, operand gate without its reset, target 2
+     - FAIL, 1 error (the reset in chirp 1)
+     - FAIL, 4 errors (every reset)
+   * - 105, partial product gate held open, target 1
+     - FAIL, 5 errors
+     - FAIL, 5 errors
+
+A typical line, for draw 10::
+
+  ERROR cycle 60: g_target[2].u_target_channel.u_increment_multiplier.u_operand_gate
+  passed 0 edges in a reset of 1 cycles (one cycle, every enable low), where
+  the gate passes every edge while the reset is asserted (specification,
+  Clock gating, Reset; DR-04)
+
+The bench is a third ``[[extra_bench]]`` of the partition's sign-off
+configuration. We ran the same command again with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all modules
+     - 27 of 30 (90.0%)
+     - 30 of 30 (100%)
+   * - mutants caught, control logic
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+   * - by the design's own bench alone
+     - 86.7% and 90.0%
+     - 86.7% and 90.0%
+   * - survivors
+     - 2, 10, 22 and 105
+     - none
+   * - ``bench`` check
+     - 71 s
+     - 62 s
+   * - ``mutants`` check
+     - 236 s
+     - 158 s
+   * - whole command
+     - 3 min 57 s
+     - 2 min 39 s
+
+The new bench adds about 11 s to the ``mutants`` check (1.0 s of Verilator
+and about 10 s of C++ build, on one of the two jobs) and 0.004 to 0.007 s
+for each run. The check still got shorter, because each survivor had run
+every bench and waited for its proof. The ``bench`` check runs only the
+design's own bench, so its 9 s of difference come from other load on the
+machine. The draw's record names ``gate_reset`` as the run that caught all
+four.
+``signoff run --only lock,design,coverage -j 2`` passes with the new bench
+(design and coverage; lock is not applicable in this checkout, which has no
+lock folder).
+
+Left open:
+
+- Extra benches do not count at a release, so at a release the partition
+  stays at 86.7% and 90.0% by the design's own bench alone.
+- The top's profile memory and profile read register gates are not counted
+  by any run. A gate held open there would still survive.
+- DR-04's covered-by says that a clock gate that misses its reset fails
+  every gate-level run. Draw 10 passed all sixteen RTL runs of the draw,
+  because the operand bank's loads in reset are never used. We did not run
+  the gate-level simulation to test that statement.
