@@ -55,9 +55,11 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        inactive target adds zero.
      - bench run ``enables``; ``tests/fourstate/run.sh`` (also on the routed
        netlists of run 7); ``tests/gatesim/run.sh``, every bench run from
-       random and all-ones starts, and a clock gate that misses its reset
-       fails every run; extra bench run ``gate_reset`` (every partition
-       gate passes one edge in each reset cycle)
+       random and all-ones starts, where the oscillator's clock gate made
+       to miss its reset fails every run (``tests/gatesim/README.md``); the
+       operand gate's reset term held at 0 passed every RTL run, and no
+       gate-level run was made with it; extra bench run ``gate_reset``
+       (every partition gate passes one edge in each reset cycle)
    * - DR-05
      - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
        index, and a fit that ends after the swap lands in the wrong buffer.
