@@ -507,3 +507,181 @@ Left open:
   every gate-level run. Draw 10 passed all sixteen RTL runs of the draw,
   because the operand bank's loads in reset are never used. We did not run
   the gate-level simulation to test that statement.
+
+Top clock gates
+---------------
+
+On the release 1.1 RTL the top's draw left two survivors. We ran
+``signoff run signoff/egs_top.toml --only lock,design,bench,mutants -j 4``:
+
+- draw 32, ``sine_cosine.sv``, bit 15 of ``-sine_first`` stuck at 1, proved
+  equivalent above;
+- control draw 95, ``target_channel.sv:276``, the ``active`` and
+  ``chirp_load`` terms of the oscillator gate's enable stuck at 1 in
+  ``u_partition2`` target 1 (target 9). The top's draw includes the
+  partitions' RTL, so a partition gate can survive there too. The
+  oscillator's clock then runs while the target is inactive, and its sum
+  stays zero, so only power shows it.
+
+No run counted the top's own eight gates: the two profile memories, the two
+profile read registers, the valid bits of each buffer, the register file
+and the slope fitter. The new bench ``tb/top_gate_tb.sv`` drives the top at
+its pins, rx and AHB-Lite, with its own bus tasks. As in the partition
+bench, a probe is bound into every ``ICGx1``/``ICGx8DC`` cell, including the
+partitions' cells. The top's gates are counted against the loads that the
+stimulus calls for. The partitions' gates are held only to quiet windows,
+where only an active target's oscillator may pulse, and to the reset,
+because their loads are counted at the partition's own pins. In the
+flattened netlist Verilator replaces the longest instance names with a hash
+(the partitions' multiplier gates, 95 characters), so the bench
+takes the partition gates as found, requires all 168 of them, and looks up
+only the oscillators by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``gate_loads``
+     - Register writes and reads, writes that the bus side refuses, table
+       writes, a read and a lone high word, and read-backs of both buffers. Then six ramps
+       after a lead-in: a gap in a segment whose ``F[j]`` is usable and one
+       in a segment whose ``F[j]`` is not, a ramp of 64-sample segments, and
+       read-backs in traffic, counted to segment 255 of the last ramp. Each
+       profile memory's edges equal sequencer reads plus tracker reads
+       plus tracker writes plus read-backs, each read register's edges
+       equal the reads, and each valid bit gate's edges equal the swaps
+       that clear it plus the writes, all derived from the ramp lengths
+       and the profile rules. The register file takes two edges for each
+       register access, and from three edges up to the clk_core cycles of
+       its data phase for each table or profile access. The fitter runs in
+       every cycle from the first start to the fit of segment 255 (10
+       cycles of slack at the end). ``RAMP_COUNT`` and ``FIT_DROPPED`` must
+       read 6 and 254, so the train was detected as played. Quiet windows
+       of 48 cycles come after reset, after the setup, in the lead-in with
+       rx live, after the train and after a final reset.
+   * - ``gate_reset``
+     - ``rst_core_n`` low for 1 and 4 cycles with every enable low, then for
+       1 cycle in mid-ramp with two targets active and for 3, 2 and 1 cycles
+       during a profile read, a table read and a register write. The
+       synchronized reset covers L + 2 edges for L cycles of ``rst_core_n``,
+       and every top gate must pass exactly that many. Each partition gate
+       must pass L + 2 edges in the L + 4 cycles from the fall, exactly
+       L + 2 in an idle reset. A quiet window and a register read of
+       exactly two register file edges, with no edge at the other top
+       gates, follow each reset.
+
+In ``gate_loads`` the counted edges on the RTL were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - counted
+     - expected
+   * - profile memory 0, 1
+     - 54, 37
+     - 54, 37
+   * - profile read register 0, 1
+     - 33, 22
+     - 33, 22
+   * - valid bits 0, 1
+     - 24, 18
+     - 24, 18
+   * - register file
+     - 90
+     - 51 to 348
+   * - slope fitter
+     - 9,384
+     - 9,383 to 9,393
+
+Both runs pass from 20 random starts (``+verilator+rand+reset+2``, seeds 1
+to 20) on the RTL, and on the draw's netlist with no mutant selected. Draw
+95 (``+signoff_mutant=95``) fails ``gate_loads`` with 6 errors and
+``gate_reset`` with 8, and draw 32 passes both. A typical line::
+
+  ERROR cycle 109: u_partition2.g_target[1].u_target_channel.u_oscillator_gate
+  clocked 48 times in 48 cycles with no partition load called for, expected 0,
+  after the power-on reset (specification, Clock gating; Accumulators: an
+  inactive target's clock is gated)
+
+No survivor of the draw sits in a top gate, so we also changed a scratch
+copy of the RTL by hand, one change at a time, and built the bench on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``gate_loads``
+     - ``gate_reset``
+   * - profile memory gates' enable held at 1
+     - FAIL, 14 errors
+     - FAIL, 24 errors
+   * - profile read register gates' enable held at 1
+     - FAIL, 14 errors
+     - FAIL, 24 errors
+   * - register file gate's enable held at 1
+     - FAIL, 7 errors
+     - FAIL, 12 errors
+   * - slope fitter gate's enable held at 1
+     - FAIL, 7 errors
+     - FAIL, 12 errors
+   * - profile memory gates without their reset term
+     - FAIL, 2 errors
+     - FAIL, 12 errors
+   * - read register gates also open in the access cycle
+     - FAIL, 2 errors (the counts, 77 and 53 against 33 and 22)
+     - PASS
+
+With the profile memory gates held open, the design's fourteen runs
+(``egs_tb``, the twelve and both extra runs) all pass, as DR-36 says.
+
+The bench is a third ``[[extra_bench]]`` of the top's sign-off
+configuration. We ran the same command again with it, on the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - mutants caught, control logic
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+   * - by the design's own bench alone
+     - 93.3% and 95.0%
+     - 93.3% and 95.0%
+   * - survivors
+     - 32 and 95
+     - 32
+   * - ``bench`` check
+     - 23 s
+     - 18 s
+   * - ``mutants`` check
+     - 438 s
+     - 384 s
+   * - whole command
+     - 7 min 20 s
+     - 6 min 26 s
+
+The draw's record names ``top_gate_tb`` ``gate_reset`` as the run that
+caught draw 95. The new bench adds about 26 s of build to the ``mutants``
+check (7 s of Verilator and about 19 s of C++) and 0.05 to 0.15 s for each
+run. The check still got shorter, because survivor 95 had run every bench
+and then waited for its proof. The ``bench`` check runs only the design's own
+bench, so its 5 s of difference come from other load on the machine.
+
+Left open:
+
+- extra benches do not count at a release, so there the top stays at 93.3%
+  and 95.0% by the design's own bench alone;
+- the documents give no latency for a table or profile access, so the
+  register file's gate is held only to a range for those accesses, and a
+  gate that stays open a few cycles longer there would pass;
+- the partitions' gates are not counted against their loads at the top,
+  only in quiet windows and resets;
+- neither run has ``scan_mode`` or ``scan_en`` high, and neither ran on the
+  synthesized or routed netlist (``gatesim`` was not run).
