@@ -58,8 +58,11 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        random and all-ones starts, where the oscillator's clock gate made
        to miss its reset fails every run (``tests/gatesim/README.md``); the
        operand gate's reset term held at 0 passed every RTL run, and no
-       gate-level run was made with it; extra bench run ``gate_reset``
-       (every partition gate passes one edge in each reset cycle)
+       gate-level run was made with it; extra bench runs ``gate_reset``
+       of ``tb/partition_gate_tb.sv`` (every partition gate passes one edge
+       in each reset cycle) and of ``tb/top_gate_tb.sv`` (every top gate
+       passes one edge in each cycle of the top's reset, idle and in
+       mid-traffic, on the RTL and on the mutant draw's netlist)
    * - DR-05
      - A ramp tail is fitted to a wild slope, more than 256 segments wrap the
        index, and a fit that ends after the swap lands in the wrong buffer.
@@ -346,8 +349,12 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        shows them and the bench cannot look inside the block.
      - mutants of ``signoff``; the partition's gates by the extra bench
        runs ``gate_loads`` and ``gate_reset``, which count each gate's
-       edges (the ``u_partial_gate`` survivor is now caught). The top's
-       profile memory and read register gates are not counted by any run
+       edges (the ``u_partial_gate`` survivor is now caught); the top's
+       profile memory, read register, valid bit, register file and fitter
+       gates by the same runs of ``tb/top_gate_tb.sv``, which also hold the
+       partitions' gates to quiet windows (the top draw's oscillator gate
+       survivor is now caught). The register file's gate is held only to a
+       range for table and profile accesses
    * - DR-37
      - The specification cited a power measurement record that did not exist
        yet, and the freeze section still named the first release's freeze.

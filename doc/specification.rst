@@ -1050,7 +1050,7 @@ bit-exactly in every cycle. The partitions are tested where they stand.
        saturated at -2^31, a Doppler-only target held at a rounding step of
        the cosine correction, ``hresetn`` alone and during a write
 
-Six more runs are extra benches in the sign-off configurations, which
+Eight more runs are extra benches in the sign-off configurations, which
 count for mutants and coverage but not at a release, because the bench takes
 twelve runs:
 
@@ -1075,6 +1075,11 @@ twelve runs:
      - every clock gate's edges against the loads that the pins call for,
        no edge where none is called for, and one edge in every reset cycle
        at every gate, with its enable low and in mid-traffic (DR-04, DR-36)
+   * - ``gate_loads``, ``gate_reset`` (``tb/top_gate_tb.sv``, top)
+     - the top's gates' edges against the profile accesses, register file
+       accesses and ramps that the pins call for, no edge at any gate where
+       no load is called for, and one edge in every reset cycle at every
+       top gate, idle and in mid-traffic (DR-04, DR-36)
 
 Outside the bench: ``model/test_spurs.py`` (spur level),
 ``model/test_model.py`` (arithmetic against hand-worked cases),

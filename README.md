@@ -196,9 +196,9 @@ Closed:
 
 Open:
 
-- the bench's twelve-run cap: `scan_reset`, `two_segments` and the
-  partition-alone bench run as extra benches, which count for mutants and
-  coverage but not at a release;
+- the bench's twelve-run cap: `scan_reset`, `two_segments`, the
+  partition-alone bench and both clock gate benches run as extra benches,
+  which count for mutants and coverage but not at a release;
 - the bench does not test the 16-cycle lead of boundary slopes with
   32-sample segments: reading them 10 cycles later still passes every run;
 - the bench's `ramp_to_increment_cycles` counts from the declared start, so
@@ -220,10 +220,12 @@ Open:
   and routed globally without overflow, but was cut off before detailed
   routing and is not in release 1.1 (`runs/release_1.1.rst`);
 - a clock gate held open is invisible at the ports at seven of the eleven
-  new gates (DR-36). The partition's extra bench `tb/partition_gate_tb.sv`
-  counts each of its gates' edges and catches such mutants, but extra
-  benches do not count at a release, and the top's profile memory and read
-  register gates are counted by no run;
+  new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
+  `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
+  read register gates included, and catch such mutants (the top's draw
+  goes from 19 to 20 of 20 control mutants), but extra benches do not count
+  at a release, and the register file's gate is held only to a range for
+  table and profile accesses;
 - `sram_power_limit` in `tb/pending`: the locked memory powers are added
   to each memory's Liberty power, so the power and IR figures are on the
   safe side; with the memory clocks gated the Liberty part is 0.135 mW a
