@@ -673,6 +673,9 @@ check (7 s of Verilator and about 19 s of C++) and 0.05 to 0.15 s for each
 run. The check still got shorter, because survivor 95 had run every bench
 and then waited for its proof. The ``bench`` check runs only the design's own
 bench, so its 5 s of difference come from other load on the machine.
+``signoff run signoff/egs_top.toml --only lock,design,coverage -j 4`` passes
+with the new bench: lines 99.76% (1234 of 1237), branches 99.55% (661 of
+664), and the items not reached are those under Not covered above.
 
 Left open:
 
