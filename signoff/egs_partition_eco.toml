@@ -30,6 +30,14 @@ files = ["tb/models/fakeram_256x64.sv", "tb/partition_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=table_reset", "+test=chirp_reset +spacing=12"]
 
+# Gated clock edges of every clock gate counted against the loads that the pins call for, and one
+# edge per reset cycle at every gate with its enable low and in mid-traffic (DR-04).
+[[extra_bench]]
+top = "partition_gate_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/partition_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gate_loads", "+test=gate_reset"]
+
 # The functional constraints are the base ones with clk_core at 1000 ps (eco/func_1000ps.patch, applied by
 # eco/eco.mk to a copy); scan shift is unchanged.
 [[mode]]

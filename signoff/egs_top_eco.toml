@@ -37,6 +37,15 @@ top = "egs_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
 plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments"]
 
+# Gated clock edges of the top's own gates counted against the profile accesses, register file
+# accesses and ramps that the pins call for, and one edge per reset cycle at every gate, idle and
+# in mid-traffic (DR-04). The partitions' gates are held only to quiet windows and their reset.
+[[extra_bench]]
+top = "top_gate_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/top_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gate_loads", "+test=gate_reset"]
+
 # The functional constraints are the base ones with clk_core at 1000 ps (eco/func_1000ps.patch, applied by
 # eco/eco.mk to a copy); scan shift is unchanged.
 [[mode]]
