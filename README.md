@@ -234,10 +234,17 @@ Open:
   partition alone in runs 21 and 22 (its clock through the top's tree
   against the partition's own port); the cause was not traced, and the
   partition now keeps 14 ps of hold margin inside it against it;
-- the partition's fast Liberty view reads the partition's clock path about
-  a tenth short for hold, so the top's flow adds 25 ps of hold uncertainty
-  at the partitions' clock pins (`flow/egs_top/flow.sdc`); the cause in the
-  view is not found;
+- the partitions' Liberty views are optimistic at their inputs:
+  `write_timing_model` applies no `set_timing_derate` to check arcs and
+  writes them at zero transition, so on run 24's databases the fast view's
+  hold arcs read up to 21.1 ps and the slow view's setup arcs up to 70.9 ps
+  better than flat timing (`runs/partition_views.rst`). The top's flow
+  adds 25 ps of hold uncertainty at the partitions' clock pins
+  (`flow/egs_top/flow.sdc`), flat timing passes, and `doc/integration.rst`
+  gives the margins to use. Arcs re-derived with the derates and tabled by
+  transition came within 2.1 ps (hold) and 8.1 ps (setup) of flat timing at
+  the inputs that the top's registers drive in a trial (`scan_in` setup
+  stayed up to 25.1 ps optimistic), but they are not in the flow;
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
