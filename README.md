@@ -74,6 +74,15 @@ Release 1.1's open items stand in `tb/pending`, whose locked copy (`*`)
 admits any row: `sram_power_limit` (no failing check) and
 `utilization_floorplan` (below).
 
+The commits after 859d4da change no stage of the flow: they add the clock
+gate benches (`tb/partition_gate_tb.sv`, `tb/top_gate_tb.sv`) as extra
+benches of all four sign-off configurations, records and notes, so the
+figures above stand for the present commit too, except the mutant draws
+(`runs/function_mutants.rst`: partition 30 of 30 and top 29 of 30 with
+the extra benches, control 20 of 20 at both levels). Run 26, a development
+run of a 52% partition outline that is not in the flow, is recorded in
+`runs/partition_outline.rst`.
+
 The project's own checks on run 24 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
 `build/eco/checks/summary.txt`):
@@ -215,10 +224,20 @@ Open:
   `tests/gatesim/README.md`);
 - `utilization_floorplan` in `tb/pending`: without the banks' enable muxes
   the partition synthesizes to 51.24% of its fixed core, against the 52%
-  starting utilization; the outline must shrink by about 1.5%, which moves
-  the top's floorplan. One trial outline, 137.573 x 135.456 um, read 52.07%
-  and routed globally without overflow, but was cut off before detailed
-  routing and is not in release 1.1 (`runs/release_1.1.rst`);
+  starting utilization. An outline 2.112 um lower (137.573 x 135.456 um)
+  read 52.07%, and in run 26 the partition passed signoff in both
+  revisions (22.50 and 21.81 pJ a cycle), but the top failed in both, and
+  the outline is not in the flow (`runs/partition_outline.rst`). The same
+  run showed two top fixes that the outline needs: the spine's M6 straps
+  placed from the partitions' edges, and `rst_core_n`'s port buffer
+  driving its synchronizers alone (the bound at +47.2 ps against +11.6);
+- scan chain ends: `flow/lib/scan_stitch.tcl` moves only a synchronizer's
+  first stage off a chain's end, and never a gated flop. On run 26's top a
+  chain ended on the second stage of the bus side's acknowledge
+  synchronizer (`crossings` failed) and another on a valid bit behind its
+  clock gate, 94 ps later than the top registers' mean at SS, which made it
+  a port register over the port skew limit (`clocks` failed). Release
+  1.1's placement has neither;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
@@ -249,9 +268,10 @@ Open:
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
 - a held ECO route can leave a corner spacing marker against a held wire
-  that the router does not count (once in six trials on the kit's gcd);
-  signoff's `routing` check would then fail the round, which has not
-  happened on this design;
+  that the router does not count (once in six trials on the kit's gcd).
+  It happened once on this design, in the top's round of run 26 (one M3
+  marker, `routing` and `drc` failed), and the round does not yet check
+  its held route with the router's checker before it accepts it;
 - the flat timing logs at FF list 1,816 output pins under "min
   capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
   `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
