@@ -35,8 +35,8 @@ partition's (``flow/egs_top/outline.tcl``).
      - 50.464 um
      - 50.336 um
 
-Three builds were needed. Each fault below was found in one and fixed
-before the next.
+It took three builds. The first two each found a fault that was fixed
+before the next, and the third found three more, which are not fixed.
 
 Run 25: feed points and the reset bound
 ---------------------------------------
