@@ -233,5 +233,6 @@ Not checked
   both corners, the IR sum, flat timing in both modes (func: setup +47.2 ps
   at SS, hold +4.8 ps at FF; scan shift: hold +6.3 ps at FF), slack at
   1000 ps (partition +39.6 ps, top +9.6 ps), the four-state netlist check
-  and the partition's scan flush. The top's scan flush and the gate-level
-  rows had not finished when this record was written.
+  and both levels' scan flushes (the top's chains 5,424 to 5,428 flops and
+  the hclk chain 89). The gate-level rows after them had not finished when
+  this record was written.
