@@ -29,7 +29,7 @@ macro_mw.fakeram_256x64 = 3.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 18926.4
+max = 18660.0
 
 [[goal]]
 figure = "energy_per_cycle_pj"

@@ -87,7 +87,7 @@ max = 32
 
 [[goal]]
 figure = "die_area_um2"
-max = 94833.4
+max = 93700.0
 
 [[goal]]
 figure = "energy_per_cycle_pj"
