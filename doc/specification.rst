@@ -762,7 +762,9 @@ four sums have short, equal wires. Clock, ``hresetn``, AHB and test pins are
 on the south edge at the channel between partitions 2 and 3. ``rst_core_n``
 is on the west edge below the rx pins, and both of its reset synchronizers
 are put at it after global placement and legalized there
-(``flow/egs_top/global_place.tcl``): its 1000 ps bound counts from
+(``flow/egs_top/global_place.tcl``). Its port buffer, a
+``BUFx6f_ASAP7_75t_L``, drives the synchronizers directly, and the buffers
+that the timing-driven placement adds after it are removed. Its 1000 ps bound counts from
 its 500 ps input delay at the top registers' mean clock arrival (about 420
 to 470 ps at SS), which leaves its wire under 80 ps. On the south edge, in
 run 14's top, the wire up the channel between partitions 2 and 3 took 107 ps
@@ -780,19 +782,20 @@ mean arrival is no later than the partitions' latest register arrival
      - size
      - derived from
    * - partition core
-     - 135.38 x 135.27 um
-     - (6,945 + 2,809) um2 / 0.52 at the flat synthesis, square
+     - 135.38 x 133.11 um
+     - release 1.1's netlist (9,384 um2) at 52%, the release 1.0 width kept
    * - partition die
-     - 137.57 x 137.57 um
+     - 137.57 x 135.46 um
      - core plus a 1.08 um margin, the height set to 0.032 + 0.064 k um
    * - spine height
-     - 50.46 um
-     - profile memory (42 um), four 2 um halos and two rail widths
+     - 50.34 um
+     - profile memory (42 um), four 2 um halos and two rail widths, less
+       the partitions' moves onto the top's M6 tracks
    * - channels between partitions
      - 11.92 um
      - at most 12 um, wires and buffers only
    * - top die
-     - 289.31 x 327.79 um
+     - 289.31 x 323.56 um
      - two partitions and a channel wide, two partitions and the spine high
 
 The outlines as built, in each level's own coordinates (um), and the areas at
@@ -807,13 +810,13 @@ synthesis (Yosys, Liberty areas at SS), which the outline follows:
      - standard cells at synthesis
      - macros
    * - ``egs_partition``
-     - (0, 0) to (137.573, 137.568)
-     - (1.080, 1.080) to (136.458, 136.350)
+     - (0, 0) to (137.573, 135.456)
+     - (1.080, 1.080) to (136.458, 134.190)
      - 52,921 cells, 6,726.2 um2
      - 4 ``fakeram_256x64``, 2,751.9 um2
    * - ``egs_top``
-     - (0, 0) to (289.306, 327.786)
-     - (1.080, 1.080) to (288.198, 326.700)
+     - (0, 0) to (289.306, 323.562)
+     - (1.080, 1.080) to (288.198, 322.380)
      - 40,672 cells, 4,866 um2
      - 2 ``fakeram7_256x32``, 688.0 um2, and 4 ``egs_partition``
 
@@ -832,15 +835,16 @@ Layers and supply:
   tracks (21 to 35) for the top, and 9 tracks (36 to 44) for the partition's
   own signals (``flow/egs_partition/m6_plan.tcl``). The first period starts
   at track 20, so that its VDD strap lies wholly over the M5 VDD straps, which
-  begin at the first VDD rail (y = 1.327 um). The 47 strap pairs are
+  begin at the first VDD rail (y = 1.327 um). The 46 strap pairs are
   the partition's supply pins, and a routing blockage over each band keeps
   partition metal off it (DR-23).
 - Below the first strap pair and above the last one, where no strap fits,
-  every M6 track belongs to the top, so the top has 740 of the partition's
-  2,150 M6 tracks.
-- The partition is 137.568 um high, 0.032 + 0.064 k um, so that a copy
-  mirrored about the x axis keeps its bands on the top's M6 tracks. The
-  outline is otherwise the one fixed at RTL freeze (DR-24).
+  every M6 track belongs to the top, so the top has 737 of the partition's
+  2,117 M6 tracks.
+- The partition is 135.456 um high, 0.032 + 0.064 k um (k = 2116), so that a copy
+  mirrored about the x axis keeps its bands on the top's M6 tracks (DR-24).
+  It is 33 tracks lower than in releases 1.0 and 1.1, since the clock gates
+  of release 1.1 took the banks' enable muxes out of the netlist.
 - Partition grid: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, and
   the M6 straps above, joined at each crossing by two bar cuts of the kit's
   0.024 x 0.544 um class, 0.096 um apart.
@@ -862,7 +866,7 @@ pins, the top dropped 22.2 mV on VDD and 27.0 mV on VSS at the partitions.
 signoff's solver ties each partition's current to its M6 pins on the
 partition's centre line, 2.5 to 4.1 um from the nearest M7 crossing, and
 halving M6's resistance took 7.4 mV off VDD, so about 15 mV (VDD) and 18 mV
-(VSS) lay on the pins. With the same 47 pairs that part scales with
+(VSS) lay on the pins. With the 47 pairs of that outline that part scales with
 0.032 um over the strap width, to about 1 mV on VSS at 0.544 um. The rest,
 about 7.4 mV (VDD) and 9.0 mV (VSS), lay mostly on the top's M7 and M8 runs
 between crossings (halving M7 took 2.1 mV off VDD and halving M8 1.7 mV).

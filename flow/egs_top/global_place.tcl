@@ -58,3 +58,36 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
+
+# RESET PATH
+# Once the tree is built, rst_core_n's bound leaves only about 40 ps from the pin to the synchronizers.
+# The timing-driven placement leaves a BUFx2 after the port buffer, and the port buffer is a
+# BUFx16f_R: 74.3 ps at SS from the pin to the synchronizers' NAND2 in a trial on the 52% outline.
+# With the port buffer alone as a BUFx6f_L, the fastest LVT or RVT buffer for the six loads beside the
+# pin, it is 29.6 ps, and repair_design then adds nothing.
+set reset_loads [[[$block findBTerm rst_core_n] getNet] getITerms]
+set port_buffer [[lindex $reset_loads 0] getInst]
+if {[llength $reset_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "rst_core_n should drive one port buffer, it drives [llength $reset_loads] pins"
+}
+set extra_buffers {}
+set nets [list [[$port_buffer findITerm Y] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend extra_buffers [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+# remove_buffers with no argument would remove every buffer
+if {[llength $extra_buffers] > 0} {
+  remove_buffers {*}$extra_buffers
+}
+replace_cell [$port_buffer getName] BUFx6f_ASAP7_75t_L
+estimate_parasitics -placement
+puts "Top: rst_core_n's port buffer [$port_buffer getName] is a BUFx6f_ASAP7_75t_L,\
+  [llength $extra_buffers] buffers after it removed"

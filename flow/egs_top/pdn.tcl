@@ -12,7 +12,32 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# A pair of M6 straps is centred on the spine's centre line, so that the outermost pairs stand about
+# 3.2 um from the partitions' pin edges, which is where release 1.1's fixed offset of 0.513 um had put
+# them. With that offset the 52% partition outline laid a VSS strap across the south partitions' pin
+# edge, and the detailed router was left with 15 spacing and short markers against it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set south_edge [[$block getDieArea] yMin]
+set north_edge [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "egs_partition"} {
+    set box [$inst getBBox]
+    if {[$box yMax] < $die_middle} {
+      set south_edge [expr {max($south_edge, [$box yMax])}]
+    } else {
+      set north_edge [expr {min($north_edge, [$box yMin])}]
+    }
+  }
+}
+set spine_middle [expr {($south_edge + $north_edge) / 2.0 / $dbu}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_pitch 5.4
+set m6_offset [expr {round(1000 * fmod($spine_middle - (0.288 + 0.096) / 2 - $core_bottom, $m6_pitch)) / 1000.0}]
+puts "Top: spine from [expr {$south_edge / double($dbu)}] to [expr {$north_edge / double($dbu)}] um, M6 strap offset $m6_offset um"
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 
 # The M7 straps are the partitions' only feeds (their M6 pins). A VDD and VSS pair is 1.49 um wide, so
 # at a pitch of 7.2 um two pairs lie wholly over every 16.72 um wide memory column of a partition,

@@ -53,8 +53,8 @@ try {
   set rounding 0.005
   set channel_limit 12.0
   set specified {
-    egs_partition {core_width 135.38 core_height 135.27 die_width 137.57 die_height 137.57}
-    egs_top       {die_width 289.31 die_height 327.79 spine_height 50.46 channel_width 11.92}
+    egs_partition {core_width 135.38 core_height 133.11 die_width 137.57 die_height 135.46}
+    egs_top       {die_width 289.31 die_height 323.56 spine_height 50.34 channel_width 11.92}
   }
 
   if {![info exists ::env(BLOCK)] || ![info exists ::env(DATABASE)]} {
