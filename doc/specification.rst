@@ -854,6 +854,20 @@ Layers and supply:
   at a trajectory memory was 1.41%), and M8 and M9 straps of 1.6 um every 10.8 um.
   M9 carries the block's supply pins. M6 to M7 cuts are 0.078 um apart and
   M8 to M9 cuts 0.114 um, for the deck's cut spacing.
+- The spine's M6 straps are pairs of 0.288 um straps, 0.096 um apart, every
+  5.4 um. One pair is centred on the spine's centre line, which
+  ``flow/egs_top/pdn.tcl`` finds from the partitions' edges, so the
+  outermost pairs stand about 3.2 um inside the spine from the partitions'
+  pin edges (50.34 um spine). A fixed offset had done so only by chance of
+  the earlier outline: on this one it laid a VSS strap across the south
+  partitions' pin edge (run 25, 15 detailed route markers along it).
+- The partition's IR check takes its feed points from the top's floorplan:
+  where the top's M7 pairs cross the M6 pins of ``u_partition0``, in the
+  partition's coordinates (``make partition-feeds``, written to
+  ``signoff/egs_partition.feeds.toml``). On this outline that is 19 M7
+  straps of each net over 46 M6 pins, 874 points a net. The points are
+  written again from each new top floorplan and must match the committed
+  file before the partition's sign-off is counted.
 - Top signals use M1 to M7, over partitions only M7 and the M6 bands. M8
   and M9 carry power only.
 - Static IR drop, 2.5% per rail, is shared 1.0% to the partition and 1.5%
@@ -1001,6 +1015,31 @@ its extracted parasitics. Each Liberty corner is written in a session that
 loads only that corner, because with several corners loaded every view got
 the slow corner's clock to output. The clock port's driving cell is left out
 of the model's arcs, since the top's own buffers drive the pin.
+
+A timing model as written has scalar input check arcs, taken with no timing
+derate and at zero transition, so against flat timing of release 1.1 the
+fast view read hold up to 21.1 ps short and the slow view setup up to 70.9
+ps short (``runs/partition_views.rst``). The view script therefore takes
+each data input's setup and hold requirement again in the same session, with
+the flow's derates, for each data edge over a grid of data and clock
+transitions that covers what the top presents at the pins (clock 96 to 139
+ps, data up to about 225 ps at SS), and writes each check arc as a table of
+data by clock transition. Delay arcs stay as the model writes them, since
+the reading tool derates them. The top's own hand-off Liberty
+(``flow/lib/write_top_views.tcl``) is written the same way. A view is
+refused when a requirement is missing or a line is not understood. Each
+release measures both views against flat timing, every data input of every
+partition copy and every port of the top, hold at FF and setup at SS, and
+the target is an error within a few picoseconds, with any larger one named
+with its cause. The 25 ps of extra hold uncertainty at the partitions' clock
+pins stood in for the fast view's short hold arcs: it is kept only with a
+reason from that measurement.
+
+Each ECO round routes only the nets it changed, with every other net held as
+special wiring. The router does not count corner spacing against held wires
+(run 26's top kept one M3 marker that the round did not see), so after the
+held route the round runs the router's own checker on the block and falls
+back to a full route on any marker.
 
 Verification plan
 -----------------
