@@ -1174,9 +1174,15 @@ swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
 partition has four chains. The top has four clk_core chains, each through the
 matching chain of partitions 0 to 3 in series and then its own top segment,
 so that the partitions' scan inputs are connected as in the RTL, and one hclk
-chain. No chain mixes clocks or ends on a synchronizer's first
-stage. Reset synchronizers stay out of the chains, and ``scan_mode`` bypasses
-them.
+chain. No chain mixes clocks. A chain's last flop drives its ``scan_out``
+port, and that flop must be of the chain's own clock, clocked from the
+clock's root through buffers alone (no clock gate) and no stage of a
+synchronizer, so that it sits at the registers' mean clock arrival, within
+the port skew limit, and no synchronizer stage reaches a port. Location
+order alone broke both in run 26: a top chain ended on a gated valid bit,
+94 ps after the mean arrival at SS, and the hclk chain on a synchronizer's
+second stage. Reset synchronizers stay out of the chains, and ``scan_mode``
+bypasses them.
 
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
 its test enable on ``scan_en``. We gate each target's oscillator (inactive
