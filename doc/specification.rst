@@ -786,9 +786,11 @@ mean arrival is no later than the partitions' latest register arrival
      - release 1.1's netlist (9,384 um2) at 52%, the release 1.0 width kept
    * - partition die
      - 137.57 x 135.46 um
-     - core plus a 1.08 um margin, the height set to 0.032 + 0.064 k um
+     - the core inset by 1.080 um on the west and south, 1.115 um on the
+       east and 1.266 um on the north, where the height is set to
+       0.032 + 0.064 k um and the core to whole rows and sites
    * - spine height
-     - 50.34 um
+     - 50.336 um
      - profile memory (42 um), four 2 um halos and two rail widths, less
        the partitions' moves onto the top's M6 tracks
    * - channels between partitions
@@ -799,7 +801,10 @@ mean arrival is no later than the partitions' latest register arrival
      - two partitions and a channel wide, two partitions and the spine high
 
 The outlines as built, in each level's own coordinates (um), and the areas at
-synthesis (Yosys, Liberty areas at SS), which the outline follows:
+synthesis of the frozen netlist (Yosys, Liberty areas at SS, run 26), which
+the outline follows. The partition's utilization is the synthesized area with
+its memories, 9,383.8 um2, over the core, 18,020.2 um2: 52.07%
+(``flow/check_floorplan.tcl``, which allows 0.5% either side):
 
 .. list-table::
    :header-rows: 1
@@ -812,12 +817,12 @@ synthesis (Yosys, Liberty areas at SS), which the outline follows:
    * - ``egs_partition``
      - (0, 0) to (137.573, 135.456)
      - (1.080, 1.080) to (136.458, 134.190)
-     - 52,921 cells, 6,726.2 um2
+     - 52,145 cells, 6,631.9 um2
      - 4 ``fakeram_256x64``, 2,751.9 um2
    * - ``egs_top``
      - (0, 0) to (289.306, 323.562)
      - (1.080, 1.080) to (288.198, 322.380)
-     - 40,672 cells, 4,866 um2
+     - 43,419 cells, 5,287.3 um2
      - 2 ``fakeram7_256x32``, 688.0 um2, and 4 ``egs_partition``
 
 In each partition the four trajectory memories stand two and two against the
@@ -858,7 +863,10 @@ Layers and supply:
   5.4 um. One pair is centred on the spine's centre line, which
   ``flow/egs_top/pdn.tcl`` finds from the partitions' edges, so the
   outermost pairs stand about 3.2 um inside the spine from the partitions'
-  pin edges (50.34 um spine). A fixed offset had done so only by chance of
+  pin edges (50.336 um spine, 2903 M6 pitches). Since 2903 is odd the
+  centre line lies half a pitch off the M6 tracks, so each spine strap sits
+  between two tracks and blocks one track more than a strap on a track
+  would; the top's router reached no marker against them in run 26. A fixed offset had done so only by chance of
   the earlier outline: on this one it laid a VSS strap across the south
   partitions' pin edge (run 25, 15 detailed route markers along it).
 - The partition's IR check takes its feed points from the top's floorplan:
@@ -868,7 +876,7 @@ Layers and supply:
   straps of each net over 46 M6 pins, 874 points a net. The points are
   written again from each new top floorplan and must match the committed
   file before the partition's sign-off is counted.
-- Top signals use M1 to M7, over partitions only M7 and the M6 bands. M8
+- Top signals route on M2 to M7 (M1 holds the rails and cell pins), over partitions only M7 and the M6 bands. M8
   and M9 carry power only.
 - Static IR drop, 2.5% per rail, is shared 1.0% to the partition and 1.5%
   to the top. The partition's check feeds its supplies where the top's M7
@@ -890,7 +898,10 @@ partition's worst point the nearest M9 straps stay where they were, so the
 M8 runs keep their length and only the current in each strap halves, to
 about 1.7 mV. With the pins' 0.9 to 1.1 mV and the vias' 0.3 mV we expect
 about 3.9 mV (0.56%) on VDD and 4.7 mV (0.67%) on VSS at the top, against
-the 1.3% that leaves room for the ECO revision's buffers. These are
+a target of 1.3% inside the top's 1.5% share, which leaves 0.2% for the ECO
+revision's buffers. Every percentage here is of the 0.7 V nominal supply,
+as signoff counts it at TT. The 2.5 to 4.1 um above are run 10's figures,
+measured on its own pins, and were not worked again for this outline. These are
 estimates until the per-segment files of a run show where the drop lies.
 
 Clock trees and routing
@@ -1035,7 +1046,10 @@ with its cause. The 25 ps of extra hold uncertainty at the partitions' clock
 pins stood in for the fast view's short hold arcs: it is kept only with a
 reason from that measurement.
 
-Each ECO round routes only the nets it changed, with every other net held as
+The 1.0 GHz revision is reached by ECO rounds on the routed databases,
+which may resize, swap Vt, buffer and add cells and move placed cells by up
+to 5 um. They touch at most 3% of a level's instances, and SLVT stays at
+most 28% of each level's cells, as in the base revision. Each ECO round routes only the nets it changed, with every other net held as
 special wiring. The router does not count corner spacing against held wires
 (run 26's top kept one M3 marker that the round did not see), so after the
 held route the round runs the router's own checker on the block and falls
@@ -1144,7 +1158,7 @@ without the memories.
    * - partition, 4 targets
      - 26,000
      - 62,547 (modules kept, SLVT open to mapping)
-     - 52,925 (flat, no SLVT in mapping)
+     - 52,145 (flat, no SLVT in mapping, frozen netlist)
    * - top, without partitions
      - 15,000
      - 40,856 (modules kept)
@@ -1178,7 +1192,8 @@ chain. No chain mixes clocks. A chain's last flop drives its ``scan_out``
 port, and that flop must be of the chain's own clock, clocked from the
 clock's root through buffers alone (no clock gate) and no stage of a
 synchronizer, so that it sits at the registers' mean clock arrival, within
-the port skew limit, and no synchronizer stage reaches a port. Location
+the port skew limit (5% of the period at ASAP7: 52.08 ps at 1041.6 ps and
+50 ps at 1000 ps), and no synchronizer stage reaches a port. Location
 order alone broke both in run 26: a top chain ended on a gated valid bit,
 94 ps after the mean arrival at SS, and the hclk chain on a synchronizer's
 second stage. Reset synchronizers stay out of the chains, and ``scan_mode``
