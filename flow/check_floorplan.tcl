@@ -456,7 +456,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks [lsort -unique $clocks]
   check "scan_chain $chain" [expr {$length > 0 && ($reaches_port || $block_name == "egs_top")}] "$length flops, ends at scan_out\[$chain\]: $reaches_port"
   check "scan_clock $chain" [expr {[llength $clocks] == 1}] "clocked by $clocks"
-  check "scan_end $chain" [expr {$last != "" && ![is_first_stage $last [lindex $clocks 0]]}] "last flop [expr {$last == "" ? "none" : [$last getName]}]"
+  if {$last == ""} {
+    check "scan_end $chain" 0 "no last flop"
+  } else {
+    set fault [chain_end_fault $last [lindex $clocks 0]]
+    check "scan_end $chain" [expr {$fault == ""}] "last flop [$last getName] [expr {$fault == "" ? "may end a chain" : $fault}]"
+  }
 }
 set loose {}
 set enable [$block findBTerm scan_en]

@@ -3,7 +3,8 @@
 # from a chain (at the top, the partitions' chains in series from scan_in[k]), the flops follow that
 # chain, so the partitions' scan inputs stay as the RTL connects them; otherwise they follow port
 # scan_in[k]. SCAN_CHAIN_CLOCKS names the clock of each chain. A clock's flops are ordered by location, in a serpentine over bands of ten rows, and cut
-# into equal runs, one for each of its chains. The chains invert, because SDFH has only QN.
+# into equal runs, one for each of its chains, and each chain ends on a flop that the chain end rule
+# allows (scan_trace.tcl). The chains invert, because SDFH has only QN.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -52,15 +53,31 @@ foreach clock $chain_clocks {
   set members [lindex [dict get $runs $clock] 0]
   dict set runs $clock [lrange [dict get $runs $clock] 1 end]
 
-  if {[is_first_stage [lindex $members end] $clock]} {
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $members $index]
-      if {![is_first_stage $candidate $clock]} {
-        set members [concat [lreplace $members $index $index] [list $candidate]]
-        break
-      }
+  # CHAIN END
+  # The last flop is the port register of scan_out[k], and the clock's arrival there is not known yet,
+  # so it is chosen by structure (chain_end_fault): of the run's flops that may end a chain, the one
+  # nearest the port moves to the end.
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set last_index -1
+  set index -1
+  foreach inst $members {
+    incr index
+    if {[chain_end_fault $inst $clock] != ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$last_index < 0 || $distance < $nearest} {
+      set last_index $index
+      set nearest $distance
     }
   }
+  if {$last_index < 0} {
+    error "chain $chain on $clock has no flop that may end it"
+  }
+  set members [concat [lreplace $members $last_index $last_index] [list [lindex $members $last_index]]]
 
   # The chain's head: the net that drives scan_out[k], unless that is a tie cell's (the RTL's constant
   # output), else port scan_in[k]'s net behind its port buffers.
@@ -157,6 +174,12 @@ foreach clock $chain_clocks {
   }
   puts "Scan: chain $chain on $clock, [llength $members] flops"
   incr chain
+}
+
+# CHAIN END CHECK
+set end_faults [check_chain_ends $chain_clocks]
+if {$end_faults > 0} {
+  error "$end_faults scan chains end on a flop that breaks the chain end rule"
 }
 
 # SUPPLIES
