@@ -321,7 +321,8 @@ rows and cut into equal runs. Once the clock tree is built, each chain keeps
 its flops and its ends, and the flops between are taken again leaf by leaf of
 the tree (``flow/lib/scan_reorder.tcl``), so that most shift paths run
 between flops of one leaf. The chains invert, because the scan flop has only
-QN. No chain mixes clocks or ends on a synchronizer's first stage.
+QN. No chain mixes clocks, and none ends on a gated flop or on any stage
+of a synchronizer.
 
 Chain lengths and inversions change with every layout, so the tester takes
 them from the delivered netlist: ``tests/scan/run.sh egs_top egs_top.v

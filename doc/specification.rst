@@ -1135,9 +1135,18 @@ swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
 partition has four chains. The top has four clk_core chains, each through the
 matching chain of partitions 0 to 3 in series and then its own top segment,
 so that the partitions' scan inputs are connected as in the RTL, and one hclk
-chain. No chain mixes clocks or ends on a synchronizer's first
-stage. Reset synchronizers stay out of the chains, and ``scan_mode`` bypasses
-them.
+chain. No chain mixes clocks. Reset synchronizers stay out of the chains, and
+``scan_mode`` bypasses them.
+
+A chain's last flop drives ``scan_out[k]``, so it is a port register, and
+its clock must arrive within the port skew limit of the registers' mean.
+The stitch runs before the tree exists, so it chooses that flop by
+structure, as a flop of the chain's clock with no clock gate between it
+and the clock port, and no synchronizer stage. A synchronizer stage is a flop whose
+D comes, through buffers, inverters and at most one logic cell, from a flop
+of another clock, from a reset synchronizer or from another stage. Of the
+flops that qualify, the one nearest the port ends the chain, and the stitch
+stops with an error when any chain end breaks the rule.
 
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
 its test enable on ``scan_en``. We gate each target's oscillator (inactive

@@ -217,8 +217,8 @@ were tried only on the new outline: the spine's M6 offset derived from
 the partitions' edges would move release 1.1's straps by 0.039 um, and
 the ``rst_core_n`` port buffer change alters the clock balance that the
 port skew depends on. ``utilization_floorplan`` stays in ``tb/pending``.
-The next build of the outline needs the chain end fix and the held route
-check, and then the changes of 16f28cf, a0ca452 (feed points), b152a92,
+The next build of the outline needs the chain end fix
+(``runs/scan_chain_ends.rst``) and the held route check, and then the changes of 16f28cf, a0ca452 (feed points), b152a92,
 d30b339 and 7ad7af5 again.
 
 Not checked

@@ -231,13 +231,13 @@ Open:
   run showed two top fixes that the outline needs: the spine's M6 straps
   placed from the partitions' edges, and `rst_core_n`'s port buffer
   driving its synchronizers alone (the bound at +47.2 ps against +11.6);
-- scan chain ends: `flow/lib/scan_stitch.tcl` moves only a synchronizer's
-  first stage off a chain's end, and never a gated flop. On run 26's top a
-  chain ended on the second stage of the bus side's acknowledge
-  synchronizer (`crossings` failed) and another on a valid bit behind its
-  clock gate, 94 ps later than the top registers' mean at SS, which made it
-  a port register over the port skew limit (`clocks` failed). Release
-  1.1's placement has neither;
+- scan chain ends: on run 26's top a chain ended on the second stage of
+  the bus side's acknowledge synchronizer (`crossings` failed) and another
+  on a valid bit behind its clock gate, 94 ps later than the top registers'
+  mean at SS (`clocks` failed). The stitch now ends every chain on an
+  ungated flop that is no synchronizer stage and stops when an end breaks
+  that rule (`runs/scan_chain_ends.rst`). On run 26's placement the new
+  ends lie within 32 ps of the mean, but no build has run with it yet;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
