@@ -1188,16 +1188,22 @@ swapping flops for ``SDFHx1_ASAP7_75t_R`` and stitching by location. Each
 partition has four chains. The top has four clk_core chains, each through the
 matching chain of partitions 0 to 3 in series and then its own top segment,
 so that the partitions' scan inputs are connected as in the RTL, and one hclk
-chain. No chain mixes clocks. A chain's last flop drives its ``scan_out``
-port, and that flop must be of the chain's own clock, clocked from the
-clock's root through buffers alone (no clock gate) and no stage of a
-synchronizer, so that it sits at the registers' mean clock arrival, within
-the port skew limit (5% of the period at ASAP7: 52.08 ps at 1041.6 ps and
-50 ps at 1000 ps), and no synchronizer stage reaches a port. Location
-order alone broke both in run 26: a top chain ended on a gated valid bit,
-94 ps after the mean arrival at SS, and the hclk chain on a synchronizer's
-second stage. Reset synchronizers stay out of the chains, and ``scan_mode``
-bypasses them.
+chain. No chain mixes clocks. Reset synchronizers stay out of the chains, and
+``scan_mode`` bypasses them.
+
+A chain's last flop drives ``scan_out[k]``, so it is a port register, and
+its clock must arrive within the port skew limit of the registers' mean
+(5% of the period at ASAP7: 52.08 ps at 1041.6 ps and 50 ps at 1000 ps).
+The stitch runs before the tree exists, so it chooses that flop by
+structure, as a flop of the chain's clock with no clock gate between it
+and the clock port, and no synchronizer stage. A synchronizer stage is a flop whose
+D comes, through buffers, inverters and at most one logic cell, from a flop
+of another clock, from a reset synchronizer or from another stage. Of the
+flops that qualify, the one nearest the port ends the chain, and the stitch
+stops with an error when any chain end breaks the rule. Location order
+alone broke both in run 26: a top chain ended on a gated valid bit, 94 ps
+after the mean arrival at SS, and the hclk chain on a synchronizer's
+second stage (``runs/scan_chain_ends.rst``).
 
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
 its test enable on ``scan_en``. We gate each target's oscillator (inactive
