@@ -1,18 +1,27 @@
 # Writes the partition's IR feed points: where the top's M7 supply straps cross the partition's M6
-# supply pins, in the partition's own coordinates, for u_partition0 (R0). The points go to the
+# supply pins, in the partition's own coordinates, for u_partition0 (R0) or the copy that COPY
+# names. The points of u_partition0 go to the
 # partition's sign-off configuration as [power] sources, so that its IR check counts the drop along
 # the thin M6 pins from where the top feeds them.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set inst [$block findInst u_partition0]
+set copy u_partition0
+if {[info exists ::env(COPY)]} {
+  set copy $::env(COPY)
+}
+set inst [$block findInst $copy]
 if {$inst == "NULL"} {
-  error "no u_partition0 in $::env(DATABASE)"
+  error "no $copy in $::env(DATABASE)"
 }
-if {[$inst getOrient] != "R0"} {
-  error "u_partition0 is [$inst getOrient], and this script reads R0 only"
+
+# The M7 straps run the partition's full height, so only x is mapped: a copy mirrored about the y
+# axis (MY, R180) counts its x from its east edge.
+set orient [$inst getOrient]
+if {$orient ni {R0 MX MY R180}} {
+  error "$copy is $orient"
 }
-lassign [$inst getOrigin] origin_x origin_y
+set mirrored_x [expr {$orient in {MY R180}}]
 set master [$inst getMaster]
 set m6 [[ord::get_db_tech] findLayer M6]
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -30,7 +39,11 @@ foreach net_name {VDD VSS} {
       if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} {
         continue
       }
-      lappend straps [list [expr {[$shape xMin] - $origin_x}] [expr {[$shape xMax] - $origin_x}]]
+      if {$mirrored_x} {
+        lappend straps [list [expr {[$box xMax] - [$shape xMax]}] [expr {[$box xMax] - [$shape xMin]}]]
+      } else {
+        lappend straps [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape xMax] - [$box xMin]}]]
+      }
     }
   }
 
@@ -56,6 +69,6 @@ foreach net_name {VDD VSS} {
     error "no M7 strap of $net_name crosses the partition's M6 pins"
   }
   puts $output "sources.$net_name = \[[join $points {, }]\]"
-  puts "$net_name: [llength $straps] M7 straps over u_partition0, [llength $points] feed points"
+  puts "$net_name: [llength $straps] M7 straps over $copy ($orient), [llength $points] feed points"
 }
 close $output
