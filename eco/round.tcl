@@ -487,9 +487,10 @@ proc release_wires {held} {
 # DETAILED ROUTE
 # A round whose only changes are Vt swaps in place leaves the wires as they are. Otherwise the nets
 # without wires are routed with every other net held, unless ECO_ROUTE is full, which routes the whole
-# block with every net free. The router takes no corner spacing against held wires into account, and
-# its state is stale once they are released, so a held route that is not clean stops the round, and
-# eco/eco.mk then repeats the round in full.
+# block with every net free. The router can leave a corner spacing marker against held wiring without
+# counting it, and its state is stale once the wiring is released, so it cannot repair its own result.
+# A held route that the router or its checker finds not clean stops the round, and eco/eco.mk then
+# repeats the round in full.
 set route_mode held
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) != ""} {
   set route_mode $::env(ECO_ROUTE)
@@ -519,6 +520,88 @@ if {[llength $unwired] > 0} {
     release_wires $held
     if {$violations > 0} {
       utl::error FLW 35 "$violations violations with the other nets held."
+    }
+
+    # HELD ROUTE CHECK
+    # The router's checker runs over the whole block with every net back in place. It needs a session
+    # of its own, since this session's router still holds the other nets as special wiring.
+    set check_start [clock seconds]
+    set report $output/held_route_drc.rpt
+    file delete $report
+    write_db $output/held_route.odb
+    set script [open $output/held_route_check.tcl w]
+    puts $script "read_db $output/held_route.odb"
+    puts $script "drt::check_drc -output_file $report"
+    close $script
+    if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
+          $output/held_route_check.tcl >& $output/held_route_check.log} message]} {
+      utl::error FLW 36 "The router's checker failed on the held route: $message"
+    }
+    file delete $output/held_route.odb
+    if {![file exists $report]} {
+      utl::error FLW 36 "The router's checker wrote no $report."
+    }
+
+    # The checker also finds markers in the base's own routing that its router did not count (477 on
+    # run 26's top, where the router ended with none). A marker counts against the held route when it
+    # names a net that was just routed, or lies within 1 um of a cell that was added, resized or
+    # moved, since the held wiring beside such a cell was never checked against it.
+    set margin [expr {1.0 * $dbu}]
+    set changed_cells {}
+    foreach name $reshaped {
+      set box [[$block findInst $name] getBBox]
+      lappend changed_cells [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set routed {}
+    foreach name $routed_nets {
+      dict set routed $name 1
+    }
+    set markers 0
+    set counted {}
+    set boxes 0
+    set sources {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^violation type: (.+)$} $line -> type]} {
+        incr markers
+        set sources {}
+      } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+        continue
+      } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+          $line -> x0 y0 x1 y1 layer]} {
+        incr boxes
+        set near 0
+        foreach source [split $sources] {
+          if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
+            set near 1
+          }
+        }
+        foreach area $changed_cells {
+          lassign $area cx0 cy0 cx1 cy1
+          if {$x1 * $dbu >= $cx0 && $x0 * $dbu <= $cx1 && $y1 * $dbu >= $cy0 && $y0 * $dbu <= $cy1} {
+            set near 1
+          }
+        }
+        if {$near} {
+          lappend counted "$type on $layer at ($x0, $y0) ($sources)"
+        }
+      } else {
+        close $file
+        utl::error FLW 36 "$report: line not understood: $line"
+      }
+    }
+    close $file
+    if {$boxes != $markers} {
+      utl::error FLW 36 "$report: $markers markers but $boxes boxes."
+    }
+    puts [format "held route check: %d markers in the block, %d on routed nets or changed cells, %d s" \
+      $markers [llength $counted] [expr {[clock seconds] - $check_start}]]
+    foreach marker [lrange $counted 0 9] {
+      puts "  $marker"
+    }
+    if {[llength $counted] > 0} {
+      utl::error FLW 35 "[llength $counted] markers from the router's checker with the held nets back in place."
     }
   } else {
     detailed_route -output_drc $output/route_drc.rpt -output_maze $output/maze.log -verbose 1
