@@ -104,7 +104,7 @@ eco_view = cd $(ECO_CONSTRAINTS) && FLOW_HOME=$(FLOW_HOME) DATABASE=$(abspath $(
   $(eco_openroad) $(CURDIR)/flow/lib/write_views.tcl > $(abspath $(ECO_VIEWS))/$(1).log || { rm -f $(abspath $@); exit 1; }
 
 $(ECO_OUT)/egs_partition/views.hash: FORCE | $(call eco_results,egs_partition)/6_final.gds
-	$(call hash,$(ECO_OUT)/egs_partition/eco.hash flow/lib/write_views.tcl)
+	$(call hash,$(ECO_OUT)/egs_partition/eco.hash flow/lib/write_views.tcl flow/lib/view_arcs.tcl)
 
 $(ECO_VIEWS)/egs_partition.lef: $(ECO_OUT)/egs_partition/views.hash
 	@mkdir -p $(dir $@)

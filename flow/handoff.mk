@@ -133,7 +133,7 @@ $(HANDOFF_OUT)/$(1)/egs_top/egs_top.lef: $$($(2)_ODB_egs_top) flow/lib/write_top
 
 $(addprefix $(HANDOFF_OUT)/$(1)/,$(call handoff_libs,egs_top)): $(HANDOFF_OUT)/$(1)/egs_top/egs_top_%.lib: \
   $$($(2)_ODB_egs_top) $$($(2)_SPEF_egs_top) $$($(2)_FUNC_SDC_egs_top) \
-  $(HANDOFF_OUT)/$(1)/egs_partition/egs_partition_%.lib flow/lib/write_top_views.tcl
+  $(HANDOFF_OUT)/$(1)/egs_partition/egs_partition_%.lib flow/lib/write_top_views.tcl flow/lib/view_arcs.tcl
 	@mkdir -p $$(@D) $$(call handoff_logs,$(1))
 	FLOW_HOME=$$(FLOW_HOME) DATABASE=$$< SPEF=$$(word 2,$$^) SDC=$$(word 3,$$^) VIEW=$$* OUTPUT=$$@.partial \
 	  MACRO_LIBS="$$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $$(word 4,$$^)" \

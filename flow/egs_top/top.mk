@@ -58,8 +58,8 @@ endif
 
 # As for the stages, the views are written again when the hash of their inputs changes, not their dates.
 build/egs_partition/views.hash: FORCE | $(PARTITION_VIEW_INPUT)
-	$(call hash,$(PARTITION_VIEW_INPUT_HASH) flow/lib/write_views.tcl flow/egs_partition/flow.sdc \
-	  flow/constraints/egs_partition.func.sdc)
+	$(call hash,$(PARTITION_VIEW_INPUT_HASH) flow/lib/write_views.tcl flow/lib/view_arcs.tcl \
+	  flow/egs_partition/flow.sdc flow/constraints/egs_partition.func.sdc)
 
 $(PARTITION_VIEWS)/egs_partition.lef: build/egs_partition/views.hash
 	@mkdir -p $(dir $@)

@@ -60,5 +60,16 @@ read_spef $::env(SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name ${block_name}_$view -cell_name $block_name $output
+# As for the partition, the check arcs are taken again in this session and written as tables
+# (flow/lib/view_arcs.tcl). The grid is the partition's, since the chip's transitions at these
+# ports are not known.
+file delete $output
+write_timing_model -library_name ${block_name}_$view -cell_name $block_name $output.model
 report_checks -path_delay max -group_path_count 1 -digits 1
+
+# CHECK ARCS
+source [file join [file dirname [info script]] view_arcs.tcl]
+set start [clock seconds]
+view_arcs_write $output.model $output [all_inputs -no_clocks] [get_ports {clk_core hclk}] {5 60 140 240} {5 80 160}
+file delete $output.model
+puts "View arcs: [expr {[clock seconds] - $start}] s"

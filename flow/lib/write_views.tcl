@@ -146,5 +146,16 @@ if {$::env(SPEF) == "estimate"} {
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name egs_partition_$view -cell_name egs_partition $output
+# The model is written beside the view, and the view itself only once its check arcs are taken.
+file delete $output
+write_timing_model -library_name egs_partition_$view -cell_name egs_partition $output.model
 report_checks -path_delay max -group_path_count 1 -digits 1
+
+# CHECK ARCS
+# The top presents 96 to 139 ps of clock transition at the partitions' clk_core and up to about
+# 225 ps of data transition at SS, so the grid spans both without extrapolation.
+source [file join [file dirname [info script]] view_arcs.tcl]
+set start [clock seconds]
+view_arcs_write $output.model $output [all_inputs -no_clocks] [get_ports clk_core] {5 60 140 240} {5 80 160}
+file delete $output.model
+puts "View arcs: [expr {[clock seconds] - $start}] s"
