@@ -207,6 +207,27 @@ accepts it. None of these was made in this session.
 Layout pictures of run 26 (metal layers from the final GDS):
 ``runs/partition_routed_run26.png`` and ``runs/top_routed_run26.png``.
 
+Feed points of every copy
+-------------------------
+
+The partition's IR check takes the feed points of ``u_partition0`` alone.
+We wrote them for all four copies from run 26's top floorplan
+(``flow/lib/partition_feeds.tcl`` with ``COPY`` set to each copy) and read the M6 to M7 vias over ``u_partition0`` in the same database:
+
+- ``u_partition2`` (MX) has exactly ``u_partition0``'s 874 points a net.
+  ``u_partition1`` (MY) and ``u_partition3`` (R180) share one set, the same
+  19 straps of each net 0.424 um further east in the partition's
+  coordinates, also 874 points a net.
+- signoff's ``ir`` check on run 26's routed partition with the MY set
+  (``signoff run ... --only ir`` with the configuration's feed file
+  replaced, in a scratch clone) read 0.272% (1.904 mV), against 0.273%
+  (1.91 mV) with ``u_partition0``'s set in run 26's sign-off.
+- Every feed point has its via: 988 M6 to M7 vias a net lie over
+  ``u_partition0``, 19 on each of the 46 pin rows and 38 on each of three
+  further rows (partition y = 29.024, 72.224 and 115.424 um) that the feed
+  set leaves out, which only makes the check pessimistic. What those three
+  rows land on was not traced.
+
 Outcome
 -------
 
