@@ -11,7 +11,11 @@ through those changes as built, with the requirements and the
 specification, and added DR-26 to DR-34. For release 1.1 a fresh reviewer
 worked the clock gating plan (specification, Clock gating) and its RTL
 through reset, scan, enable timing, first access and a table write against
-a fetch, and added DR-35 to DR-39. The "covered by" column names the test or run that
+a fetch, and added DR-35 to DR-39. For release 1.2 a fresh reviewer worked
+the plan for the 52% partition outline, the spine's straps, the feed points,
+the views' check arcs and the scan chain end rule through the M6 share, the
+channels, the feed points, the chain ends against port skew and crossings
+and the partitions' hold allowance, and added DR-40 to DR-51. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -378,3 +382,127 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
      - Left to hold repair after the tree, as for the oscillator gates.
      - hold census in the tree stage's log and sign-off ``slack`` (hold) of
        the first routed run of release 1.1
+   * - DR-40
+     - The 47 M6 tracks below the first and above the last strap pair were
+       read as neither blocked in the partition nor open in its abstract,
+       which would leave the top 690 of 2,117 tracks, under a third.
+     - none
+     - Not a fault: the floorplan makes both edge ranges bands of the top,
+       with a blockage in the partition, and the abstract leaves every band
+       open. The specification now says so.
+     - floorplan check ``m6_band_total``; run 26's floorplan log (48 bands,
+       737 of 2,117 tracks) and abstract log (737 tracks in the top's bands)
+   * - DR-41
+     - The spine is 2,903 M6 pitches high, an odd number, so its centre line
+       and the centred strap pair lie half a pitch off the M6 tracks. With a
+       channel of exactly 11.92 um the mirrored copies' M5 pins could sit
+       0.002 um off the top's M5 tracks.
+     - minor
+     - The strap position is stated. Neither showed as a fault when run 26
+       was routed.
+     - signoff ``routing`` and ``drc`` of the top in run 26 (no router
+       marker at the spine or the pins)
+   * - DR-42
+     - The outline table carried an older netlist's areas and cell counts,
+       a single core margin, and the spine height rounded off the M6 grid.
+       The IR percentages named no reference, the port skew limit and the
+       ECO's limits (5 um moves, 3% of instances, SLVT 28%) were not given,
+       and the top's signal layers read M1 to M7.
+     - minor
+     - Corrected in the specification from the frozen netlist's synthesis
+       report and run 26's floorplan.
+     - documents
+   * - DR-43
+     - The feed points are ``u_partition0``'s, and the MY and R180 copies
+       sit at another offset in the M7 pitch, so their feed points differ.
+     - minor
+     - ``flow/lib/partition_feeds.tcl`` writes any copy's points. The MX
+       copy has exactly ``u_partition0``'s, and the MY and R180 copies one
+       set 0.424 um east. Their IR drop was measured, and the committed set
+       stays ``u_partition0``'s.
+     - ``runs/partition_outline.rst`` (Feed points of every copy): signoff
+       ``ir`` on run 26's partition with the MY set, 0.272% against 0.273%
+   * - DR-44
+     - A crossing of an M7 strap over an M6 pin is not proof of a via, so
+       the feed set could count a point that the grid left unconnected. The
+       match check compares crossings, not vias.
+     - minor
+     - The vias were counted: every feed point has one, and three more rows
+       of vias that the set leaves out make the check pessimistic.
+     - ``runs/partition_outline.rst`` (988 vias a net over ``u_partition0``
+       in run 26); ``build/egs_top/feeds.check`` for the crossings
+   * - DR-45
+     - A rule by structure alone cannot bound a port register's clock
+       arrival: in run 26's partition the ungated scan flops sit -0.9 to
+       +50.8 ps from the mean at SS against a 52.08 ps limit, and a split
+       leaf or an isolated sink's branch at the top adds 30 to 120 ps. A
+       chain's first flop is a port register too where ``scan_in[k]`` drives
+       it, and the rule left it out.
+     - major
+     - The structural rule chooses the ends at the stitch. A choice by
+       clock arrival after the tree, for first and last flops, is written
+       and tried separately (``runs/scan_chain_ends.rst``).
+     - ``runs/scan_chain_ends.rst``; signoff ``clocks`` (port skew) of each
+       routed run
+   * - DR-46
+     - The top's ``scan_in[k]`` of each clk_core chain is captured inside
+       ``u_partition0``, and shifts between partitions cross the top on a
+       plain wire, so their hold rests on the partitions' views.
+     - minor
+     - No change to the chains. Flat timing times these paths from the
+       netlists in scan shift, and the views' error is measured on
+       ``scan_in``.
+     - flat timing in scan shift (``flow/checks/run.sh``); the views'
+       error table
+   * - DR-47
+     - A rule that keys on the synchronizer wrapper misses the handshake's
+       third stage and the plain stages after a reset synchronizer, and a
+       first stage inside a chain drives the next flop's scan input.
+     - minor
+     - A stage is any flop whose D comes, through buffers, inverters and at
+       most one logic cell, from a flop of another clock, a reset
+       synchronizer or another stage (173 flops at the top). Sign-off holds
+       ``scan_en`` at 0 for crossings.
+     - ``runs/scan_chain_ends.rst``; signoff ``crossings``
+   * - DR-48
+     - The 25 ps hold allowance at the partitions' clock pins is to be
+       judged against every data input at FF and SS and in both modes, and
+       the views' output arcs, still at zero clock transition, make setup at
+       the top's capturing registers optimistic, which no clock pin
+       allowance covers.
+     - major
+     - The views' error is measured for inputs and for the top's ports, and
+       the allowance is set from it (``runs/view_arcs.rst``). Output arcs
+       tabled by clock transition raised the error on ``scan_in`` hold in
+       the earlier trial (``runs/partition_views.rst``), so outputs are
+       measured, and flat timing remains the check of paths across the
+       boundary.
+     - ``runs/view_arcs.rst``; flat timing in both modes
+   * - DR-49
+     - The 60 ps clock slew limit was quoted beside SS transitions of 96 to
+       139 ps at the partitions' clock pins.
+     - minor
+     - signoff holds clock slew at TT at the registers' clock pins, and the
+       pins of a partition copy are a macro's. Stated in the specification.
+     - signoff ``clocks`` at both levels
+   * - DR-50
+     - The router's checker might skip the rule that the router skipped if
+       it ran with the held nets still special, and it reports markers that
+       the base's routing already had.
+     - minor
+     - The checker runs in a session of its own on the round's database
+       with every net back in place, and a marker counts against the held
+       route when it names a routed net or lies within 1 um of a changed
+       cell. On run 26's top round it found the corner spacing marker among
+       477 markers already in the base.
+     - ``runs/eco_rounds.rst``
+   * - DR-51
+     - The tree balance bounds the top's mean arrival only from above (no
+       later than the partitions' latest register), so a top 100 ps early
+       would still pass it and eat hold margin from the partitions to the
+       top.
+     - minor
+     - No change. The port budgets and signoff's port skew check bound each
+       port register on both sides at every corner, and flat timing times
+       the paths between levels.
+     - signoff ``clocks`` and flat timing of each routed run

@@ -930,7 +930,10 @@ buffer gets a second buffer, of the tree's kind, at the centre of its
 registers beyond 25 um, which then drives them (``flow/lib/cts_finish.tcl``).
 The tree builder's H-tree gave hclk, whose sinks lie in a narrow strip along
 the spine, leaves of up to 125 um, whose far registers broke the 60 ps clock
-slew limit. Macros stay where the tree builder put them.
+slew limit. Macros stay where the tree builder put them. The limit holds at
+TT at the registers' clock pins of each level (signoff's clock check), so a
+partition copy's clock pin at the top, a macro's, is held to the Liberty
+and SDC transition limits instead.
 
 At the top, a register whose clock pin lies more than 50 um from its leaf
 net's buffer and more than 60 um from every other pin on that net is taken
