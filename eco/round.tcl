@@ -523,80 +523,133 @@ if {[llength $unwired] > 0} {
     }
 
     # HELD ROUTE CHECK
-    # The router's checker runs over the whole block with every net back in place. It needs a session
-    # of its own, since this session's router still holds the other nets as special wiring.
+    # The router's checker runs with every net back in place, in a session of its own on a copy of the
+    # database. In this session it found no marker in a 20 um box of run 26's top where a fresh session
+    # found nine, the uncounted corner spacing marker among them. Its memory grows with the area it
+    # checks (over the whole partition it passed 40 GB and was killed), so it checks only the 40 um
+    # tiles that hold a routed wire or a changed cell. Each tile is grown by 1 um, many times the reach
+    # of any rule on the routing layers.
     set check_start [clock seconds]
-    set report $output/held_route_drc.rpt
-    file delete $report
-    write_db $output/held_route.odb
-    set script [open $output/held_route_check.tcl w]
-    puts $script "read_db $output/held_route.odb"
-    puts $script "drt::check_drc -output_file $report"
-    close $script
-    if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
-          $output/held_route_check.tcl >& $output/held_route_check.log} message]} {
-      utl::error FLW 36 "The router's checker failed on the held route: $message"
+    set tile [expr {40 * $dbu}]
+    set margin [expr {1 * $dbu}]
+    set areas {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    foreach name $routed_nets {
+      # Nets of one pin have no wires to check (htrans[0] at the top).
+      set wire [[$block findNet $name] getWire]
+      if {$wire == "NULL"} {
+        continue
+      }
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          lappend areas [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+            [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+      }
     }
-    file delete $output/held_route.odb
-    if {![file exists $report]} {
-      utl::error FLW 36 "The router's checker wrote no $report."
-    }
-
-    # The checker also finds markers in the base's own routing that its router did not count (477 on
-    # run 26's top, where the router ended with none). A marker counts against the held route when it
-    # names a net that was just routed, or lies within 1 um of a cell that was added, resized or
-    # moved, since the held wiring beside such a cell was never checked against it.
-    set margin [expr {1.0 * $dbu}]
     set changed_cells {}
     foreach name $reshaped {
       set box [[$block findInst $name] getBBox]
       lappend changed_cells [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
+    set tiles {}
+    foreach area [concat $areas $changed_cells] {
+      lassign $area x0 y0 x1 y1
+      for {set i [expr {max($x0, 0) / $tile}]} {$i <= $x1 / $tile} {incr i} {
+        for {set j [expr {max($y0, 0) / $tile}]} {$j <= $y1 / $tile} {incr j} {
+          dict set tiles ${i}_$j [list $i $j]
+        }
+      }
+    }
+
+    set folder $output/held_route_check
+    file delete -force $folder
+    file mkdir $folder
+    write_db $folder/held_route.odb
+    set script [open $folder/check.tcl w]
+    puts $script "read_db $folder/held_route.odb"
+    set die [$block getDieArea]
+    dict for {name index} $tiles {
+      lassign $index i j
+      set box [list [expr {max($i * $tile - $margin, [$die xMin])}] [expr {max($j * $tile - $margin, [$die yMin])}] \
+        [expr {min(($i + 1) * $tile + $margin, [$die xMax])}] [expr {min(($j + 1) * $tile + $margin, [$die yMax])}]]
+      puts $script "drt::check_drc -box {$box} -output_file $folder/$name.rpt"
+    }
+    close $script
+    if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
+          $folder/check.tcl >& $folder/check.log} message]} {
+      utl::error FLW 36 "The router's checker failed on the held route: $message"
+    }
+    file delete $folder/held_route.odb
+
+    # The checker also finds markers in the base's own routing that its router did not count (477 on
+    # run 26's top, where the router ended with none). A marker counts against the held route when it
+    # names a net that was just routed, or lies within 1 um of a cell that was added, resized or
+    # moved, since the held wiring beside such a cell was never checked against it. Tiles overlap by
+    # their margins, so a marker can be reported twice.
     set routed {}
     foreach name $routed_nets {
       dict set routed $name 1
     }
-    set markers 0
+    set markers {}
     set counted {}
-    set boxes 0
-    set sources {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-      if {[regexp {^violation type: (.+)$} $line -> type]} {
-        incr markers
-        set sources {}
-      } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
-        continue
-      } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-          $line -> x0 y0 x1 y1 layer]} {
-        incr boxes
-        set near 0
-        foreach source [split $sources] {
-          if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
-            set near 1
+    foreach name [dict keys $tiles] {
+      set report $folder/$name.rpt
+      if {![file exists $report]} {
+        utl::error FLW 36 "The router's checker wrote no $report."
+      }
+      set file [open $report]
+      set type ""
+      set sources ""
+      while {[gets $file line] >= 0} {
+        if {[regexp {^violation type: (.+)$} $line -> next]} {
+          if {$type != ""} {
+            break
           }
-        }
-        foreach area $changed_cells {
-          lassign $area cx0 cy0 cx1 cy1
-          if {$x1 * $dbu >= $cx0 && $x0 * $dbu <= $cx1 && $y1 * $dbu >= $cy0 && $y0 * $dbu <= $cy1} {
-            set near 1
+          set type $next
+          set sources ""
+        } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+          continue
+        } elseif {$type != "" && [regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+            $line -> x0 y0 x1 y1 layer]} {
+          set marker "$type on $layer at ($x0, $y0) - ($x1, $y1) ($sources)"
+          set type ""
+          if {[dict exists $markers $marker]} {
+            continue
           }
+          dict set markers $marker 1
+          set near 0
+          foreach source [split $sources] {
+            if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
+              set near 1
+            }
+          }
+          foreach area $changed_cells {
+            lassign $area cx0 cy0 cx1 cy1
+            if {$x1 * $dbu >= $cx0 && $x0 * $dbu <= $cx1 && $y1 * $dbu >= $cy0 && $y0 * $dbu <= $cy1} {
+              set near 1
+            }
+          }
+          if {$near} {
+            lappend counted $marker
+          }
+        } else {
+          close $file
+          utl::error FLW 36 "$report: line not understood: $line"
         }
-        if {$near} {
-          lappend counted "$type on $layer at ($x0, $y0) ($sources)"
-        }
-      } else {
-        close $file
-        utl::error FLW 36 "$report: line not understood: $line"
+      }
+      close $file
+      if {$type != ""} {
+        utl::error FLW 36 "$report: marker without a box."
       }
     }
-    close $file
-    if {$boxes != $markers} {
-      utl::error FLW 36 "$report: $markers markers but $boxes boxes."
-    }
-    puts [format "held route check: %d markers in the block, %d on routed nets or changed cells, %d s" \
-      $markers [llength $counted] [expr {[clock seconds] - $check_start}]]
+    puts [format "held route check: %d tiles of 40 um, %d markers, %d on routed nets or changed cells, %d s" \
+      [dict size $tiles] [dict size $markers] [llength $counted] [expr {[clock seconds] - $check_start}]]
     foreach marker [lrange $counted 0 9] {
       puts "  $marker"
     }
