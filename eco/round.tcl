@@ -526,7 +526,7 @@ if {[llength $unwired] > 0} {
     # The router's checker runs with every net back in place, in a session of its own on a copy of the
     # database. In this session it found no marker in a 20 um box of run 26's top where a fresh session
     # found nine, the uncounted corner spacing marker among them. Its memory grows with the area it
-    # checks (over the whole partition it passed 40 GB and was killed), so it checks only the 40 um
+    # checks (over the whole partition it reached 39 GB and was killed), so it checks only the 40 um
     # tiles that hold a routed wire or a changed cell. Each tile is grown by 1 um, many times the reach
     # of any rule on the routing layers.
     set check_start [clock seconds]

@@ -30,8 +30,9 @@ A round does the following, in one OpenROAD session on 8 threads:
   with its move in ``touched.tsv``;
 - routes the changed nets again (incremental global route, then detailed
   route of the nets without wires while every other net is held, below),
-  unless the only changes are Vt swaps in place, then places fill and joins
-  the supplies;
+  unless the only changes are Vt swaps in place, checks a held route with
+  the router's checker (last section), then places fill and joins the
+  supplies;
 - writes ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, and ``.spef``
   from a fresh extraction, and reports timing again on that extraction.
 
@@ -772,3 +773,105 @@ added, removed, resized or moved and no net routed again, and the
 partition's ECO revision passed ``frozen`` and ``equiv`` on it. SLVT
 stayed at 0.04% of the partition's cells and 1.62% of the top's
 (``eco/checks``, limit 28%).
+
+Held route check
+----------------
+
+In run 26 the top's round added one hold buffer and swapped one inverter
+to SLVT, and its held route ended with no violation by the router's count.
+Sign-off's ``routing`` and ``drc`` checks then found one corner spacing
+marker on M3 at (172.00, 167.84) um, between ``segment_index[0]``, which
+the round had routed, and ``u_ramp_tracker/_00442_``, which it had held
+(``partition_outline.rst``). The round now runs the router's checker,
+``drt::check_drc``, on its held route before it accepts it. A marker stops
+the round with ``FLW-0035``, the error of a held route with violations, so
+``eco/eco.mk`` repeats the round with the full route. A checker that fails,
+or writes a report that is missing or cannot be read, stops the round with
+``FLW-0036`` and has the same effect.
+
+The check is shaped by four findings on run 26's databases:
+
+- In the round's own session the checker misses markers. Run right after
+  the held wires were released, it found no marker in a 20 um box
+  around (172, 167) um where a fresh session on the round's output found
+  nine, the corner spacing marker among them. The round therefore writes
+  its database to ``held_route_check/`` and runs the checker in a second
+  OpenROAD session on the same number of threads.
+- The checker reports markers in the flow's own routing that the router
+  did not count. On the base top it found 477 (29 corner spacing, 321
+  ``Lef58EolKeepOut``, 42 ``Lef58SpacingEndOfLine``, 73 metal spacing, 12
+  minimum width), where the flow's detailed route ended with 0 violations
+  and sign-off's ``routing`` check passed. In a 60 by 40 um box it found
+  the same 84 markers in ``5_2_route.odb`` as in ``6_final.odb``. On the
+  round's output it found those 477 and the corner spacing marker. A marker
+  therefore counts against a held route only if it names a net that the
+  held route wrote, or lies within 1 um of a cell that the round added,
+  resized or moved.
+- Its memory grows with the area it checks. Over the whole top it took
+  173 s and 13.6 GB, but over the whole partition, after a held route
+  of three nets, it was killed by the out-of-memory killer at 39.0 GB. It now checks only the 40 um tiles that
+  hold a wire of a routed net or a changed cell, each tile grown by 1 um.
+  The largest spacing rule on M1 to M7 reaches less than 0.1 um, so a
+  marker on a new wire, and every shape that it involves, lies well inside
+  its tile.
+- A net of one pin (``htrans[0]`` at the top) is among the nets without
+  wires and is skipped.
+
+We ran ``eco/egs_top.tcl`` and ``eco/egs_partition.tcl`` by hand on 4
+threads into a scratch folder, with the inputs that ``eco/eco.mk`` gives a
+first round, on run 26's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - changes
+     - held route
+     - check
+     - outcome
+   * - top, run 26's inputs
+     - the same as run 26 (one hold buffer, one Vt swap)
+     - 5 nets routed, 44,888 held, 0 violations by the router's count
+     - 4 tiles, 194 markers, 1 counted, 78 s
+     - stopped with ``FLW-0035`` after 3.9 min
+   * - partition, hold uncertainty 14 ps
+     - one hold buffer (``hold6456``)
+     - 3 nets routed, 52,810 held, 0 violations
+     - 2 tiles, 119 markers, 0 counted, 85 s
+     - closed in 5.2 min, the held route and its check 2.5 min
+
+The top's round, from ``round.log``::
+
+  held route check: 4 tiles of 40 um, 194 markers, 1 on routed nets or changed cells, 78 s
+    Corner Spacing on M3 at (171.9900, 167.8420) - (172.0080, 167.8450) (net:segment_index\[0\] net:u_ramp_tracker/_00442_)
+  [ERROR FLW-0035] 1 markers from the router's checker with the held nets back in place.
+
+The partition's round needed a change to repair, and run 26's partition
+round had none, so it ran on a scratch copy of the functional SDC with the
+hold uncertainty raised from 8 to 14 ps (before the round, hold +4.8 ps at
+FF)::
+
+  held route check: 2 tiles of 40 um, 119 markers, 0 on routed nets or changed cells, 85 s
+  detailed route, held: 2.5 min
+  eco round 1: closed
+
+A first version that checked the whole top found the same marker among
+478 in 196 s. The largest resident size of either session was 5.9 GB in
+the top's round and 8.0 GB in the partition's. We also fed the report
+reader a missing report, a line it does not know and a marker without a
+box, and each stopped with ``FLW-0036``, while an empty report reads as no
+marker.
+
+Not checked:
+
+- the fallback that follows, since ``eco/eco.mk`` was not run. The round
+  exits with the same error as before, and that path has run before
+  (``ODB-0370``, above);
+- markers away from the tiles, and markers within the tiles on held nets
+  only and more than 1 um from a changed cell. Sign-off's ``routing``
+  check still covers the whole block;
+- why the checker and the router disagree on the 477 markers of the base;
+- the times at 8 threads, as ``make`` runs the round, and the time and
+  memory of a round with many changed nets, such as the stress round above
+  (86 nets), whose tiles can cover much of the partition.
+

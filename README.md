@@ -270,8 +270,11 @@ Open:
 - a held ECO route can leave a corner spacing marker against a held wire
   that the router does not count (once in six trials on the kit's gcd).
   It happened once on this design, in the top's round of run 26 (one M3
-  marker, `routing` and `drc` failed), and the round does not yet check
-  its held route with the router's checker before it accepts it;
+  marker, `routing` and `drc` failed). The round now runs the router's
+  checker on the tiles around its routed wires and changed cells and falls
+  back to the full route on a marker there. Repeated by hand, run 26's
+  round stopped on that marker, but no build has run with the check yet
+  (`runs/eco_rounds.rst`, "Held route check");
 - the flat timing logs at FF list 1,816 output pins under "min
   capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
   `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
