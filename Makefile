@@ -240,4 +240,5 @@ FORCE:
 include flow/egs_top/top.mk
 include flow/handoff.mk
 include flow/reports/power.mk
+include flow/reports/view_error.mk
 include eco/eco.mk

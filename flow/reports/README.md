@@ -85,6 +85,30 @@ The good hand-made case passes with sums of 1.786% (VDD) and 1.686% (VSS).
 - `clock_tree.tcl` judges no skew or latency, and has not run on a top database with a tree, or on extracted parasitics.
 - `ir_sum.py` relies on the ir check's figures being named `ir_drop_pct` and `ir_drop_mv` in `report.json`, and on the voltage files being named after the nets. It adds the two levels' worst drops wherever they lie, which overstates the sum where the worsts are in different places.
 
+## View error
+
+`view_error.tcl` measures how far the Liberty views' input arcs stand from flat timing, and judges nothing. For each input of each partition copy, and for each of the top's own inputs, the error is the slack at the view's pin in a session that reads the view, less the worst slack flat over the leaf pins of the same net inside the block. A positive error is optimistic. Hold is read at FF and setup at SS in the functional mode (`CHECK=hold` or `CHECK=setup` overrides the corner's check). `make view-error` runs every session, two at each corner and level, and then the comparisons, with the netlists, parasitics and resolved SDC of the flat timing in `flow/checks/run.sh`:
+
+    make -j3 view-error VIEW_ERROR_SIGNOFF=/path/to/build/signoff VIEW_ERROR_SDC=/path/to/build/checks/egs_top.func.resolved.sdc \
+      VIEW_ERROR_PARTITION_VIEWS=/path/to/build/egs_partition/views VIEW_ERROR_TOP_VIEWS=/path/to/handoff/base/egs_top
+
+| step (`STEP`) | reads | writes |
+|---|---|---|
+| `view` | `LEVEL` (partition or top), `CORNER`, `TOP_NETLIST`, `RESOLVED_SDC`, and `PARTITION_VIEW` with `TOP_SPEF`, or `TOP_VIEW` | `OUTPUT`: one slack a pin and data edge |
+| `flat` | `LEVEL`, `CORNER`, `TOP_NETLIST`, `PARTITION_NETLIST`, `TOP_SPEF`, `PARTITION_SPEF`, `RESOLVED_SDC` | `OUTPUT`, as above |
+| `compare` | `VIEW_TABLE`, `FLAT_TABLE`, optional `OUTPUT` (CSV of every arc) | range and count of optimistic arcs by group, the five most optimistic arcs of each |
+
+The top's hand-off view is timed as the one cell of a wrapper netlist with the top's ports. Since none of the top's registers exists there, both of the top's sessions read the resolved SDC with its reference pins taken out, so its port budgets count from the clock edge at the port. `rst_core_n` is left out, because its only constraint is a bound with `-ignore_clock_latency`, which no check arc can carry. A step fails on a missing file or variable, a pin that the view session lacks, a net that the flat session cannot find, a line of the SDC or of a table that it cannot parse, and an arc that has a slack in one session but not in the other. It does not check the parasitics' coverage, which the flat timing check does for the same files. The tables of run 26 stand in `runs/view_arcs.rst`.
+
+It was seen to fail on these inputs (scratch copies under `build/bad/`):
+
+| input | outcome |
+|---|---|
+| a view table with one line cut to two fields | `view_error: FAIL line 21 of .../cut.txt is not understood: u_partition0/chirp_start rise` |
+| the partition's fast view with the hold arcs of `chirp_start` removed | `view_error: FAIL u_partition0/chirp_start rise has a slack flat and none in the view session` |
+| the top's fast view without its `rx_valid` pin | `view_error: FAIL no pin u_top/rx_valid in the view session` |
+| the top's slow views with `rst_core_n` still measured | `view_error: FAIL rst_core_n fall has a slack flat and none in the view session` |
+
 ## Power measurement
 
 Three scripts measure where the power goes and judge nothing. Each stops with `NAME: FAIL reason` and exit code 1 on a missing or unreadable input, an unparsed line, or a bench that does not pass. Their tables for release 1.0 stand in `runs/power_measurement.rst`.
