@@ -1,11 +1,7 @@
-# write_timing_model writes each input's setup and hold arcs with no timing derate and at zero
-# transition (runs/partition_views.rst). These procedures take the arcs again in the view's own
-# session, with its derates, at a grid of data and clock transitions, and write them over the
-# model's scalar arcs as tables. The delay arcs stay as the model wrote them.
-
 # MODEL ARCS
-# Returns the model's lines and its check arcs, one list {pin clock type edge line} an edge. Every
-# line of a check arc's group must be known, and every timing type too, or the view fails.
+# Returns the model's lines, its check arcs (one list {pin clock type edge value} an edge) and the
+# lines of their groups. Every line of a check arc's group must be known, and every timing type
+# too, or the view fails.
 proc view_arcs_read {model} {
   set file [open $model]
   set lines [split [read $file] "\n"]
@@ -108,6 +104,7 @@ proc view_arcs_queries {data_ports} {
     }
   }
   set alone [lsort -unique $alone]
+  set ::view_arcs_alone [llength $alone]
   set together {}
   dict for {name port} $ports_by_name {
     if {[lsearch -exact $alone $name] < 0} {
@@ -170,8 +167,9 @@ proc view_arcs_take {queries} {
 # GRID AND REWRITE
 # Takes every arc at each grid point (data transitions by clock transitions, ps), checks that the
 # model's arcs and the constrained paths match one to one, and writes the model with its check arcs
-# as tables to output. Before the derates are cleared, the requirements at zero transition must
-# reproduce the model's own scalars, which shows that the arcs are taken as the model takes them.
+# as tables to output. The delay arcs stay as the model wrote them. With the derates cleared, the
+# requirements at zero transition must reproduce the model's own scalars, which shows that the arcs
+# are taken as the model takes them.
 proc view_arcs_write {model output data_ports clock_ports data_grid clock_grid} {
   lassign [view_arcs_read $model] lines arcs groups
   if {[llength $arcs] == 0} {
@@ -289,5 +287,6 @@ proc view_arcs_write {model output data_ports clock_ports data_grid clock_grid} 
   close $file
   puts [format "View arcs: %d check arcs taken at %d x %d transitions, model reproduced within %.4f ps" \
     [llength $arcs] [llength $data_grid] [llength $clock_grid] $worst_difference]
-  puts "View arcs: $::view_arcs_unclocked path ends from the inputs have no capture clock and no arc"
+  puts "View arcs: $::view_arcs_unclocked path ends from the inputs have no capture clock and no arc,\
+    $::view_arcs_alone inputs share an endpoint and were taken alone"
 }

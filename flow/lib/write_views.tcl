@@ -152,8 +152,10 @@ write_timing_model -library_name egs_partition_$view -cell_name egs_partition $o
 report_checks -path_delay max -group_path_count 1 -digits 1
 
 # CHECK ARCS
-# The top presents 96 to 139 ps of clock transition at the partitions' clk_core and up to about
-# 225 ps of data transition at SS, so the grid spans both without extrapolation.
+# write_timing_model takes the input setup and hold arcs without the derates and at zero transition
+# (runs/partition_views.rst), so they are taken again in this session at a grid of transitions. The
+# top presents 96 to 139 ps of clock transition at the partitions' clk_core and up to about 225 ps
+# of data transition at SS, and the grid spans both.
 source [file join [file dirname [info script]] view_arcs.tcl]
 set start [clock seconds]
 view_arcs_write $output.model $output [all_inputs -no_clocks] [get_ports clk_core] {5 60 140 240} {5 80 160}
