@@ -423,16 +423,19 @@ What is estimated
 - The top was closed on the partition's abstract views (LEF and Liberty
   timing models), not on its full layout. Flat timing across both levels is
   a separate check (``flow/lib/flat_timing.tcl``).
-- The Liberty models' input setup and hold arcs are optimistic. The tool
-  that writes them applies no timing derate to them and takes them at zero
-  transition, so against flat timing of release 1.1 the partition's fast
-  view reads hold up to 21.1 ps short at FF and its slow view reads setup up
-  to 70.9 ps short at SS (``runs/partition_views.rst``). The top's models are
-  written the same way and are expected to share the fault. Their delay arcs
-  are not affected, since the reading tool derates them. Until the models
-  are rewritten, time the partitions' inputs from the netlists and SPEF, as
-  flat timing does, or add at least 25 ps of hold and 75 ps of setup margin
-  at those inputs.
+- The Liberty models' input setup and hold arcs are taken with the flow's
+  timing derates and given as tables by data transition (5 to 240 ps) and
+  clock transition (5 to 160 ps), since the tool that writes the models
+  applies no derate to them and takes them at zero transition
+  (``flow/lib/view_arcs.tcl``). Against flat timing of run 26 the top's
+  fast model reads hold up to 5.2 ps short at its inputs and its slow model
+  setup up to 3.9 ps short, and the partition's models up to 2.2 ps (hold,
+  FF) and 5.8 ps (setup, SS) short (``runs/view_arcs.rst``). Setup from one
+  partition's ``scan_out`` to the next one's ``scan_in`` reads up to 26.7 ps
+  short, because output arcs are written at zero clock transition. Delay
+  arcs are derated by the reading tool. Time the inputs from the netlists
+  and SPEF, as flat timing does, or add 6 ps of hold and 5 ps of setup
+  margin at the block's inputs.
 - The Liberty models are abstract timing models of the routed layouts, and
   the top's is written on the partitions' models. The typical models
   are written for the chip but were not used in closure, which ran at the

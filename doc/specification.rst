@@ -969,7 +969,9 @@ partitions' clock pins, in ``flow/egs_top/flow.sdc`` alone): a partition's
 Liberty view reads the partition's own clock path about a tenth shorter for
 hold than flat timing does, and with the longer tree of release 1.1 a path
 into ``u_partition2/chirp_enable[1]`` held by +17.0 ps on the view and missed
-by 3.9 ps flat at FF. Flat timing reads the top's constraints as the top's
+by 3.9 ps flat at FF. The views now take their input arcs with the derates
+and by transition (``runs/view_arcs.rst``), and the 25 ps stay until a top
+built on them has been measured. Flat timing reads the top's constraints as the top's
 own session resolves them, every port budget's reference pin named, since a
 flat session's mean clock arrival would include the partitions' flops.
 Both passes may use the kit's hold buffers ``HB1xp67`` and

@@ -249,21 +249,23 @@ Open:
   to each memory's Liberty power, so the power and IR figures are on the
   safe side; with the memory clocks gated the Liberty part is 0.135 mW a
   trajectory memory;
-- flat timing read a hold path inside the partition 3.2 ps worse than the
-  partition alone in runs 21 and 22 (its clock through the top's tree
-  against the partition's own port); the cause was not traced, and the
-  partition now keeps 14 ps of hold margin inside it against it;
-- the partitions' Liberty views are optimistic at their inputs:
-  `write_timing_model` applies no `set_timing_derate` to check arcs and
-  writes them at zero transition, so on run 24's databases the fast view's
-  hold arcs read up to 21.1 ps and the slow view's setup arcs up to 70.9 ps
-  better than flat timing (`runs/partition_views.rst`). The top's flow
-  adds 25 ps of hold uncertainty at the partitions' clock pins
-  (`flow/egs_top/flow.sdc`), flat timing passes, and `doc/integration.rst`
-  gives the margins to use. Arcs re-derived with the derates and tabled by
-  transition came within 2.1 ps (hold) and 8.1 ps (setup) of flat timing at
-  the inputs that the top's registers drive in a trial (`scan_in` setup
-  stayed up to 25.1 ps optimistic), but they are not in the flow;
+- flat timing reads the worst hold path inside a partition worse than the
+  partition alone: 3.2 ps in runs 21 and 22, 1.9 ps in run 24 and 6.0 ps
+  in run 26 (+4.81 ps flat, +10.80 ps alone), because the common path
+  pessimism is removed only up to the top's last clock buffer, and the
+  partition's clock port feeds two first-level buffers
+  (`runs/view_arcs.rst`); the partition keeps 14 ps of hold margin inside
+  it against it;
+- the views' input check arcs are now taken with the derates and tabled by
+  transition (`flow/lib/view_arcs.tcl`). On run 26's databases the
+  partition's arcs read hold within -1.3 to +2.2 ps of flat timing at FF
+  and setup up to 5.8 ps optimistic at SS, where `write_timing_model`'s
+  read up to 22.4 ps and 69.5 ps optimistic; setup from a partition's
+  `scan_out` to the next one's `scan_in` stays up to 26.7 ps optimistic,
+  from the launching copy's output arc (`runs/view_arcs.rst`). The top's
+  flow keeps 25 ps of extra hold uncertainty at the partitions' clock pins
+  (`flow/egs_top/flow.sdc`) until a top built on these views has been
+  measured with `make view-error`;
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
@@ -339,6 +341,7 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
 | `make timing`, `make top-timing` | worst paths of each placed level at SS, against 1041.6 and 1000 ps |
 | `make images` | placed and routed layout pictures |
+| `make view-error` | each input arc of the partition's and the top's Liberty views against flat timing, hold at FF and setup at SS (`flow/reports/view_error.mk`, variables `VIEW_ERROR_*`) |
 | `make power-estimate` | workload power of each level at the tree stage and after global routing, from the stage's netlist (`flow/reports/power.mk`; `POWER_BLOCKS=egs_partition` for the partition alone) |
 | `make handoff` | the hand-off views of both revisions and levels, with a manifest each (`flow/handoff.mk`, variable `HANDOFF_OUT`) |
 | `make eco-partition`, `eco-partition-views`, `eco-top`, `eco-signoff`, `eco-checks` | the 1.0 GHz ECO rounds, views, sign-off and own checks (`eco/eco.mk`, variables `ECO_BASE` and `ECO_OUT`) |
