@@ -40,7 +40,7 @@ arc is extrapolated there. The same grid serves the top's ports, whose
 transitions chip integration sets. ``rst_core_n`` of the top has setup arcs
 to the recovery checks of its synchronizers, which the model writes as
 ordinary checks although the constraints bound the path with
-``-ignore_clock_latency``; the method takes them the same way.
+``-ignore_clock_latency``. The method takes them the same way.
 
 Self-check
 ----------
