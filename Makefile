@@ -77,7 +77,7 @@ build/%/placed.odb: build/%/place.hash build/%/global_place.odb
 
 # CLOCK TREE, ROUTING AND GDS
 BACKEND = $(COMMON) flow/lib/backend.mk flow/lib/set_rc.tcl flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl \
-  flow/lib/scan_reorder.tcl
+  flow/lib/scan_reorder.tcl flow/lib/scan_trace.tcl
 
 build/egs_partition/cts.hash: FORCE | build/egs_partition/placed.odb
 	$(call hash,build/egs_partition/place.hash $(BACKEND) flow/egs_partition/backend.mk)
