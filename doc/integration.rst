@@ -318,9 +318,10 @@ flop and memory is clocked while scan shifts.
 
 Within each clock the flops are ordered in a serpentine over bands of ten
 rows and cut into equal runs. Once the clock tree is built, each chain keeps
-its flops and its ends, and the flops between are taken again leaf by leaf of
-the tree (``flow/lib/scan_reorder.tcl``), so that most shift paths run
-between flops of one leaf. The chains invert, because the scan flop has only
+its flops, its flops at the scan ports are chosen again by clock arrival, and
+the flops between are taken again leaf by leaf of the tree
+(``flow/lib/scan_reorder.tcl``), so that most shift paths run between flops
+of one leaf. The chains invert, because the scan flop has only
 QN. No chain mixes clocks, and none ends on a gated flop or on any stage
 of a synchronizer.
 

@@ -1003,8 +1003,8 @@ Both passes may use the kit's hold buffers ``HB1xp67`` and
 overshot its hold need and broke its setup by 18.7 ps.
 
 The stitch orders each chain by location before the tree exists. Once the
-tree is built each chain keeps its flops, its first and its last, and the
-flops in between are taken leaf by leaf: the nearest flop left on the
+tree is built each chain keeps its flops, its port registers are chosen
+again by clock arrival (Test), and the flops in between are taken leaf by leaf: the nearest flop left on the
 current leaf net, else the nearest on any other leaf, whose leaf becomes the
 current one (``flow/lib/scan_reorder.tcl``). Shift paths between flops of
 one leaf have no skew. In run 11 the reorder cut the partition's shift paths
@@ -1191,19 +1191,29 @@ so that the partitions' scan inputs are connected as in the RTL, and one hclk
 chain. No chain mixes clocks. Reset synchronizers stay out of the chains, and
 ``scan_mode`` bypasses them.
 
-A chain's last flop drives ``scan_out[k]``, so it is a port register, and
-its clock must arrive within the port skew limit of the registers' mean
-(5% of the period at ASAP7: 52.08 ps at 1041.6 ps and 50 ps at 1000 ps).
-The stitch runs before the tree exists, so it chooses that flop by
-structure, as a flop of the chain's clock with no clock gate between it
-and the clock port, and no synchronizer stage. A synchronizer stage is a flop whose
-D comes, through buffers, inverters and at most one logic cell, from a flop
-of another clock, from a reset synchronizer or from another stage. Of the
-flops that qualify, the one nearest the port ends the chain, and the stitch
-stops with an error when any chain end breaks the rule. Location order
-alone broke both in run 26: a top chain ended on a gated valid bit, 94 ps
-after the mean arrival at SS, and the hclk chain on a synchronizer's
-second stage (``runs/scan_chain_ends.rst``).
+A chain's last flop drives ``scan_out[k]``, and the first flop of each
+partition chain and of the top's hclk chain takes ``scan_in[k]``, so these
+flops are port registers. Their clock must arrive within the port skew limit
+of the registers' mean (5% of the period at ASAP7: 52.08 ps at 1041.6 ps and
+50 ps at 1000 ps). The top's clk_core chains enter from partition 3, so
+their first top flops are no port registers.
+
+The stitch runs before the tree exists, so it ends each chain on a flop
+that passes the chain end rule: a flop of the chain's clock with no clock
+gate between it and the clock port, and no synchronizer stage. A
+synchronizer stage is a flop whose D comes, through buffers, inverters and
+at most one logic cell, from a flop of another clock, from a reset
+synchronizer or from another stage. Of the flops that qualify, the one
+nearest the port ends the chain. The rule does not bound the clock arrival,
+so the reorder at the tree chooses the port registers again, from the
+arrivals at both corners with placement parasitics and the mean as sign-off
+takes it. A port register stays if it passes the rule and lies within half
+the limit. Otherwise the chain's qualifying flop nearest the mean takes its
+place, or, of those within half the limit, the one nearest the port. The
+stitch and the reorder stop with an error when a port register breaks the
+rule, and the reorder also when one lies outside the limit. In run 26 a top
+chain ended on a gated valid bit, 94 ps after the mean at SS, and the hclk
+chain on a synchronizer's second stage (``runs/scan_chain_ends.rst``).
 
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
 its test enable on ``scan_en``. We gate each target's oscillator (inactive
