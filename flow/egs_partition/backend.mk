@@ -10,3 +10,10 @@ export BLOCK_SDC = flow/egs_partition/flow.sdc
 # paths, and every path at the repair after global routing, are repaired to 14 ps here: routing
 # took up to 6.4 ps from that path and flat timing 3.2 ps more.
 export HOLD_SLACK_MARGIN = 14
+
+# LONG LEAVES (um)
+# In run 27 the leaf of the partition's ungated registers held 30 flops of all four targets over a box
+# 90.8 um around, its farthest 44.5 um from the buffer, and gave 59.96 ps of clock slew at TT against
+# the 60 ps limit (58.17 ps in run 26). No other leaf reached 51 ps, and only one other has a register
+# beyond 40 um.
+export LEAF_FAR_LIMIT = 40

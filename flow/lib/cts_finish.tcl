@@ -87,11 +87,15 @@ foreach entry $::memory_clock_pins {
 # net that ran 106 um from its buffer, and the far sinks broke the clock slew limit (85.7 ps at TT in
 # run 7); in run 8 leaves of 74 and 76 um still gave 68.7 ps. A leaf net whose farthest register is
 # more than 50 um from its driver gets a buffer of the tree's kind at the centre of its registers more
-# than 25 um away, which then drive those registers.
+# than 25 um away, which then drive those registers. A level may set a shorter limit
+# (LEAF_FAR_LIMIT, um).
 # Macros are left where the tree put them: the partitions' clock pins hang on long wires of the top's
 # macro tree, whose delay balances the partitions' own insertion against the top's registers. So are
 # the memories' gates, which sit beside a leaf buffer on its input net, a trunk wire.
 set far_limit [expr {50 * $dbu}]
+if {[info exists ::env(LEAF_FAR_LIMIT)]} {
+  set far_limit [expr {round($::env(LEAF_FAR_LIMIT) * $dbu)}]
+}
 set near_limit [expr {25 * $dbu}]
 set split 0
 foreach net [$block getNets] {
