@@ -567,39 +567,51 @@ if {[llength $unwired] > 0} {
       }
     }
 
+    # The same tiles of the round's input database are checked too, since the checker reports
+    # markers that the base's routing already had.
     set folder $output/held_route_check
     file delete -force $folder
     file mkdir $folder
     write_db $folder/held_route.odb
-    set script [open $folder/check.tcl w]
-    puts $script "read_db $folder/held_route.odb"
     set die [$block getDieArea]
-    dict for {name index} $tiles {
-      lassign $index i j
-      set box [list [expr {max($i * $tile - $margin, [$die xMin])}] [expr {max($j * $tile - $margin, [$die yMin])}] \
-        [expr {min(($i + 1) * $tile + $margin, [$die xMax])}] [expr {min(($j + 1) * $tile + $margin, [$die yMax])}]]
-      puts $script "drt::check_drc -box {$box} -output_file $folder/$name.rpt"
-    }
-    close $script
-    if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
-          $folder/check.tcl >& $folder/check.log} message]} {
-      utl::error FLW 36 "The router's checker failed on the held route: $message"
+    foreach {prefix database} [list "" $folder/held_route.odb base_ $::env(INPUT_DB)] {
+      set script [open $folder/${prefix}check.tcl w]
+      puts $script "read_db $database"
+      dict for {name index} $tiles {
+        lassign $index i j
+        set box [list [expr {max($i * $tile - $margin, [$die xMin])}] [expr {max($j * $tile - $margin, [$die yMin])}] \
+          [expr {min(($i + 1) * $tile + $margin, [$die xMax])}] [expr {min(($j + 1) * $tile + $margin, [$die yMax])}]]
+        puts $script "drt::check_drc -box {$box} -output_file $folder/$prefix$name.rpt"
+      }
+      close $script
+      if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
+            $folder/${prefix}check.tcl >& $folder/${prefix}check.log} message]} {
+        utl::error FLW 36 "The router's checker failed on [expr {$prefix == "" ? "the held route" : "the input database"}]: $message"
+      }
     }
     file delete $folder/held_route.odb
 
     # The checker also finds markers in the base's own routing that its router did not count (477 on
-    # run 26's top, where the router ended with none). A marker counts against the held route when it
-    # names a net that was just routed, or lies within 1 um of a cell that was added, resized or
-    # moved, since the held wiring beside such a cell was never checked against it. Tiles overlap by
-    # their margins, so a marker can be reported twice.
+    # run 26's top, where the router ended with none, and four by run 27's partition hold buffer). A
+    # marker counts against the held route when the input database has no such marker, and it names a
+    # net that was just routed or lies within 1 um of a cell that was added, resized or moved, since
+    # the held wiring beside such a cell was never checked against it. Tiles overlap by their margins,
+    # so a marker can be reported twice.
     set routed {}
     foreach name $routed_nets {
       dict set routed $name 1
     }
+    set base_markers {}
     set markers {}
     set counted {}
-    foreach name [dict keys $tiles] {
-      set report $folder/$name.rpt
+    set reports {}
+    foreach prefix {base_ ""} {
+      foreach name [dict keys $tiles] {
+        lappend reports $prefix $name
+      }
+    }
+    foreach {prefix name} $reports {
+      set report $folder/$prefix$name.rpt
       if {![file exists $report]} {
         utl::error FLW 36 "The router's checker wrote no $report."
       }
@@ -619,10 +631,17 @@ if {[llength $unwired] > 0} {
             $line -> x0 y0 x1 y1 layer]} {
           set marker "$type on $layer at ($x0, $y0) - ($x1, $y1) ($sources)"
           set type ""
+          if {$prefix == "base_"} {
+            dict set base_markers $marker 1
+            continue
+          }
           if {[dict exists $markers $marker]} {
             continue
           }
           dict set markers $marker 1
+          if {[dict exists $base_markers $marker]} {
+            continue
+          }
           set near 0
           foreach source [split $sources] {
             if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
@@ -648,8 +667,9 @@ if {[llength $unwired] > 0} {
         utl::error FLW 36 "$report: marker without a box."
       }
     }
-    puts [format "held route check: %d tiles of 40 um, %d markers, %d on routed nets or changed cells, %d s" \
-      [dict size $tiles] [dict size $markers] [llength $counted] [expr {[clock seconds] - $check_start}]]
+    puts [format "held route check: %d tiles of 40 um, %d markers, %d of them in the input database, %d new on routed nets or changed cells, %d s" \
+      [dict size $tiles] [dict size $markers] [llength [lmap marker [dict keys $markers] {expr {[dict exists $base_markers $marker] ? $marker : [continue]}}]] \
+      [llength $counted] [expr {[clock seconds] - $check_start}]]
     foreach marker [lrange $counted 0 9] {
       puts "  $marker"
     }

@@ -875,3 +875,33 @@ Not checked:
   memory of a round with many changed nets, such as the stress round above
   (86 nets), whose tiles can cover much of the partition.
 
+Markers that the input already had
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 27 the partition's first round added one hold buffer and routed
+three nets, and the check stopped it on four markers of one held net,
+``_04376_``, by the buffer (a metal spacing and three
+``Lef58EolKeepOut`` markers on M3 at (123.66, 2.29) um). The checker
+reports exactly these four on the base's routed database
+(``drt::check_drc`` over a 12 by 8 um box of run 27's ``6_final.odb``), so
+the round went to the full route for markers that the held route did not
+make. The check now also runs the checker on the same tiles of the
+round's input database, in a session of its own, and a marker counts only
+if the input has no identical marker (type, layer, box and nets). We
+repeated both rounds by hand with the new check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - check
+     - outcome
+   * - partition, run 27's inputs, 2 threads
+     - 1 tile, 21 markers, 21 of them in the input, 0 new, 54 s
+     - closed, held route 1.5 min
+   * - top, run 26's inputs, 4 threads
+     - 4 tiles, 194 markers, 193 of them in the input, 1 new, 200 s
+     - stopped with ``FLW-0035`` on the corner spacing marker
+
+A first version of the change paired the reports wrongly and stopped with
+``FLW-0036`` (no report named ``base_ 3_0``), as a missing report must.
