@@ -87,7 +87,7 @@ ECO_PARTITION_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-partition)
 
 $(ECO_OUT)/egs_partition/eco.hash: FORCE | $(call eco_base_build,egs_partition) eco-constraints $(ECO_PARTITION_AFTER)
 	$(call hash,$(call eco_base,egs_partition)/6_final.odb $(sort $(ECO_SPEF_SLOW_egs_partition) \
-	  $(ECO_SPEF_FAST_egs_partition)) eco/round.tcl eco/egs_partition.tcl flow/lib/set_rc.tcl \
+	  $(ECO_SPEF_FAST_egs_partition)) eco/round.tcl eco/egs_partition.tcl flow/lib/held_wires.tcl flow/lib/set_rc.tcl \
 	  flow/reports/vt_share.tcl $(ECO_OUT)/constraints.hash)
 
 $(call eco_results,egs_partition)/6_final.gds: $(ECO_OUT)/egs_partition/eco.hash
@@ -126,7 +126,7 @@ ECO_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(abspath $(
 
 $(ECO_OUT)/egs_top/eco.hash: FORCE | $(call eco_base_build,egs_top) $(ECO_VIEW_FILES)
 	$(call hash,$(call eco_base,egs_top)/6_final.odb $(sort $(ECO_SPEF_SLOW_egs_top) $(ECO_SPEF_FAST_egs_top)) \
-	  eco/round.tcl eco/egs_top.tcl flow/lib/set_rc.tcl flow/reports/vt_share.tcl \
+	  eco/round.tcl eco/egs_top.tcl flow/lib/held_wires.tcl flow/lib/set_rc.tcl flow/reports/vt_share.tcl \
 	  $(ECO_OUT)/constraints.hash $(ECO_OUT)/egs_partition/eco.hash $(ECO_VIEW_FILES))
 
 $(call eco_results,egs_top)/6_final.gds: $(ECO_OUT)/egs_top/eco.hash

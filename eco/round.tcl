@@ -398,91 +398,7 @@ foreach name $unwired {
 puts "[llength $unwired] nets without wires, [llength $unlisted] of them not among the changed nets\
   [lrange $unlisted 0 9]"
 
-# HELD WIRES
-# The detailed router reads every wire and passes over the whole block, however few nets lack wires,
-# and it moves neighbouring wires too. Every other net is held for its run instead: its shapes become
-# special wiring, which the router keeps clear of and leaves alone, and its guides and pins are set
-# aside meanwhile. The pins go because the router writes an access point for each pin of a special
-# net and crashes on them. A dont_touch cell or net refuses to let go of a pin, so the flag is lifted
-# for the run.
-proc hold_wires {block names} {
-  set nets {}
-  set lifted {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      lappend lifted $net
-    }
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via == "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    set pins [$net getITerms]
-    foreach pin $pins {
-      set inst [$pin getInst]
-      if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend lifted $inst
-      }
-      $pin disconnect
-    }
-    $wire detach
-    $net setSpecial
-    lappend nets $net $wire $guides $pins
-  }
-  return [list $nets $lifted]
-}
-
-proc release_wires {held} {
-  lassign $held nets lifted
-  foreach {net wire guides pins} $nets {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    if {[$net getWire] != "NULL"} {
-      error "[$net getName] was routed while held"
-    }
-    foreach pin $pins {
-      $pin connect $net
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper at_term
-      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $at_term
-    }
-  }
-  foreach object $lifted {
-    $object setDoNotTouch 1
-  }
-}
+source flow/lib/held_wires.tcl
 
 # DETAILED ROUTE
 # A round whose only changes are Vt swaps in place leaves the wires as they are. Otherwise the nets
@@ -527,149 +443,59 @@ if {[llength $unwired] > 0} {
     # database. In this session it found no marker in a 20 um box of run 26's top where a fresh session
     # found nine, the uncounted corner spacing marker among them. Its memory grows with the area it
     # checks (over the whole partition it reached 39 GB and was killed), so it checks only the 40 um
-    # tiles that hold a routed wire or a changed cell. Each tile is grown by 1 um, many times the reach
-    # of any rule on the routing layers.
+    # tiles that hold a routed wire or a changed cell. The same tiles of the round's input database
+    # are checked too, since the checker reports markers that the base's routing already had (477 on
+    # run 26's top, where the router ended with none, and four by run 27's partition hold buffer).
     set check_start [clock seconds]
-    set tile [expr {40 * $dbu}]
     set margin [expr {1 * $dbu}]
-    set areas {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set paths [odb::dbWirePathItr]
-    foreach name $routed_nets {
-      # Nets of one pin have no wires to check (htrans[0] at the top).
-      set wire [[$block findNet $name] getWire]
-      if {$wire == "NULL"} {
-        continue
-      }
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          lappend areas [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-            [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
-        }
-      }
-    }
     set changed_cells {}
     foreach name $reshaped {
       set box [[$block findInst $name] getBBox]
       lappend changed_cells [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
-    set tiles {}
-    foreach area [concat $areas $changed_cells] {
-      lassign $area x0 y0 x1 y1
-      for {set i [expr {max($x0, 0) / $tile}]} {$i <= $x1 / $tile} {incr i} {
-        for {set j [expr {max($y0, 0) / $tile}]} {$j <= $y1 / $tile} {incr j} {
-          dict set tiles ${i}_$j [list $i $j]
-        }
-      }
-    }
-
-    # The same tiles of the round's input database are checked too, since the checker reports
-    # markers that the base's routing already had.
+    set tiles [checker_tiles $block [concat [wire_areas $block $routed_nets] $changed_cells]]
     set folder $output/held_route_check
     file delete -force $folder
     file mkdir $folder
     write_db $folder/held_route.odb
-    set die [$block getDieArea]
-    foreach {prefix database} [list "" $folder/held_route.odb base_ $::env(INPUT_DB)] {
-      set script [open $folder/${prefix}check.tcl w]
-      puts $script "read_db $database"
-      dict for {name index} $tiles {
-        lassign $index i j
-        set box [list [expr {max($i * $tile - $margin, [$die xMin])}] [expr {max($j * $tile - $margin, [$die yMin])}] \
-          [expr {min(($i + 1) * $tile + $margin, [$die xMax])}] [expr {min(($j + 1) * $tile + $margin, [$die yMax])}]]
-        puts $script "drt::check_drc -box {$box} -output_file $folder/$prefix$name.rpt"
-      }
-      close $script
-      if {[catch {exec [ord::get_exe_path] -no_init -no_splash -threads [ord::thread_count] -exit \
-            $folder/${prefix}check.tcl >& $folder/${prefix}check.log} message]} {
-        utl::error FLW 36 "The router's checker failed on [expr {$prefix == "" ? "the held route" : "the input database"}]: $message"
-      }
-    }
+    set base_markers [checker_markers $folder/base $::env(INPUT_DB) $tiles]
+    set markers [checker_markers $folder/held $folder/held_route.odb $tiles]
     file delete $folder/held_route.odb
 
-    # The checker also finds markers in the base's own routing that its router did not count (477 on
-    # run 26's top, where the router ended with none, and four by run 27's partition hold buffer). A
-    # marker counts against the held route when the input database has no such marker, and it names a
-    # net that was just routed or lies within 1 um of a cell that was added, resized or moved, since
-    # the held wiring beside such a cell was never checked against it. Tiles overlap by their margins,
-    # so a marker can be reported twice.
+    # A marker counts against the held route when the input database has no such marker, and it names
+    # a net that was just routed or lies within 1 um of a cell that was added, resized or moved, since
+    # the held wiring beside such a cell was never checked against it.
     set routed {}
     foreach name $routed_nets {
       dict set routed $name 1
     }
-    set base_markers {}
-    set markers {}
     set counted {}
-    set reports {}
-    foreach prefix {base_ ""} {
-      foreach name [dict keys $tiles] {
-        lappend reports $prefix $name
+    set old 0
+    dict for {marker place} $markers {
+      if {[dict exists $base_markers $marker]} {
+        incr old
+        continue
       }
-    }
-    foreach {prefix name} $reports {
-      set report $folder/$prefix$name.rpt
-      if {![file exists $report]} {
-        utl::error FLW 36 "The router's checker wrote no $report."
-      }
-      set file [open $report]
-      set type ""
-      set sources ""
-      while {[gets $file line] >= 0} {
-        if {[regexp {^violation type: (.+)$} $line -> next]} {
-          if {$type != ""} {
-            break
-          }
-          set type $next
-          set sources ""
-        } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
-          continue
-        } elseif {$type != "" && [regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-            $line -> x0 y0 x1 y1 layer]} {
-          set marker "$type on $layer at ($x0, $y0) - ($x1, $y1) ($sources)"
-          set type ""
-          if {$prefix == "base_"} {
-            dict set base_markers $marker 1
-            continue
-          }
-          if {[dict exists $markers $marker]} {
-            continue
-          }
-          dict set markers $marker 1
-          if {[dict exists $base_markers $marker]} {
-            continue
-          }
-          set near 0
-          foreach source [split $sources] {
-            if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
-              set near 1
-            }
-          }
-          foreach area $changed_cells {
-            lassign $area cx0 cy0 cx1 cy1
-            if {$x1 * $dbu >= $cx0 && $x0 * $dbu <= $cx1 && $y1 * $dbu >= $cy0 && $y0 * $dbu <= $cy1} {
-              set near 1
-            }
-          }
-          if {$near} {
-            lappend counted $marker
-          }
-        } else {
-          close $file
-          utl::error FLW 36 "$report: line not understood: $line"
+      lassign $place sources x0 y0 x1 y1
+      set near 0
+      foreach source $sources {
+        if {[dict exists $routed $source]} {
+          set near 1
         }
       }
-      close $file
-      if {$type != ""} {
-        utl::error FLW 36 "$report: marker without a box."
+      foreach area $changed_cells {
+        lassign $area cx0 cy0 cx1 cy1
+        if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend counted $marker
       }
     }
     puts [format "held route check: %d tiles of 40 um, %d markers, %d of them in the input database, %d new on routed nets or changed cells, %d s" \
-      [dict size $tiles] [dict size $markers] [llength [lmap marker [dict keys $markers] {expr {[dict exists $base_markers $marker] ? $marker : [continue]}}]] \
-      [llength $counted] [expr {[clock seconds] - $check_start}]]
+      [dict size $tiles] [dict size $markers] $old [llength $counted] [expr {[clock seconds] - $check_start}]]
     foreach marker [lrange $counted 0 9] {
       puts "  $marker"
     }
