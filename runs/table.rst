@@ -390,6 +390,42 @@ Every run used 4 threads.
      - run 23's
      - run 23's
      - ``release_1.1.rst``
+   * - 25
+     - both levels, frozen netlist, the 52% partition outline (137.573 x 135.456 um), ``make -j2 -k signoff`` on 16f28cf
+     - partition signoff passed every check but ``ir`` (feed points of the old outline); top to global routing, where the ``rst_core_n`` bound read -83.4 ps; the machine stopped before the records were written
+     - top -83.4 ps (the bound, at global routing)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - run 24's netlist
+     - partition 52.07% (floorplan)
+     - n/a
+     - ``partition_outline.rst``
+   * - 26
+     - run 25 with new feed points and ``rst_core_n``'s port buffer alone; the top built again after its first detailed route stalled at 14 to 18 markers under a spine M6 strap, with the straps placed from the partitions' edges
+     - partition SIGNOFF PASS in both revisions; top SIGNOFF FAIL in both (``clocks`` port skew at a gated chain end, ``crossings`` at a synchronizer stage; ECO: one held route marker)
+     - partition +53.5 / +39.6 ps; top +47.2 ps
+     - 0
+     - partition +10.8 ps; top +4.1 ps
+     - 0
+     - partition 0; top 0 (base), 1 (ECO)
+     - partition 52,454 cells, 7,075 um2
+     - partition 52.07% (floorplan)
+     - n/a
+     - ``partition_outline.rst``
+   * - 27
+     - run 26 with the scan chain end rule, the views' tabled derated check arcs and the held route check, ``make -j2 -k signoff`` on 3799a35 (the clone moved to 240f820 before any ECO round)
+     - partition SIGNOFF PASS; top SIGNOFF FAIL (``routing`` and ``drc``: one M2 corner spacing marker that the router did not count); the partition's ECO round fell back to a full route that stopped on a pin without access; the top's ECO round did not run
+     - partition +62.9 ps; top +28.1 ps (the ``rst_core_n`` bound)
+     - 0
+     - partition +5.0 ps; top +2.4 ps
+     - 0
+     - partition 0; top 1
+     - run 26's netlist
+     - partition 52.07% (floorplan)
+     - n/a
+     - ``outline_build.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8

@@ -46,7 +46,8 @@ figure is an estimate.
 | static IR drop, partition | 1.0% per rail | 0.373% / 0.313% worst rail | 0.388% / 0.325% |
 | static IR drop, top | 1.5% per rail | VDD 0.459% / 0.426%, VSS 0.491% / 0.409% | VDD 0.469% / 0.443%, VSS 0.502% / 0.426% |
 | two-level IR sum | 2.5% | 1.0: VDD 0.821%, VSS 0.863%; 1.1: VDD 0.739%, VSS 0.704% | 1.0: VDD 0.846%, VSS 0.890%; 1.1: VDD 0.769%, VSS 0.732% |
-| partition die area (goal) | at most 18,926.4 um2 | 18,925.6 um2 (137.573 x 137.568 um) | unchanged (frozen outline) |
+| partition die area (goal) | at most 18,660 um2 (the specification's goal since release 1.1's netlist; 18,926.4 before) | 1.1: 18,925.6 um2 (137.573 x 137.568 um), over the present goal; run 27: 18,635.1 um2 (137.573 x 135.456 um) | 1.1: unchanged (frozen outline) |
+| top die area (goal) | at most 93,700 um2 (94,833.4 before) | 1.1: 94,830.5 um2, over the present goal; run 27: 93,608.4 um2 (289.306 x 323.562 um) | 1.1: unchanged |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
 | instances touched by the ECO | at most 3% per level, no move over 5 um | | 1.0: partition 1 of 54,292, top 2 of 45,304; 1.1: partition 0 of 52,590 (nothing under the round's targets), top 1 of 44,076 (a hold buffer), no move |
 | partition cells (estimate) | about 26,000 | 1.0: 53,883 at synthesis, 54,288 placed and routed, 7,294 um2; 1.1: 52,145, 52,586, 7,089 um2 | 1.1: 52,586 |
@@ -74,14 +75,26 @@ Release 1.1's open items stand in `tb/pending`, whose locked copy (`*`)
 admits any row: `sram_power_limit` (no failing check) and
 `utilization_floorplan` (below).
 
-The commits after 859d4da change no stage of the flow: they add the clock
-gate benches (`tb/partition_gate_tb.sv`, `tb/top_gate_tb.sv`) as extra
-benches of all four sign-off configurations, records and notes, so the
-figures above stand for the present commit too, except the mutant draws
-(`runs/function_mutants.rst`: partition 30 of 30 and top 29 of 30 with
-the extra benches, control 20 of 20 at both levels). Run 26, a development
-run of a 52% partition outline that is not in the flow, is recorded in
-`runs/partition_outline.rst`.
+The figures above are release 1.1's. The present commit is not signed off.
+Its flow differs from 859d4da: the 52% partition outline with the top's
+spine straps, feed points and `rst_core_n` buffer that it needs
+(`runs/partition_outline.rst`), the scan chain end rule and the port
+registers' choice by clock arrival after the tree
+(`runs/scan_chain_ends.rst`), the views' check arcs taken with the derates
+and tabled by transition (`runs/view_arcs.rst`), the check of a held ECO
+route by the router's checker against the round's input
+(`runs/eco_rounds.rst`), and a shorter leaf limit in the partition's tree.
+Run 27 (`runs/outline_build.rst`) built the first three of these from an
+empty build folder: the partition passed sign-off (setup +62.9 ps, hold
++5.0 ps, energy 22.49 pJ a cycle, logic 9.43, clock slew 59.96 ps of 60),
+and the top failed `routing` and `drc` on one M2 corner spacing marker that
+its router did not count, with `clocks` and `crossings` passing (top energy
+105.96 pJ a cycle, logic 11.43, setup +28.1 ps, hold +2.4 ps). Neither ECO
+round finished, so the 1.0 GHz revision was not built on the new outline.
+The clock gate benches (`tb/partition_gate_tb.sv`, `tb/top_gate_tb.sv`)
+are extra benches of all four sign-off configurations
+(`runs/function_mutants.rst`: partition 30 of 30 and top 29 of 30 with the
+extra benches, control 20 of 20 at both levels).
 
 The project's own checks on run 24 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
@@ -201,7 +214,16 @@ Closed:
   synchronizers at it, the register tree's delay buffers trimmed to the
   partitions' insertion (`runs/fourth_routing.rst`), and a clock branch of
   its own for the bus side's synchronizer there (`runs/fifth_routing.rst`:
-  clock slew 42.0 ps worst, against 87.5 ps at that synchronizer in run 15).
+  clock slew 42.0 ps worst, against 87.5 ps at that synchronizer in run 15);
+- the scan chain ends: the stitch ends each chain on an ungated flop of its
+  clock that is no synchronizer stage and stops on a chain end that breaks
+  the rule, and in run 27 the top's `clocks` (port skew 28.3 ps) and
+  `crossings` passed where run 26 failed both (`runs/scan_chain_ends.rst`);
+- the views' input check arcs, taken with the derates and tabled by data
+  and clock transition (`flow/lib/view_arcs.tcl`), in the partition's views
+  and the top's hand-off Liberty, with `make view-error` to measure them
+  against flat timing (`runs/view_arcs.rst`);
+- the plan of release 1.2 reviewed by a fresh reviewer (DR-40 to DR-51).
 
 Open:
 
@@ -222,22 +244,25 @@ Open:
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- `utilization_floorplan` in `tb/pending`: without the banks' enable muxes
-  the partition synthesizes to 51.24% of its fixed core, against the 52%
-  starting utilization. An outline 2.112 um lower (137.573 x 135.456 um)
-  read 52.07%, and in run 26 the partition passed signoff in both
-  revisions (22.50 and 21.81 pJ a cycle), but the top failed in both, and
-  the outline is not in the flow (`runs/partition_outline.rst`). The same
-  run showed two top fixes that the outline needs: the spine's M6 straps
-  placed from the partitions' edges, and `rst_core_n`'s port buffer
-  driving its synchronizers alone (the bound at +47.2 ps against +11.6);
-- scan chain ends: on run 26's top a chain ended on the second stage of
-  the bus side's acknowledge synchronizer (`crossings` failed) and another
-  on a valid bit behind its clock gate, 94 ps later than the top registers'
-  mean at SS (`clocks` failed). The stitch now ends every chain on an
-  ungated flop that is no synchronizer stage and stops when an end breaks
-  that rule (`runs/scan_chain_ends.rst`). On run 26's placement the new
-  ends lie within 32 ps of the mean, but no build has run with it yet;
+- the 52% partition outline (137.573 x 135.456 um, 52.07% of the core;
+  `utilization_floorplan` has left `tb/pending`) is in the flow, and its
+  partition passed sign-off in runs 26 and 27, but no build of it has
+  passed at the top yet: in run 27 the top's detailed router left one M2
+  corner-to-corner spacing error that it did not count (`routing` and
+  `drc` failed at (271.94, 174.79) um). Routing again the 68 nets that the
+  router's checker names in corner spacing markers removed it but made a
+  neighbour, and is not in the flow (`runs/outline_build.rst`);
+- the 1.0 GHz revision on the new outline: in run 27 the partition's round
+  was sent to the full route by markers that its input already had (the
+  held route check now compares with the input), and the full route
+  stopped on a pin without an access point (`DRT-1231`), which was not
+  looked into; the top's round did not run;
+- the partition's clock slew read 59.96 ps of 60 in run 27, on one leaf
+  of the ungated registers; the partition's tree now splits a leaf whose
+  farthest register lies over 40 um from its buffer, which was tried on
+  the partition alone (`runs/outline_build.rst`);
+- the port registers' choice by clock arrival after the tree was tried on
+  run 26's and run 27's placements, not in a full build;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
@@ -270,13 +295,13 @@ Open:
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
 - a held ECO route can leave a corner spacing marker against a held wire
-  that the router does not count (once in six trials on the kit's gcd).
-  It happened once on this design, in the top's round of run 26 (one M3
-  marker, `routing` and `drc` failed). The round now runs the router's
-  checker on the tiles around its routed wires and changed cells and falls
-  back to the full route on a marker there. Repeated by hand, run 26's
-  round stopped on that marker, but no build has run with the check yet
-  (`runs/eco_rounds.rst`, "Held route check");
+  that the router does not count (once in six trials on the kit's gcd, and
+  in the top's round of run 26). The round now runs the router's checker
+  on the tiles around its routed wires and changed cells, on the round's
+  output and on its input, and falls back to the full route on a marker
+  that the input does not have. Repeated by hand, run 26's top round stops
+  on its marker and run 27's partition round closes, but no build has run
+  the present form (`runs/eco_rounds.rst`, "Held route check");
 - the flat timing logs at FF list 1,816 output pins under "min
   capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
   `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
