@@ -992,14 +992,15 @@ the reorder mostly on one leaf net, so it moves less from the estimate to
 sign-off. Flat timing showed no penalty over the blocks alone in run 10
 (+12.3 ps at FF, the top's own figure). Run 12's sign-off and flat timing
 are the test of both margins. At the top, the checks at the partitions'
-inputs are repaired with 25 ps more hold uncertainty (33 ps at the
-partitions' clock pins, in ``flow/egs_top/flow.sdc`` alone): a partition's
-Liberty view reads the partition's own clock path about a tenth shorter for
-hold than flat timing does, and with the longer tree of release 1.1 a path
-into ``u_partition2/chirp_enable[1]`` held by +17.0 ps on the view and missed
-by 3.9 ps flat at FF. The views now take their input arcs with the derates
-and by transition (``runs/view_arcs.rst``), and the 25 ps stay until a top
-built on them has been measured. Flat timing reads the top's constraints as the top's
+inputs are repaired with 6 ps more hold uncertainty (14 ps at the
+partitions' clock pins, in ``flow/egs_top/flow.sdc`` alone). Release 1.1
+used 25 ps there, since its views read the partition's own clock path about
+a tenth shorter for hold than flat timing does, and a path into
+``u_partition2/chirp_enable[1]`` held by +17.0 ps on the view and missed by
+3.9 ps flat at FF. The views now take their input arcs with the derates and
+by transition (``runs/view_arcs.rst``), and on run 27, the first top built
+on them, they read hold at FF at most 2.0 ps optimistic at the inputs that
+the top drives and 4.6 ps at ``scan_in``. Flat timing reads the top's constraints as the top's
 own session resolves them, every port budget's reference pin named, since a
 flat session's mean clock arrival would include the partitions' flops.
 Both passes may use the kit's hold buffers ``HB1xp67`` and
@@ -1047,9 +1048,9 @@ refused when a requirement is missing or a line is not understood. Each
 release measures both views against flat timing, every data input of every
 partition copy and every port of the top, hold at FF and setup at SS, and
 the target is an error within a few picoseconds, with any larger one named
-with its cause. The 25 ps of extra hold uncertainty at the partitions' clock
-pins stood in for the fast view's short hold arcs: it is kept only with a
-reason from that measurement.
+with its cause. The extra hold uncertainty at the partitions' clock pins
+covers the largest optimistic hold error of that measurement, 6 ps from
+run 27's 4.6 ps.
 
 The 1.0 GHz revision is reached by ECO rounds on the routed databases,
 which may resize, swap Vt, buffer and add cells and move placed cells by up

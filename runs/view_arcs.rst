@@ -279,14 +279,66 @@ of hold uncertainty beyond the constraints' 8 ps, because the old views
 read those checks up to 21 ps short. With the new views the worst
 optimistic hold error at the partitions' inputs is +2.2 ps at FF and
 +4.4 ps at SS on run 26, and the proposed method's trial on run 24 read up
-to +4.6 ps. On these figures about 6 ps would cover the views. The flow
-keeps its 25 ps until a top built on these views has been measured.
+to +4.6 ps. On these figures about 6 ps would cover the views.
+
+Run 27 built the top on the new views (``runs/outline_build.rst``). With
+``make view-error`` on its databases (signoff's netlists and extraction,
+the resolved SDC of its own checks, the views it was built on and its
+hand-off views; error = view slack - flat slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - inputs
+     - arcs
+     - error
+     - optimistic
+   * - partition hold, FF
+     - driven by the top
+     - 760
+     - -1.2 to +2.0
+     - 256
+   * - partition hold, FF
+     - ``scan_in``
+     - 32
+     - -2.5 to +4.6
+     - 19
+   * - partition setup, SS
+     - driven by the top
+     - 760
+     - -0.7 to +5.9
+     - 757
+   * - partition setup, SS
+     - ``scan_in``
+     - 32
+     - +1.4 to +30.6
+     - 32
+   * - top hold, FF
+     - AHB / rx / ``scan_in``
+     - 112 / 50 / 10
+     - -1.3 to +4.1 / -1.6 to -1.3 / -1.1 to +2.9
+     - 60 / 0 / 8
+   * - top setup, SS
+     - AHB / rx / ``scan_in``
+     - 112 / 50 / 10
+     - -9.4 to +1.9 / +1.1 to +2.3 / -2.5 to +1.1
+     - 54 / 50 / 6
+
+The worst optimistic hold error at the partitions' inputs is +4.6 ps
+(``u_partition1/scan_in[3]``, fall), so the flow now repairs the checks at
+``u_partition*/clk_core`` with 6 ps of hold uncertainty beyond the 8 ps
+(``flow/egs_top/flow.sdc``), in place of 25. The ``scan_in`` setup error
+of up to +30.6 ps is the launching copy's output arc, as above; those paths
+hold at least 455 ps of flat setup slack at SS in run 26. No top has been
+built with the 6 ps yet.
 
 Not checked
 -----------
 
-- A top built, repaired or signed off on the new views. The figures come
-  from run 26's top, which was built on the old views, timed with either.
+- A top signed off on the new views: run 27's top was built on them but
+  failed sign-off on a routing marker, and the figures above the run 27
+  table come from run 26's top, which was built on the old views.
 - The scan shift mode, the typical views and the ECO revision's views.
 - The top's ``rst_core_n``, and the top's hand-off views at the typical
   corner, which were not written.

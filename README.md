@@ -281,16 +281,15 @@ Open:
   partition's clock port feeds two first-level buffers
   (`runs/view_arcs.rst`); the partition keeps 14 ps of hold margin inside
   it against it;
-- the views' input check arcs are now taken with the derates and tabled by
-  transition (`flow/lib/view_arcs.tcl`). On run 26's databases the
-  partition's arcs read hold within -1.3 to +2.2 ps of flat timing at FF
-  and setup up to 5.8 ps optimistic at SS, where `write_timing_model`'s
-  read up to 22.4 ps and 69.5 ps optimistic; setup from a partition's
-  `scan_out` to the next one's `scan_in` stays up to 26.7 ps optimistic,
-  from the launching copy's output arc (`runs/view_arcs.rst`). The top's
-  flow keeps 25 ps of extra hold uncertainty at the partitions' clock pins
-  (`flow/egs_top/flow.sdc`) until a top built on these views has been
-  measured with `make view-error`;
+- the views against flat timing on run 27, whose top was built on them:
+  hold at FF within -2.5 to +4.6 ps at the partitions' inputs and up to
+  +4.1 ps at the top's ports, setup at SS up to +5.9 ps at the inputs that
+  the top drives; setup from a partition's `scan_out` to the next one's
+  `scan_in` stays up to 30.6 ps optimistic, from the launching copy's
+  output arc, which one Liberty arc cannot carry for both launches
+  (`runs/view_arcs.rst`). The top's flow now repairs the partitions' input
+  checks with 6 ps of extra hold uncertainty in place of 25, which no build
+  has used yet;
 - release 1.0's ECO configurations were not measured by unit: the rebuild
   that measured release 1.0 lost its ECO round to the out-of-memory killer
   (`runs/power_measurement.rst`);
