@@ -429,15 +429,17 @@ What is estimated
   timing derates and given as tables by data transition (5 to 240 ps) and
   clock transition (5 to 160 ps), since the tool that writes the models
   applies no derate to them and takes them at zero transition
-  (``flow/lib/view_arcs.tcl``). Against flat timing of run 26 the top's
-  fast model reads hold up to 5.2 ps short at its inputs and its slow model
-  setup up to 3.9 ps short, and the partition's models up to 2.2 ps (hold,
-  FF) and 5.8 ps (setup, SS) short (``runs/view_arcs.rst``). Setup from one
-  partition's ``scan_out`` to the next one's ``scan_in`` reads up to 26.7 ps
-  short, because output arcs are written at zero clock transition. Delay
-  arcs are derated by the reading tool. Time the inputs from the netlists
-  and SPEF, as flat timing does, or add 6 ps of hold and 5 ps of setup
-  margin at the block's inputs.
+  (``flow/lib/view_arcs.tcl``). Against flat timing of run 27, whose top
+  was built on these models, the top's fast model reads hold up to 4.1 ps
+  short at its inputs and its slow model setup up to 2.3 ps short, and the
+  partition's models up to 4.6 ps (hold, FF) and 5.9 ps (setup, SS) short
+  (``runs/view_arcs.rst``; run 26 read up to 5.2 ps and 5.8 ps). Setup from
+  one partition's ``scan_out`` to the next one's ``scan_in`` reads up to
+  30.6 ps short, because output arcs are written at zero clock transition.
+  Delay arcs are derated by the reading tool. Time the inputs from the
+  netlists and SPEF, as flat timing does, or add 6 ps of hold and 6 ps of
+  setup margin at the block's inputs. These figures are from development
+  runs, and the release run of the present outline will give them again.
 - The Liberty models are abstract timing models of the routed layouts, and
   the top's is written on the partitions' models. The typical models
   are written for the chip but were not used in closure, which ran at the
