@@ -81,7 +81,9 @@ the router's checker finds it there (``drt::check_drc`` over an 11 um box).
 The router ended with no violation by its own count. The same checker over
 the whole top, in 40 um tiles, reports 422 markers, 37 of them corner
 spacing between two nets, where sign-off keeps this one alone, so the
-checker's own output cannot say which marker is real.
+checker's own output cannot say which marker is real. A second tiling,
+shifted by 20 um in both axes, gave the same 422 markers, so they do not
+come from the edges of our tiles.
 
 We tried routing again every signal net that the checker names in a corner
 spacing marker, 68 nets, with every other net held, on run 27's top (a
@@ -129,9 +131,13 @@ Not done
   only.
 - The base revision's own checks were run by hand after the make
   (``flow/checks/run.sh``).
-- The chain end choice by clock arrival after the tree (043db05) and the
-  leaf limit (ee9997c) came after this run, and were tried on the
-  partition alone, on run 27's placement.
+- The chain end choice by clock arrival after the tree (043db05), the
+  partition's leaf limit (ee9997c), the partition's slew and capacitance
+  margins (14d1267) and the top's 6 ps hold allowance at the partitions'
+  clock pins (fcb7533) came after this run. The first two were tried on the
+  partition alone, on run 27's placement with 4 threads, where signoff's
+  ``electrical`` check failed on four scan enable pins (0.3385 ns against
+  0.32 at SS), which led to the third. No build has run all four.
 
 Layout pictures: ``runs/partition_routed_run27.png`` and
 ``runs/top_routed_run27.png``.

@@ -262,7 +262,10 @@ Open:
   farthest register lies over 40 um from its buffer, which was tried on
   the partition alone (`runs/outline_build.rst`);
 - the port registers' choice by clock arrival after the tree was tried on
-  run 26's and run 27's placements, not in a full build;
+  run 26's and run 27's placements, not in a full build, and the
+  partition's slew and capacitance margins of 20% followed a trial
+  partition that failed `electrical` on four scan enable pins (0.3385 ns
+  against 0.32); no build has run the present flow from end to end;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
