@@ -926,8 +926,11 @@ partition's Liberty view (``min_clock_tree_path`` and
 the partitions' registers do, which the port budgets assume.
 
 A leaf net of the tree whose farthest register lies more than 50 um from its
-buffer gets a second buffer, of the tree's kind, at the centre of its
-registers beyond 25 um, which then drives them (``flow/lib/cts_finish.tcl``).
+buffer (40 um in the partition) gets a second buffer, of the tree's kind, at
+the centre of its registers beyond 25 um, which then drives them
+(``flow/lib/cts_finish.tcl``). In run 27 the partition's leaf of ungated
+registers held 30 flops over a 90.8 um box, the farthest 44.5 um away, and
+read 59.96 ps of clock slew at TT.
 The tree builder's H-tree gave hclk, whose sinks lie in a narrow strip along
 the spine, leaves of up to 125 um, whose far registers broke the 60 ps clock
 slew limit. Macros stay where the tree builder put them. The limit holds at
@@ -957,10 +960,11 @@ run 20 a leaf of 30 registers spread 33 um west and 42 um east of its
 buffer, which the long-leaf split does not take, and its west end saw
 60.66 ps of clock slew at TT.
 
-At the top the repairs after the tree and after global routing keep slew
-and capacitance to 80% of their limits (``SLEW_MARGIN`` and ``CAP_MARGIN``
-of 20), since nets along the spine came out of routing slower than the
-repair's estimate.
+At both levels the repairs after the tree and after global routing keep
+slew and capacitance to 80% of their limits (``SLEW_MARGIN`` and
+``CAP_MARGIN`` of 20), since nets along the spine came out of routing
+slower than the repair's estimate, and so did four scan enable pins of a
+trial partition (0.3385 ns against 0.32).
 
 After the tree the constraints are read again with propagated clocks, so the
 port budgets count from the built tree's mean arrival. Setup is repaired 45
