@@ -129,8 +129,20 @@ Not done
 - The 1.0 GHz revision: neither ECO round finished, so there are no ECO
   sign-off figures, and ``make handoff`` wrote the base revision's files
   only.
-- The base revision's own checks were run by hand after the make
-  (``flow/checks/run.sh``).
+- The base revision's own checks ran by hand after the make
+  (``flow/checks/run.sh``, 06:24 to 07:04), since ``make -k`` skips them
+  when a sign-off run fails. Every row passed, among them flat timing
+  (func: setup +28.1 ps at SS, hold +14.4 ps at SS and +1.5 ps at FF; scan
+  shift: hold +20.2 ps at SS and +2.4 ps at FF), slack at 1000 ps
+  (partition +49.0 ps, top +5.6 ps, flat +10.0 ps, reported only), the IR
+  sum, both clock trees at both corners, the four-state netlist run, both
+  scan flushes (partition chains of 1,118 and 1,119 flops, top 5,424 and
+  5,428 and hclk 89) and the 28 gate-level runs. Flat hold at FF, +1.5 ps,
+  is a path inside ``u_partition2`` (``sine_scaled[17]`` to
+  ``sine_masked[17]``), where the partition alone holds by +5.0 ps at
+  worst: the 6 ps that flat timing loses at the partition's clock port
+  (``runs/view_arcs.rst``) leaves little margin, and no change for it was
+  made.
 - The chain end choice by clock arrival after the tree (043db05), the
   partition's leaf limit (ee9997c), the partition's slew and capacitance
   margins (14d1267) and the top's 6 ps hold allowance at the partitions'

@@ -261,6 +261,12 @@ Open:
   of the ungated registers; the partition's tree now splits a leaf whose
   farthest register lies over 40 um from its buffer, which was tried on
   the partition alone (`runs/outline_build.rst`);
+- flat hold at FF read +1.5 ps in run 27, on a path inside `u_partition2`
+  that the partition alone holds by more, since flat timing removes the
+  common clock pessimism only up to the top's last clock buffer (6 ps on
+  run 26); the partition's clock port feeds two first-level buffers, and a
+  single root buffer at the port would share that stage, which was not
+  tried;
 - the port registers' choice by clock arrival after the tree was tried on
   run 26's and run 27's placements, not in a full build, and the
   partition's slew and capacitance margins of 20% followed a trial
