@@ -123,6 +123,44 @@ The flow now splits a partition leaf whose farthest register lies over
 tree built again on 4 threads, that moved four of the leaf's registers to
 a buffer of their own.
 
+The partition with the changes after run 27
+-------------------------------------------
+
+We built the partition again from run 27's placement with the flow of
+14d1267 (the port registers' choice by clock arrival, the 40 um leaf limit
+and the 20% slew and capacitance margins), on 8 threads as ``make`` runs
+it, in a scratch clone, and ran ``signoff run signoff/egs_partition.toml``
+on it (without ``--record``, 07:18 to 07:39 UTC). It passed every check,
+``record`` among them against run 27's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 27
+     - trial
+   * - setup at SS, hold at FF
+     - +62.9 ps, +5.0 ps
+     - +55.4 ps, +9.5 ps
+   * - energy, logic energy
+     - 22.49, 9.43 pJ a cycle
+     - 22.51, 9.44 pJ a cycle
+   * - clock slew at TT
+     - 59.96 ps
+     - 51.65 ps
+   * - port skew
+     - 18.2 ps
+     - 15.9 ps
+   * - IR drop
+     - 0.248%
+     - 0.252%
+
+The tree stage moved four registers of the long leaf to a buffer of their
+own, and chose ``table_rdata[13]``, ``sine_masked[45]``,
+``table_wdata_q[11]`` and ``memory_enable`` as the chains' first flops in
+place of gated ones, 0.7 to 12.3 ps from the mean arrival. The top was not
+built on this partition.
+
 Not done
 --------
 

@@ -259,8 +259,8 @@ Open:
   looked into; the top's round did not run;
 - the partition's clock slew read 59.96 ps of 60 in run 27, on one leaf
   of the ungated registers; the partition's tree now splits a leaf whose
-  farthest register lies over 40 um from its buffer, which was tried on
-  the partition alone (`runs/outline_build.rst`);
+  farthest register lies over 40 um from its buffer (51.65 ps in the
+  partition built again, below);
 - flat hold at FF read +1.5 ps in run 27, on a path inside `u_partition2`
   that the partition alone holds by more, since flat timing removes the
   common clock pessimism only up to the top's last clock buffer (6 ps on
@@ -271,7 +271,10 @@ Open:
   run 26's and run 27's placements, not in a full build, and the
   partition's slew and capacitance margins of 20% followed a trial
   partition that failed `electrical` on four scan enable pins (0.3385 ns
-  against 0.32); no build has run the present flow from end to end;
+  against 0.32); the partition built again with them from run 27's
+  placement passed sign-off (setup +55.4 ps, hold +9.5 ps, 22.51 pJ a
+  cycle, clock slew 51.65 ps, `runs/outline_build.rst`), but no build has
+  run the present flow from end to end;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
