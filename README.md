@@ -84,8 +84,8 @@ registers' choice by clock arrival after the tree
 and tabled by transition (`runs/view_arcs.rst`), the check of a held ECO
 route by the router's checker against the round's input
 (`runs/eco_rounds.rst`), and a shorter leaf limit in the partition's tree.
-Run 27 (`runs/outline_build.rst`) built the first three of these from an
-empty build folder: the partition passed sign-off (setup +62.9 ps, hold
+Run 27 (`runs/outline_build.rst`, on 3799a35, moved to 240f820 before its
+ECO rounds) built the first three of these from an empty build folder: the partition passed sign-off (setup +62.9 ps, hold
 +5.0 ps, energy 22.49 pJ a cycle, logic 9.43, clock slew 59.96 ps of 60),
 and the top failed `routing` and `drc` on one M2 corner spacing marker that
 its router did not count, with `clocks` and `crossings` passing (top energy
