@@ -57,17 +57,39 @@ module access_handshake (
     .data_out (acknowledge_resolved)
   );
 
+  // After either reset the hclk side waits until both halves of the handshake agree before it
+  // toggles the request or trusts the acknowledge. The clk_core side's handshake reset clears its
+  // acknowledge within three clk_core cycles of the reset edge, and the cleared acknowledge takes
+  // three more hclk edges to reach acknowledge_synced, so with clk_core the faster clock a stale
+  // acknowledge has left acknowledge_synced before settle_count ends. An access that starts
+  // meanwhile waits in pending, which costs only wait states.
+  logic [2:0] settle_count;
+  logic       settled;
+  logic       pending;
+
+  always_ff @(posedge hclk) begin
+    if (bus_handshake_reset) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+
   always_ff @(posedge hclk) begin
     if (bus_handshake_reset) begin
       request <= 1'b0;
+      pending <= 1'b0;
       acknowledge_synced <= 1'b0;
     end else begin
-      request <= request ^ request_start;
+      request <= request ^ (settled && (request_start || pending));
+      pending <= !settled && (request_start || pending);
       acknowledge_synced <= acknowledge_resolved;
     end
   end
 
-  assign acknowledged = acknowledge_synced == request;
+  assign acknowledged = settled && !pending && acknowledge_synced == request;
 
   // Read data and error are clk_core flops that hold still from before the acknowledge toggle
   assign response_rdata = access_rdata;

@@ -52,6 +52,7 @@ module ramp_tracker
   logic                                  pending_fitted;
   logic                                  pending_usable;
   logic [2:0]                            pending_smooth;
+  logic                                  pending_stale;
   logic                                  have_fit;
   logic signed [SLOPE_WIDTH-1:0]         old_slope;
   logic signed [DIFFERENCE_WIDTH-1:0]    difference;
@@ -121,7 +122,7 @@ module ramp_tracker
     tracker_request = 2'b00;
     if (state == READ)
       tracker_request[!pending_buffer] = 1'b1;
-    if (state == WRITE)
+    if (state == WRITE && !pending_stale)
       tracker_request[pending_buffer] = 1'b1;
   end
 
@@ -133,6 +134,18 @@ module ramp_tracker
       pending_usable <= front_usable;
       pending_smooth <= segment_smooth;
     end
+  end
+
+  // A segment's buffer is cleared again at the second ramp start after its own ramp, when it turns
+  // from front back to the back buffer. A write still pending then is dropped whole (memory, valid
+  // bit and first slope), so that a cleared entry stays invalid.
+  always_ff @(posedge clk) begin
+    if (rst)
+      pending_stale <= 1'b0;
+    else if (segment_done && state == IDLE)
+      pending_stale <= ramp_start_fine && front_select == segment_buffer;
+    else if (ramp_start_fine && front_select == pending_buffer)
+      pending_stale <= 1'b1;
   end
 
   // The fit result stays on fit_slope until the next segment, which is at least 32 cycles later
@@ -178,7 +191,7 @@ module ramp_tracker
         SHIFT: state <= SUM;
         SUM: state <= WRITE;
         WRITE: begin
-          if (tracker_grant[pending_buffer])
+          if (tracker_grant[pending_buffer] || pending_stale)
             state <= IDLE;
         end
         default: state <= IDLE;

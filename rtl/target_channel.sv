@@ -119,15 +119,25 @@ module target_channel
     read_data <= memory_data;
   end
 
-  // NEXT AND CURRENT ENTRY
+  // NEXT, CHIRP AND CURRENT ENTRY
+  // next_entry is the entry as fetched or written through, chirp_entry the entry that
+  // increment_next_chirp was formed from, and current_entry the one being played. A chirp takes
+  // chirp_entry and increment_next_chirp together, so its increment, RCS, Doppler and delay come
+  // from one entry even when next_entry changed too late for its job to finish.
   logic [ENTRY_WIDTH-1:0] next_entry;
+  logic [ENTRY_WIDTH-1:0] chirp_entry;
   logic [ENTRY_WIDTH-1:0] current_entry;
   logic                   next_entry_clk;
+  logic                   chirp_entry_clk;
   logic                   current_entry_clk;
+  logic                   entry_change;
+  logic                   next_chirp_load;
+
+  assign entry_change = fetch_land | write_through;
 
   clock_gate u_next_entry_gate (
     .clk       (clk),
-    .enable    (fetch_land | write_through),
+    .enable    (entry_change),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (next_entry_clk)
@@ -146,7 +156,21 @@ module target_channel
   );
 
   always_ff @(posedge current_entry_clk) begin
-    current_entry <= next_entry;
+    current_entry <= chirp_entry;
+  end
+
+  // next_entry still holds the job's operands when its result lands, since any change since the
+  // launch makes the job stale and its result is dropped
+  clock_gate u_chirp_entry_gate (
+    .clk       (clk),
+    .enable    (next_chirp_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (chirp_entry_clk)
+  );
+
+  always_ff @(posedge chirp_entry_clk) begin
+    chirp_entry <= next_entry;
   end
 
   // INCREMENT JOBS
@@ -202,15 +226,29 @@ module target_channel
     .result          (result)
   );
 
+  // A chirp job is fresh while next_entry holds the operands it launched with. The two flags
+  // follow the multiplier's two register stages, from launch to result.
+  logic chirp_fresh_1;
+  logic chirp_fresh_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chirp_fresh_1 <= 1'b0;
+      chirp_fresh_2 <= 1'b0;
+    end else begin
+      chirp_fresh_1 <= launch_chirp & ~entry_change;
+      chirp_fresh_2 <= chirp_fresh_1 & ~entry_change;
+    end
+  end
+
   // RESULT REGISTERS
-  logic next_chirp_load;
   logic next_segment_load;
   logic offset_result_load;
   logic next_chirp_clk;
   logic next_segment_clk;
   logic offset_clk;
 
-  assign next_chirp_load = result_valid & result_chirp;
+  assign next_chirp_load = result_valid & result_chirp & chirp_fresh_2;
   assign next_segment_load = result_valid & ~result_chirp & ~result_fraction;
   assign offset_result_load = result_valid & result_fraction;
 
