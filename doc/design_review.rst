@@ -15,7 +15,9 @@ a fetch, and added DR-35 to DR-39. For release 1.2 a fresh reviewer worked
 the plan for the 52% partition outline, the spine's straps, the feed points,
 the views' check arcs and the scan chain end rule through the M6 share, the
 channels, the feed points, the chain ends against port skew and crossings
-and the partitions' hold allowance, and added DR-40 to DR-51. The "covered by" column names the test or run that
+and the partitions' hold allowance, and added DR-40 to DR-51. Cases worked at the ports of ``egs_top`` against
+the interface and the specification, on the RTL frozen for release 1.1, found
+DR-52 to DR-54. The "covered by" column names the test or run that
 shows the fix, and says where the fix is not shown yet. Runs are those of
 ``runs/table.rst``.
 
@@ -506,3 +508,41 @@ shows the fix, and says where the fix is not shown yet. Runs are those of
        port register on both sides at every corner, and flat timing times
        the paths between levels.
      - signoff ``clocks`` and flat timing of each routed run
+   * - DR-52
+     - An ``hresetn`` low for one hclk edge resets the hclk side of the bus
+       handshake while the clk_core side still holds its old acknowledge, which
+       takes two to three clk_core cycles to clear and two hclk edges to come
+       back. ``acknowledge_synced`` reloads the stale value, so after an odd
+       access count the first access after the reset is acknowledged at once
+       with the last access's data, and every access of a burst behind it
+       slips by one. The clk_core side can also take a new address before it
+       has taken the last access.
+     - serious
+     - After either reset the hclk side waits seven hclk cycles
+       (``settle_count``) before it toggles the request or trusts the
+       acknowledge; an access that starts meanwhile waits in ``pending``
+       (specification, Clocks and resets).
+     - bench run ``short_bus_reset`` (extra run of ``egs_tb``)
+   * - DR-53
+     - A table write that commits in the last cycles before ``chirp_start``
+       reaches the partition reloads the next entry after the chirp job has
+       launched. The chirp takes the new entry's RCS, Doppler and delay with
+       the old entry's first-segment increment. After a ramp of four or five
+       samples the same mix shows without a write.
+     - serious
+     - A chirp takes ``chirp_entry``, the entry its ``inc_next_chirp`` was
+       formed from; a chirp job whose fetched copy changes before its result
+       lands is dropped (specification, Increments).
+     - bench run ``late_table_write`` (extra run of ``egs_tb``)
+   * - DR-54
+     - The last fit of a ramp of ``mN + 1`` samples lands up to 20 cycles
+       after the next start. When the next ramp is shorter than that, the
+       write lands after the second start, which has made its buffer the back
+       buffer again and cleared its valid bits, and it sets the valid bit
+       again: the stale slope is broadcast at that boundary in the chirp after,
+       and smoothed into later profiles.
+     - minor
+     - A pending write is dropped whole (memory, valid bit, first-segment
+       slope) once its buffer has been cleared by the second ramp start after
+       its own ramp (specification, Ramp profile and tracking).
+     - bench run ``late_profile_write`` (extra run of ``egs_tb``)

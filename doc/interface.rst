@@ -55,7 +55,8 @@ Top ports
      - in
      - 1
      - hclk
-     - AHB reset, active low, released synchronously to hclk
+     - AHB reset, active low, released synchronously to hclk; may be low for
+       as little as one hclk cycle
    * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``,
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
@@ -99,7 +100,9 @@ legal. These end with a two-cycle ERROR and change nothing:
 Every legal access crosses to clk_core by one request and acknowledge
 handshake, so it takes wait states (``hreadyout`` low). A register access
 takes five to nine wait states, because each direction passes three
-synchronizer stages. A table or profile access takes longer when the
+synchronizer stages. The first access after ``hresetn`` or ``rst_core_n``
+rises takes up to seven more, while the hclk side of the handshake waits for
+the clk_core side's reset to reach it. A table or profile access takes longer when the
 memory is busy with the data path. The number of wait states is not fixed, and
 a master must wait for ``hreadyout``.
 
@@ -162,12 +165,16 @@ Registers
      - 0x000000FF
      - [7:0] ``chirp_index``; [16:8] ``front_count``, complete segments in
        the front buffer; [24] ``front_select``; [25] ``ramp_seen``, a ramp
-       start since reset
+       start since reset. ``chirp_index`` changes one cycle after
+       ``ramp_seen``, ``RAMP_COUNT`` and ``RAMP_PERIOD``, and
+       ``front_count`` and ``front_select`` nine cycles after
+       ``chirp_index``
    * - 0x18
      - ``RAMP_PERIOD``
      - RO
      - 0
-     - [23:0] samples between the last two ramp starts, saturating
+     - [23:0] samples between the last two ramp starts, saturating. 0 until
+       the second ramp start after reset
    * - 0x1C
      - ``RAMP_COUNT``
      - RO
@@ -180,8 +187,9 @@ Registers
      - [15:0] complete segments not fitted because of an ``rx_valid`` gap,
        saturating
 
-Unused bits read as 0 and are ignored on write. ``DETECT`` and ``MIN_DWELL``
-take effect from the sample after the write reaches clk_core.
+Unused bits read as 0 and are ignored on write. A ``DETECT``, ``MIN_DWELL``
+or ``SEGMENT`` write reaches clk_core in one cycle t of its access, and the
+detector uses the new value from sample t - 8 on.
 
 Profile read-back
 ~~~~~~~~~~~~~~~~~
@@ -250,9 +258,11 @@ Collisions
        that is set starts silent at the next chirp start with that chirp's
        entry
    * - ``SEGMENT`` write in mid-ramp
-     - used from the next ramp start
+     - used from the first ramp start at sample t - 8 or later, t being the
+       cycle in which the write reaches clk_core
    * - ``DETECT`` or ``MIN_DWELL`` write in mid-ramp
-     - used from the next sample
+     - used from sample t - 8 on, t being the cycle in which the write
+       reaches clk_core
    * - ``rst_core_n`` during an access
      - the access ends with ERROR, and later ones too until the reset is
        released and synchronized to hclk (four hclk cycles). The clk_core

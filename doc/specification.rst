@@ -208,7 +208,9 @@ For each complete segment ``j < 256`` of ramp ``c``, with ``old = F[j]`` and
 A written entry sets ``valid_B[j]``. The smoothing difference is formed in 33
 bits. Whether ``F[j]`` is usable is decided as F stood during ramp ``c``, so
 the fit of a last segment that finishes after the next start still uses the
-valid bit that the swap has since cleared.
+valid bit that the swap has since cleared. A write that is still pending at
+the second ramp start after its own ramp, when its buffer turns back and is
+cleared again, is dropped whole: memory, valid bit and first-segment slope.
 
 ``STATUS.front_select`` is 0 after reset and toggles at every ramp start, so
 the first ramp after reset reads buffer 1, which is empty, and writes
@@ -316,6 +318,13 @@ fetched copy, and ``inc_next_chirp`` is formed again. The next chirp
 therefore plays the entry as it stands in memory when the chirp starts, for
 every write that commits at least 16 cycles before ``chirp_start`` reaches
 the partition. For a later write the order is free.
+
+A chirp start takes ``inc_next_chirp`` together with the entry it was formed
+from (``chirp_entry``), never with a fetched copy that changed after the job
+launched, so a chirp's increment, ``rcs``, ``doppler`` and ``delay`` always
+come from one entry, the old one or the new one. A job whose fetched copy
+changes before its result lands is dropped, and the job formed again from the
+new copy replaces both.
 
 The same multiplier also forms each chirp's start offset, as a third job
 (see `Fractional ramp start`_).
@@ -452,7 +461,9 @@ holds 15-bit unsigned values. The amplitude ``A`` lies between 32766.5 and
 32767 and is tuned within that half LSB for the best spur level, as in
 "Magnitude Scaling for Increased SFDR in DDFS" (section II, Proposed
 Scaling Algorithm). The reference model chooses ``A`` and
-generates ``rtl/quarter_wave_table.sv``. For a phase ``p``:
+generates ``rtl/quarter_wave_table.sv``. The table is that of
+A = 32766.508, the best spur level of the corrected output by that
+algorithm. For a phase ``p``:
 
 - quadrant ``q = p[31:30]``, address ``a = p[29:22]``, residue
   ``r = p[21:12]``; bits 11:0 are dropped;
@@ -546,7 +557,11 @@ between boundaries. A segment of at least 32 samples and a ramp of at least
 ``MIN_DWELL`` should be set to at least that ramp length. A shorter ramp is not
 an error. If it has no complete segment, or its ``B[0]`` is written only after
 the next start, the next chirp's first segment runs on Doppler alone, as the
-sequencing rules state.
+sequencing rules state. After a ramp shorter than 16 samples, the entries,
+RCS and increments played in its chirp and in the next chirp are free, and a
+target that plays them carries a free Doppler phase until it sits out a
+chirp. Each chirp still takes its increment, RCS, Doppler and delay from one
+entry.
 
 Clocks and resets
 -----------------
@@ -589,6 +604,15 @@ release (an asynchronously cleared two-stage synchronizer followed by two
 plain stages), so every handshake flop of that domain sees it on the same
 edge. The request and acknowledge toggles pass through three stages, one more
 than the reset, so the reset always arrives first.
+
+After its own reset (``hresetn`` or the synchronized ``rst_core_n``), the
+hclk side waits seven hclk cycles (``settle_count``) before it toggles the
+request or trusts the acknowledge. The clk_core side's reset clears its
+acknowledge within three clk_core cycles of the reset edge, and the cleared
+acknowledge needs three hclk edges to come back, so with clk_core the faster
+clock no stale acknowledge is left when the wait ends, however short the
+reset. An access that starts during the wait is held (``pending``) and
+costs only wait states.
 
 What a reset of one domain alone does:
 
@@ -646,6 +670,9 @@ one cycle passes the rising edge that ends it.
    * - next entry, each target
      - ``fetch_land`` or ``write_through``
      - ``next_entry`` (64)
+   * - chirp entry, each target
+     - a fresh chirp job's result
+     - ``chirp_entry`` (64)
    * - current entry, each target
      - ``chirp_load``
      - ``current_entry`` (64)
@@ -670,7 +697,7 @@ one cycle passes the rising edge that ends it.
 
 The valid and strobe registers stay on the free clock. A gated bank loads
 on every edge that its gate passes and keeps no enable mux of its own. For
-the next entry, the current entry and the two next increments, a gate held
+the next, chirp and current entries and the two next increments, a gate held
 open changes the data that the bench checks. For the others a gate held open
 costs only power and is invisible at the ports: the memories keep ``ce_in``,
 the read registers copy an output that changes only after an access, and the
@@ -679,8 +706,9 @@ offset and multiplier registers are read only under their valid strobes.
 Reset
   The gate passes every edge while the reset is asserted (DR-04). None of
   the new gated banks has a reset. They load values during reset that are
-  replaced before use, the next entry by the fetch of entry 0 after reset
-  and the rest by the jobs and loads that follow it.
+  replaced before use, the next entry by the fetch of entry 0 after reset,
+  the chirp entry by the chirp job that follows it, and the rest by the jobs
+  and loads that follow them.
 
 Scan
   ``SE`` opens every gate while ``scan_en`` is high, so every chain shifts
