@@ -129,13 +129,14 @@ module partition_gate_tb;
 
   // GATES
   // Instance paths below the partition, named after the banks of the specification's gate table
-  localparam int TARGET_GATES = 10;
+  localparam int TARGET_GATES = 11;
 
   typedef enum int {
     MEMORY,
     READ_REGISTER,
     NEXT_ENTRY,
     CURRENT_ENTRY,
+    CHIRP_ENTRY,
     NEXT_CHIRP,
     NEXT_SEGMENT,
     OFFSET,
@@ -151,6 +152,7 @@ module partition_gate_tb;
       READ_REGISTER: bank = "u_read_gate";
       NEXT_ENTRY:    bank = "u_next_entry_gate";
       CURRENT_ENTRY: bank = "u_current_entry_gate";
+      CHIRP_ENTRY:   bank = "u_chirp_entry_gate";
       NEXT_CHIRP:    bank = "u_next_chirp_gate";
       NEXT_SEGMENT:  bank = "u_next_segment_gate";
       OFFSET:        bank = "u_offset_gate";
@@ -459,6 +461,7 @@ module partition_gate_tb;
     census_t now;
     int operand_loads;
     int result_loads;
+    int chirp_result_loads;
     now = census();
     for (int target = 0; target < TARGETS_PER_PARTITION; target++) begin
       check_exact(now, target_gate(target, MEMORY), accesses[target],
@@ -475,6 +478,9 @@ module partition_gate_tb;
                   "specification, Increments: inc_next_chirp is formed again only when the first-segment slope or the next entry changes");
       check_range(now, target_gate(target, NEXT_SEGMENT), segment_jobs_least, segment_jobs_most,
                   "specification, Increments: inc_next_segment is formed again only when the boundary slope or the chirp's entry changes");
+      chirp_result_loads = edges(now, baseline, target_gate(target, NEXT_CHIRP)) - reset_edges[target_gate(target, NEXT_CHIRP)];
+      check_exact(now, target_gate(target, CHIRP_ENTRY), chirp_result_loads,
+                  "specification, Increments: the chirp entry loads with inc_next_chirp, from the entry the job was formed from");
       if (!played[target])
         check_exact(now, target_gate(target, OSCILLATOR), 0, "specification, Accumulators: a target that never played keeps its clock gated");
 

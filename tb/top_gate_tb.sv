@@ -161,7 +161,7 @@ module top_gate_tb;
   // are held only to no edge where the top's pins call for no partition load, and to the reset,
   // so they are taken as found below u_partition0 to u_partition3. Verilator shortens the longer
   // flattened names with a hash, so only the oscillator gates are looked up by name.
-  localparam int PARTITION_GATES = PARTITIONS * (TARGETS_PER_PARTITION * 10 + 2);  // ten a target, two in the table port
+  localparam int PARTITION_GATES = PARTITIONS * (TARGETS_PER_PARTITION * 11 + 2);  // eleven a target, two in the table port
 
   function automatic string oscillator_gate(int target);
     return $sformatf("u_partition%0d.g_target[%0d].u_target_channel.u_oscillator_gate", target / TARGETS_PER_PARTITION,
