@@ -1502,9 +1502,56 @@ def two_segments():
     return case
 
 
+def late_profile_write():
+    case = Case("late_profile_write", 25, "a ramp of 10 x 64 + 1 samples and a ramp of 10 samples, so that the fit of "
+                                           "segment 9 is still pending at the second start after its ramp and is "
+                                           "dropped, then a gap that keeps the ramp after from writing entry 9")
+    length = 1 << 6
+    period = 700.37
+
+    # Chirp 2 of 10N + 1 samples ends its fit of segment 9 in the tail of chirp 3, which is 10
+    # samples long, so the write is still pending when chirp 4 starts and clears that buffer.
+    # Chirp 4 loses segment 9 to a gap and chirp 3 has no complete segment, so entry 9 stays
+    # invalid and chirp 5 sends 0 at boundary 9.
+    standard_train(case, 5250, period, extra=[period] * 3 + [10 * length + 1.0, 10.0])
+    case.silence(0, 10)
+    gap = case.ramp_start(5) + 9 * length + 20
+    case.silence(gap, gap + 1)
+    power_on(case)
+    used = (0, 1, 2, 3)
+    table = {target: moving_target(10, 60.3 + 37.9 * target, 0.03, 0.3, period) for target in used}
+    load_targets(case, table)
+    mask = sum(1 << target for target in used)
+    case.setup_write(MIN_DWELL, 8)
+    case.setup_write(SEGMENT, 0x206)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, {"target_enable": mask, "min_dwell": 8, "segment_shift": 6, "smooth_shift": 2})
+
+    # Chirp 5 fits segment 9 with nothing to smooth it with, and chirp 6 reads that entry back. A
+    # stale entry 9 would have been smoothed in.
+    start = predicted_starts(case)
+    case.read_profile(start[6] + 300, 5, 9)
+    case.run_model()
+
+    result = case.epochs[0].result
+    profiles = result["profiles"]
+    starts = case.chirp_starts()
+    lengths = [second - first for first, second in zip(starts, starts[1:])]
+    if lengths[2] != 10 * length + 1 or not 8 <= lengths[3] <= 12:
+        raise ValueError(f"late_profile_write: chirps 2 and 3 are {lengths[2]} and {lengths[3]} samples")
+    if not profiles[2]["valid"][9] or profiles[2]["slopes"][9] == 0:
+        raise ValueError("late_profile_write: chirp 2 leaves no slope 9 to go stale")
+    if profiles[3]["count"] != 0 or profiles[4]["fits"][9] is not None or profiles[4]["valid"][9]:
+        raise ValueError("late_profile_write: chirp 4 writes entry 9")
+    schedule = dict(result["chirps"][5]["schedule"])
+    if profiles[4]["count"] <= 9 or schedule[starts[5] + SWITCH + 9 * length] != 0 or profiles[5]["fits"][9] is None:
+        raise ValueError("late_profile_write: chirp 5 does not send 0 at boundary 9 and fit segment 9")
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
                                                        core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction,
-                                                       scan_reset, two_segments)}
+                                                       scan_reset, two_segments, late_profile_write)}
 
 
 def main():
