@@ -157,12 +157,12 @@ ci-early: build/egs_partition/global_place.odb
 	signoff run signoff/egs_partition.toml --early build/egs_partition/global_place.odb
 	signoff run signoff/egs_top.toml --early build/egs_top/synth.v
 
-# The model tests, the bench with its mutants and the four-state check need only the sources.
+# The model tests, the bench with its coverage and mutants and the four-state check need only the sources.
 ci-function:
 	@mkdir -p build/ci
 	python3 -m pytest -q model
-	signoff run signoff/egs_partition.toml --only lock,design,bench,mutants -j 6 --out build/ci/egs_partition
-	signoff run signoff/egs_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/egs_top
+	signoff run signoff/egs_partition.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/egs_partition
+	signoff run signoff/egs_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/egs_top
 	tests/fourstate/run.sh
 
 ci-flow: ci-place ci-early

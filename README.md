@@ -360,8 +360,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` on
-both levels, the four-state reset check, the flow of `egs_partition` through
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, the four-state reset check, the flow of `egs_partition` through
 global placement with its constraint, supply and floorplan checks, the
 partition's placement and views that the top's synthesis reads, and
 `signoff run --early` on both levels.
