@@ -67,6 +67,8 @@ TONE_FREQUENCY = 2
 COMMIT = 60
 # Timed transfers are started at least this far apart, since one takes about seven hclk cycles.
 SPACING = 40
+# Samples that the first legal transfer after a reset adds while the handshake settles, about seven hclk cycles.
+SETTLE = 28
 # Samples kept clear of a chirp start on either side of a write's commit window.
 GUARD = 24
 NO_DEADLINE = 0x7FFFFFFF
@@ -384,10 +386,11 @@ class Case:
             head = group[0]
             if head.flags & SETUP:
                 continue
-            if previous is not None and head.start < previous[0].start + SPACING * len(previous) \
-                    and head.code not in (CORE_RELEASE, BUS_RELEASE) and previous[0].code != CORE_PULSE:
-                raise ValueError(f"{self.name}: {head.note} at {head.start} follows {previous[0].note} "
-                                 f"at {previous[0].start} too closely")
+            if previous is not None and head.code not in (CORE_RELEASE, BUS_RELEASE) and previous[0].code != CORE_PULSE:
+                settle = SETTLE if any(item.flags & AFTER_RESET and item.flags & WAITS for item in previous) else 0
+                if head.start < previous[0].start + SPACING * len(previous) + settle:
+                    raise ValueError(f"{self.name}: {head.note} at {head.start} follows {previous[0].note} "
+                                     f"at {previous[0].start} too closely")
             for item in group:
                 if item.deadline != NO_DEADLINE and item.deadline >= self.samples - 8:
                     raise ValueError(f"{self.name}: {item.note} ends after the stream")
@@ -1546,12 +1549,97 @@ def late_profile_write():
     schedule = dict(result["chirps"][5]["schedule"])
     if profiles[4]["count"] <= 9 or schedule[starts[5] + SWITCH + 9 * length] != 0 or profiles[5]["fits"][9] is None:
         raise ValueError("late_profile_write: chirp 5 does not send 0 at boundary 9 and fit segment 9")
+
+
+def short_bus_reset():
+    case = Case("short_bus_reset", 25, "hresetn low for one hclk edge after odd and even access counts, with the bus "
+                                        "idle and in the data phase of reads and writes, each followed by a read in "
+                                        "the first cycle after it and a pipelined burst of checked reads and writes")
+    period = 600.35
+    standard_train(case, 5900, period)
+    case.silence(0, 16)
+    power_on(case)
+    used = (1, 6, 8, 13)
+    table = {target: moving_target(10, 36.2 + 30.9 * target, 0.06, 0.2, period) for target in used}
+    load_targets(case, table)
+    mask = sum(1 << target for target in used)
+    case.setup_write(MIN_DWELL, 450)
+    case.setup_write(TARGET_ENABLE, mask)
+    case.begin_epoch(0, {"target_enable": mask, "min_dwell": 450})
+    start = predicted_starts(case)
+
+    def parity(at, odd):
+        """Pads with a read of ID so that the count of crossings has the wanted parity."""
+        if case.crossings % 2 != odd:
+            case.read(at, ID, ID_VALUE, note="parity of the access count")
+
+    def burst(at, dwell, threshold):
+        """Pipelined transfers behind the first one after the release, each with other data than the one before."""
+        deadline = at + COMMIT + SETTLE
+        case.write(at, MIN_DWELL, dwell, event=("config", "min_dwell", dwell), flags=PIPELINED,
+                   deadline=deadline + SPACING, note="MIN_DWELL, pipelined")
+        case.read(at, MIN_DWELL, dwell, flags=PIPELINED, deadline=deadline + 2 * SPACING, note="read back, pipelined")
+        case.read(at, ID, ID_VALUE, flags=PIPELINED, deadline=deadline + 3 * SPACING, note="ID, pipelined")
+        case.read(at, RAMP_COUNT, lambda case, index=at: case.status_at(index)[RAMP_COUNT], flags=PIPELINED,
+                  deadline=deadline + 4 * SPACING, note="RAMP_COUNT, pipelined")
+        case.write(at, DETECT, threshold, event=("config", "detect_threshold", threshold), flags=PIPELINED,
+                   deadline=deadline + 5 * SPACING, note="DETECT, pipelined")
+        case.read(at, DETECT, threshold, flags=PIPELINED, deadline=deadline + 6 * SPACING, note="read back, pipelined")
+        case.read(at, SEGMENT, RESET_VALUES[SEGMENT], flags=PIPELINED, deadline=deadline + 7 * SPACING,
+                  note="SEGMENT, pipelined")
+        case.read(at, TARGET_ENABLE, mask, flags=PIPELINED | SEQUENTIAL, deadline=deadline + 8 * SPACING,
+                  note="TARGET_ENABLE, pipelined")
+
+    # hresetn alone, bus idle, after an odd count and after an even count
+    for chirp, odd, dwell, threshold in ((1, 1, 470, 0x44), (2, 0, 455, 0x3C)):
+        parity(start[chirp] + 100, 1 - odd)
+        case.read(start[chirp] + 140, TARGET_ENABLE, mask, note="last access before hresetn")
+        assert case.crossings % 2 == odd
+        at = start[chirp] + 180
+        case.operation(BUS_RESET, at, note=f"hresetn for one hclk edge, bus idle, {'odd' if odd else 'even'} count")
+        case.operation(BUS_RELEASE, at, note="hresetn released")
+        case.crossings = 0
+        case.read(at, ID, ID_VALUE, flags=AFTER_RESET, deadline=at + COMMIT + SETTLE,
+                  note="ID in the first cycle after hresetn rises")
+        burst(at, dwell, threshold)
+
+    # hresetn for one hclk edge in the data phase of a read, after an odd and an even count
+    for chirp, odd, waits, address, dwell, threshold in ((3, 1, 1, STATUS, 450, 0x40), (4, 0, 2, RAMP_PERIOD, 465, 0x42)):
+        parity(start[chirp] + 100, odd)
+        assert case.crossings % 2 == odd
+        at = start[chirp] + 180
+        case.read(at, address, flags=BUS_DURING, deadline=at + 80, crossing=False,
+                  note=f"{REGISTER_NAMES[address]} with hresetn in its data phase, wait {waits}").parameter = waits
+        case.operation(BUS_RELEASE, at, note="hresetn released")
+        case.crossings = 0
+        case.read(at, ID, ID_VALUE, flags=AFTER_RESET, deadline=at + COMMIT + SETTLE,
+                  note="ID in the first cycle after hresetn rises")
+        burst(at, dwell, threshold)
+
+    # hresetn for one hclk edge in the data phase of a write, after an odd and an even count. The
+    # cut value changes no start of this stream, and the burst writes a known value behind it.
+    for chirp, odd, waits, old, new, dwell, threshold in ((5, 1, 2, 465, 510, 475, 0x46), (6, 0, 1, 475, 520, 450, 0x40),
+                                                         (7, 1, 1, 450, 505, 460, 0x3E), (8, 0, 2, 460, 515, 450, 0x40)):
+        parity(start[chirp] + 100, odd)
+        assert case.crossings % 2 == odd
+        at = start[chirp] + 180
+        case.write(at, MIN_DWELL, new, flags=BUS_DURING, deadline=at + 80, crossing=False,
+                   note=f"MIN_DWELL with hresetn in its data phase, wait {waits}").parameter = waits
+        case.operation(BUS_RELEASE, at, note="hresetn released")
+        case.crossings = 1
+        case.operation(READ_EITHER, at, MIN_DWELL, old, alternate=new, flags=AFTER_RESET | WAITS,
+                       deadline=at + COMMIT + SETTLE, note="MIN_DWELL took the cut write once or not at all")
+        burst(at, dwell, threshold)
+    case.run_model()
+
+    if len(case.chirp_starts()) != len([point for point in start if point < case.samples]):
+        raise ValueError(f"short_bus_reset: starts {case.chirp_starts()} against ramps {start}")
     return case
 
 
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
                                                        core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction,
-                                                       scan_reset, two_segments, late_profile_write)}
+                                                       scan_reset, two_segments, late_profile_write, short_bus_reset)}
 
 
 def main():
