@@ -1549,6 +1549,7 @@ def late_profile_write():
     schedule = dict(result["chirps"][5]["schedule"])
     if profiles[4]["count"] <= 9 or schedule[starts[5] + SWITCH + 9 * length] != 0 or profiles[5]["fits"][9] is None:
         raise ValueError("late_profile_write: chirp 5 does not send 0 at boundary 9 and fit segment 9")
+    return case
 
 
 def short_bus_reset():
