@@ -260,7 +260,7 @@ class EgsModel:
         if name == "smooth_shift" and not 0 <= value <= 7:
             raise ValueError("smooth_shift must be 0 to 7")
 
-    def run(self, rx_i, rx_q, rx_valid, events=None, without_offset=()):
+    def run(self, rx_i, rx_q, rx_valid, events=None, without_offset=(), free_writes="early"):
         """Run from reset over the given samples.
 
         events: list of (sample_index, kind, args...) in force from that sample (cycle) on:
@@ -269,6 +269,9 @@ class EgsModel:
         they stand in the cycle its chirp_start reaches the partitions, and a ramp takes its
         segment fields as they stand at its first sample. Writes within 16 cycles before those
         cycles have a free order in the design and are listed in result["warnings"].
+
+        free_writes gives the outcome of a table write in that window: "early" plays the new
+        entry, "late" the old one. The design plays one of the two whole entries.
 
         without_offset lists chirps whose start offset is left out, as a reference for the
         latency figure.
@@ -296,7 +299,9 @@ class EgsModel:
         timeline = self._register_timeline(events, count)
         starts = self._detect(estimate_valid, coarse, timeline, count)
         ramps = self._track(starts, frequency, estimate_valid, timeline, count, warnings)
-        chirps = self._chirp_plan(starts, ramps, events, count, warnings)
+        if free_writes not in ("early", "late"):
+            raise ValueError("free_writes must be early or late")
+        chirps = self._chirp_plan(starts, ramps, events, count, warnings, free_writes == "late")
         for plan in chirps:
             plan["fraction"] = start_fraction(early, estimate_valid, plan["start"])
             plan["fraction_slope"] = fraction_slope(plan["schedule"][0][1], plan["fraction"])
@@ -426,7 +431,7 @@ class EgsModel:
 
     # SEQUENCER, ENTRIES AND ENABLES
 
-    def _chirp_plan(self, starts, ramps, events, count, warnings):
+    def _chirp_plan(self, starts, ramps, events, count, warnings, late=False):
         """One dict per chirp.
 
         Keys: chirp, start (n0), first_sample (s0), end_sample (the next s0), chirp_index,
@@ -443,7 +448,8 @@ class EgsModel:
         chirps = []
         for chirp, start in enumerate(starts):
             taken = start + arrival
-            while pending < len(writes) and writes[pending][0] <= taken:
+            last = taken - FREE_ORDER_WINDOW if late else taken
+            while pending < len(writes) and writes[pending][0] <= last:
                 index, _, target, entry, doppler, delay, rcs = writes[pending]
                 self.load_entry(target, entry, doppler, delay, rcs)
                 pending += 1

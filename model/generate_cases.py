@@ -1638,9 +1638,129 @@ def short_bus_reset():
     return case
 
 
+# A high word that starts at sample n commits its entry in the partition between these many
+# samples after n, by the phase of hclk it meets.
+ENTRY_COMMIT_FIRST = 12
+ENTRY_COMMIT_LAST = 16
+# Commit offsets from the cycle in which chirp_start reaches the partition, one chirp each
+LATE_OFFSETS = range(-22, 4)
+# Smallest distance (cycle) of the phase step of a mixed entry from those of both whole entries
+MIX_MARGIN = 0.15
+TONE_TOLERANCE = 0.01
+
+
+def late_table_write():
+    case = Case("late_table_write", 25, "target 0 alone, its next entry rewritten whole with the commit swept over "
+                                        "the cycles before chirp_start reaches the partition, one chirp per offset")
+
+    # The bench's clk_core period is 1.042 ns at its 1 ps precision, so 714 samples are 186
+    # hclk periods less 12 ps. After each ramp of 713 samples the hclk edges therefore fall one
+    # sample later from the chirp start. The high word moves one sample later each chirp as
+    # well, so it meets hclk in the same phase and its commit moves by one sample.
+    period = 713.0
+    lead = 3
+    chirps = lead + len(LATE_OFFSETS) + 1
+    standard_train(case, int(period * (chirps + 0.3)), period, first=-297.4)
+    case.silence(0, 16)
+    power_on(case)
+
+    # Doppler stays, so that either outcome leaves the same Doppler phase for the next chirp.
+    # The delay moves by 19.3 samples, about 1/64 cycle per sample of beat frequency.
+    old = {entry: (cycles(-0.0123 + 0.0007 * entry) & 0xFFFFFFFF, int((97.3 + 0.11 * entry) * 16), int(0.2 * 65536))
+           for entry in range(chirps)}
+    new = {entry: (doppler, delay + 309, int(0.45 * 65536)) for entry, (doppler, delay, _) in old.items()}
+    for entry, values in old.items():
+        case.setup_entry(0, entry, *values)
+    config = {"target_enable": 1, "min_dwell": 400, "segment_shift": 6, "smooth_shift": 2}
+    case.setup_write(MIN_DWELL, 400)
+    case.setup_write(SEGMENT, 0x206)
+    case.setup_write(TARGET_ENABLE, 1)
+    case.begin_epoch(0, config)
+    detected = egs_model.EgsModel(config).run(case.rx_i, case.rx_q, case.rx_valid)["starts"]
+    lengths = {second - first for first, second in zip(detected[lead - 1:], detected[lead:chirps])}
+    if lengths != {int(period)}:
+        raise ValueError(f"late_table_write: chirps of {sorted(lengths)} samples, not {int(period)}")
+
+    # The low word is staged in the chirp before. A commit 16 or more cycles ahead of the point
+    # must be played, one after it must not, and one between may go either way. The model
+    # event stands at a commit that the write can have. A commit in the cycle after the point
+    # waits one cycle for the fetch.
+    free = []
+    middle = (ENTRY_COMMIT_FIRST + ENTRY_COMMIT_LAST) // 2
+    for index, offset in enumerate(LATE_OFFSETS):
+        chirp = lead + index
+        taken = detected[chirp] + ARRIVAL
+        start = taken + offset - middle
+        case.write(taken - 250, trajectory_address(0, chirp), new[chirp][0], note=f"target 0 entry {chirp} low")
+        first, last = start + ENTRY_COMMIT_FIRST, start + ENTRY_COMMIT_LAST
+        window = taken - egs_model.FREE_ORDER_WINDOW
+        if last <= window or first > taken:
+            event = last if last <= window else first
+        else:
+            event = min(max(first, window + 1), taken)
+            free.append(chirp)
+        case.entry_write(start, 0, chirp, *new[chirp], event_at=event)
+    case.run_model()
+
+    # Each free chirp plays the whole old entry or the whole new one. Its tx is left out where
+    # the two differ, and its phase step from the first segment into the second must match one
+    # of them. The step lies away from that of the first-segment increment of the old entry
+    # with the delay and RCS of the new one.
+    epoch = case.epochs[0]
+    early = epoch.result
+    model = egs_model.EgsModel(epoch.config)
+    for entry, values in old.items():
+        model.load_entry(0, entry, *values)
+    events = [(index, kind) + tuple(arguments) for index, kind, *arguments in epoch.events]
+    late = model.run(case.rx_i, case.rx_q, case.rx_valid, events, free_writes="late")
+    differs = np.flatnonzero((early["tx_i"] != late["tx_i"]) | (early["tx_q"] != late["tx_q"]))
+    spans = [(early["chirps"][chirp]["first_sample"], early["chirps"][chirp]["end_sample"]) for chirp in free]
+    outside = [sample for sample in differs if not any(first <= sample < end for first, end in spans)]
+    if outside or len(free) < egs_model.FREE_ORDER_WINDOW:
+        raise ValueError(f"late_table_write: {len(free)} free chirps, outcomes differ outside them at {outside[:4]}")
+    for first, end in spans:
+        inside = differs[(differs >= first) & (differs < end)]
+        if not len(inside):
+            raise ValueError(f"late_table_write: both outcomes of the chirp at {first} are alike")
+        case.dont_care.append((int(inside[0]), int(inside[-1]) + 1))
+
+    def turns(value):
+        return (int(value) & 0xFFFFFFFF) / 2 ** 32
+
+    def wrap(value):
+        return (value + 0.5) % 1 - 0.5
+
+    for chirp in free:
+        plan = early["chirps"][chirp]
+        s0 = plan["first_sample"]
+        boundary = plan["schedule"][1][0]
+        if late["chirps"][chirp]["entries"][0] != old[chirp] or plan["entries"][0] != new[chirp]:
+            raise ValueError(f"late_table_write: chirp {chirp} does not play the old and the new entry")
+        first_slope = plan["schedule"][0][1]
+        error = turns(egs_model.increment(first_slope, old[chirp][1], old[chirp][0])
+                      - egs_model.increment(first_slope, new[chirp][1], new[chirp][0]))
+        best = None
+        for first in range(s0 + FRACTION_LATENCY + 1, boundary):
+            for second in range(boundary + 1, boundary + 64):
+                steps = [turns(result["phase"][0, second] - result["phase"][0, first]) for result in (late, early)]
+                mixed = steps[1] + error * (boundary - first)
+                spread = wrap(steps[1] - steps[0])
+                want = steps[0] + spread / 2
+                tolerance = abs(spread) / 2 + TONE_TOLERANCE
+                margin = abs(wrap(mixed - want)) - tolerance
+                if best is None or margin > best[0]:
+                    best = (margin, first, second, want, tolerance)
+        margin, first, second, want, tolerance = best
+        if margin < MIX_MARGIN:
+            raise ValueError(f"late_table_write: chirp {chirp} has no phase step that tells the mix apart")
+        case.tone_step(first, second, wrap(want), tolerance)
+    return case
+
+
 CASES = {function.__name__: function for function in (workload, phase, tables, enables, segments, long_ramp,
                                                        core_reset, bus_reset, gaps, ahb, chirp_wrap, fraction,
-                                                       scan_reset, two_segments, late_profile_write, short_bus_reset)}
+                                                       scan_reset, two_segments, late_profile_write, short_bus_reset,
+                                                       late_table_write)}
 
 
 def main():

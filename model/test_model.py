@@ -202,13 +202,13 @@ def test_fit_windows_skip_the_start_sample():
 
 # TRACKER AND SEQUENCER
 
-def run_chirps(config, length=15000, period=3000.0, events=None, rcs=30000):
+def run_chirps(config, length=15000, period=3000.0, events=None, rcs=30000, free_writes="early"):
     rx_i, rx_q = sawtooth(length, period, -0.4, 0.8 / period, first_start=100.5)
     model = EgsModel(config)
     for entry in range(256):
         model.load_entry(0, entry, 1000 + entry, 16 * 40, rcs)
         model.load_entry(1, entry, -50000, 16 * 300 + entry, rcs)
-    return model, model.run(rx_i, rx_q, np.ones(length, dtype=bool), events)
+    return model, model.run(rx_i, rx_q, np.ones(length, dtype=bool), events, free_writes=free_writes)
 
 
 def test_tracker_writes_raw_then_smoothed():
@@ -287,6 +287,32 @@ def test_entry_write_before_chirp_start_is_played():
     assert result["chirps"][1]["entries"][0][0] == 5555
     assert model.entry(0, 1)[0] == 6666
     assert result["warnings"] == []
+
+
+def test_free_entry_write_plays_one_whole_entry():
+    base = {"detect_threshold": 64, "min_dwell": 2000, "segment_shift": 6, "smooth_shift": 2, "target_enable": 1}
+    old = (1001, 16 * 40, 30000)
+    new = (5555, 16 * 61, 20000)
+    events = [(3105, "entry", 0, 1) + new]
+    results = {}
+    for order in ("early", "late"):
+        model, results[order] = run_chirps(base, events=events, free_writes=order)
+        assert any("table write near chirp 1" in warning for warning in results[order]["warnings"])
+        assert model.entry(0, 1) == new
+    early, late = results["early"], results["late"]
+    assert early["starts"][1] + egs_model.read_package()["TOP_SWITCH_LATENCY"] == 3112
+    assert early["chirps"][1]["entries"][0] == new
+    assert late["chirps"][1]["entries"][0] == old
+    chirp = early["chirps"][1]
+    first_slope = chirp["schedule"][0][1]
+    for result, (doppler, delay, rcs) in ((early, new), (late, old)):
+        step = (result["phase"][0, chirp["first_sample"] + 1] - result["phase"][0, chirp["first_sample"]]) & 0xFFFFFFFF
+        assert step == egs_model.increment(first_slope, delay, doppler)
+        assert result["dphase"][0, chirp["first_sample"] + 1] == (result["dphase"][0, chirp["first_sample"]] + doppler) & 0xFFFFFFFF
+    with_new = run_chirps(base, events=[(3112 - egs_model.FREE_ORDER_WINDOW, "entry", 0, 1) + new])[1]
+    with_old = run_chirps(base, events=[(3113, "entry", 0, 1) + new])[1]
+    assert np.array_equal(early["tx_i"], with_new["tx_i"]) and np.array_equal(early["tx_q"], with_new["tx_q"])
+    assert np.array_equal(late["tx_i"], with_old["tx_i"]) and np.array_equal(late["tx_q"], with_old["tx_q"])
 
 
 def test_sums_and_top_level_mix():

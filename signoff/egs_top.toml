@@ -29,11 +29,12 @@ lib = { slow = "$views/egs_partition_slow.lib", typical = "$views/egs_partition_
 # Runs beyond the bench's twelve count for mutants and coverage but not at a release. scan_reset holds
 # rst_core_n low for one cycle with scan_mode high, two_segments plays ramps of two segments whose
 # last fit lands after the next ramp's start, late_profile_write has that fit still pending at the
-# start after, and short_bus_reset holds hresetn low for one hclk edge.
+# start after, short_bus_reset holds hresetn low for one hclk edge, and late_table_write commits a next
+# entry in each of the cycles before its chirp starts.
 [[extra_bench]]
 top = "egs_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
-plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments", "+test=late_profile_write", "+test=short_bus_reset"]
+plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments", "+test=late_profile_write", "+test=short_bus_reset", "+test=late_table_write"]
 
 # Gated clock edges of the top's own gates counted against the profile accesses, register file
 # accesses and ramps that the pins call for, and one edge per reset cycle at every gate, idle and
