@@ -1157,6 +1157,16 @@ twelve runs:
    * - ``two_segments``
      - ramps of exactly two segments whose last fit lands after the next
        start, and a change to 32-sample segments (DR-25)
+   * - ``late_profile_write``
+     - a ramp's last fit still pending at the second start after its ramp,
+       dropped, and the entry left invalid by the ramp after (DR-54)
+   * - ``short_bus_reset``
+     - ``hresetn`` low for one hclk edge after odd and even access counts,
+       idle and in the data phase of a read and a write, each followed by a
+       read in the first cycle after it and a burst (DR-52)
+   * - ``late_table_write``
+     - a next entry rewritten whole with its commit swept over the cycles
+       before its chirp starts, each chirp playing one whole entry (DR-53)
    * - ``table_reset``, ``chirp_reset`` (``tb/partition_tb.sv``, partition
        alone)
      - ``table_ready`` only in answer to a request across resets, and the

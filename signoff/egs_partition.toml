@@ -14,12 +14,14 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # Runs beyond the bench's twelve count for mutants and coverage but not at a release. scan_reset holds
-# rst_core_n low for one cycle with scan_mode high, and two_segments plays ramps of two segments whose
-# last fit lands after the next ramp's start.
+# rst_core_n low for one cycle with scan_mode high, two_segments plays ramps of two segments whose
+# last fit lands after the next ramp's start, late_profile_write has that fit still pending at the
+# start after, short_bus_reset holds hresetn low for one hclk edge, and late_table_write commits a next
+# entry in each of the cycles before its chirp starts.
 [[extra_bench]]
 top = "egs_tb"
 files = ["rtl/access_handshake.sv", "rtl/ahb_slave.sv", "rtl/cordic_iteration.sv", "rtl/echo_mixer.sv", "rtl/frequency_estimator.sv", "rtl/profile_ram.sv", "rtl/ramp_detector.sv", "rtl/ramp_tracker.sv", "rtl/register_file.sv", "rtl/reset_synchronizer.sv", "rtl/rx_capture.sv", "rtl/segment_sequencer.sv", "rtl/slope_fitter.sv", "rtl/sum_combiner.sv", "rtl/synchronizer.sv", "rtl/egs_top.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
-plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments"]
+plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments", "+test=late_profile_write", "+test=short_bus_reset", "+test=late_table_write"]
 
 # The partition alone at its pins: no table_ready without a request across its reset, a read in
 # the first cycle after it, and the first chirp after it 12 cycles on, the earliest the top sends.

@@ -35,7 +35,7 @@ report = "$eco/signoff/egs_partition_eco/report.json"
 [[extra_bench]]
 top = "egs_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/ahb_master.sv", "tb/egs_tb.sv"]
-plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments"]
+plusargs = ["+test=scan_reset +scan_mode=1", "+test=two_segments", "+test=late_profile_write", "+test=short_bus_reset", "+test=late_table_write"]
 
 # Gated clock edges of the top's own gates counted against the profile accesses, register file
 # accesses and ramps that the pins call for, and one edge per reset cycle at every gate, idle and

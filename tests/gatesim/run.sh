@@ -70,6 +70,9 @@ runs=(
   "chirp_wrap"
   "fraction"
   "two_segments"
+  "late_profile_write"
+  "short_bus_reset"
+  "late_table_write"
 )
 
 for file in "$top_netlist" "$partition_netlist" "${libraries[@]}" "${hooks[@]}" "$here/start_state.cpp" "${bench[@]}"; do
