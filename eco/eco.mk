@@ -48,9 +48,20 @@ ECO_VIEW_FILES = $(ECO_VIEWS)/egs_partition.lef $(ECO_VIEWS)/egs_partition_slow.
 # A round first routes its changed nets with every other net held. If that round fails, or its
 # router leaves a violation, the round is run again with the whole block routed. signoff's routing
 # check judges the result either way.
+# A full route that stops on pins without access point (DRT-1231) is run again, up to three times,
+# with those pins' nets routed afresh (ECO_UNWIRE_PINS, eco/round.tcl).
 eco_round = FLOW_HOME=$(FLOW_HOME) INPUT_DB=$$database SPEF_SLOW=$$slow SPEF_FAST=$$fast \
   SDC=$(ECO_CONSTRAINTS)/flow/constraints/$(1).func.sdc OUTPUT=$$folder ROUND=$$round \
-  PARTITION_VIEWS=$(ECO_VIEWS) ECO_ROUTE=$(2) $(eco_openroad) eco/$(1).tcl > $$folder/round.log 2>&1
+  PARTITION_VIEWS=$(ECO_VIEWS) ECO_ROUTE=$(2) ECO_UNWIRE_PINS="$$unwire" $(eco_openroad) eco/$(1).tcl > $$folder/round.log 2>&1
+eco_full_round = unwire=; \
+  for attempt in 1 2 3 4; do \
+    if $(call eco_round,$(1),full); then break; fi; \
+    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$folder/round.log); \
+    if test -z "$$pins" || test $$attempt -eq 4; then tail -20 $$folder/round.log; exit 1; fi; \
+    echo "eco round $$round: full route attempt $$attempt stopped on pins without access point: $$pins"; \
+    mv $$folder/round.log $$folder/round_full_$$attempt.log; \
+    unwire="$$unwire $$pins"; \
+  done
 
 define eco_rounds
 	rm -rf $(ECO_OUT)/$(1)/rounds $(call eco_results,$(1))
@@ -59,10 +70,11 @@ define eco_rounds
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  folder=$(ECO_OUT)/$(1)/rounds/$$round; \
 	  mkdir -p $$folder; \
+	  unwire=; \
 	  if ! $(call eco_round,$(1),held); then \
 	    tail -5 $$folder/round.log; \
 	    mv $$folder/round.log $$folder/round_held.log; \
-	    $(call eco_round,$(1),full) || { tail -20 $$folder/round.log; exit 1; }; \
+	    $(call eco_full_round,$(1)); \
 	  fi; \
 	  BLOCK=$(1) DATABASE=$$folder/6_final.odb LIMIT_PCT=28 $(eco_openroad) flow/reports/vt_share.tcl > $$folder/vt_share.log \
 	    || { cat $$folder/vt_share.log; exit 1; }; \

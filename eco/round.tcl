@@ -351,6 +351,27 @@ foreach net [$block getNets] {
     dict set reroute $name 1
   }
 }
+# A full route can stop on a pin without access point (DRT-1231) on a net that the round did not
+# touch. eco/eco.mk then runs the full route again with those pins in ECO_UNWIRE_PINS, and their
+# nets lose their wires too, so that the global and detailed routers start them afresh.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == "full" && [info exists ::env(ECO_UNWIRE_PINS)]} {
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_UNWIRE_PINS)] {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set term_name [string range $pin [expr {$cut + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst == "NULL" || [set iterm [$inst findITerm $term_name]] == "NULL" || [$iterm getNet] == "NULL"} {
+      error "ECO_UNWIRE_PINS names $pin, which is no connected pin of the block"
+    }
+    set net_name [[$iterm getNet] getName]
+    puts "pin $pin without access point: net $net_name is routed afresh"
+    dict set reroute $net_name 1
+  }
+}
+
 set touched_pct [expr {100.0 * $touched / $logic_instances}]
 puts [format "round %d touched %d of %d instances (%.2f%%): %s" $round $touched $logic_instances $touched_pct $counts]
 if {[llength $moved_far] > 0} {
