@@ -191,7 +191,8 @@ Resets
 through a two-stage reset synchronizer on clk_core, and the partitions leave
 reset two cycles after the top. ``hresetn`` must be released synchronously to
 hclk, as the AHB system does, because the hclk logic uses it directly as a
-synchronous reset.
+synchronous reset. It may be low for as little as one hclk cycle. The first
+access after either reset takes up to seven more wait states than others.
 
 .. list-table::
    :header-rows: 1

@@ -1272,7 +1272,7 @@ flops would otherwise see no edge during reset and keep their old state.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 26d9732, for release 1.1. Release 1.0 was
+The RTL is frozen at commit fa4e23b. Release 1.0 was
 frozen at 12b09a9, after two changes that followed the first freeze
 (f0b6e32): the fractional ramp start (DR-13, DR-20 to DR-22) and the first
 boundary slope's read after a two-segment ramp (DR-25). They add the
@@ -1281,7 +1281,11 @@ takes 31 cycles. Release 1.1 adds the clock gates of the Clock gating
 section (01e30da, from the power measurement of release 1.0, DR-35 to
 DR-39) and maps the profile tracker's gated registers as packed arrays
 (5f53e3c) read through explicit muxes (26d9732), with no change of
-function. A later change to ``rtl/`` needs a
+function; release 1.1 was frozen at 26d9732. fa4e23b mends three faults
+at the ports (DR-52 to DR-54): the bus handshake's wait after a reset, a
+chirp's increment taken with its own entry (one more 64-bit gated bank a
+target), and a profile write dropped at the second ramp start. The fixed
+latencies are unchanged. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and its commit
 names that reason.
 

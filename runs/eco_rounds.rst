@@ -905,3 +905,13 @@ repeated both rounds by hand with the new check:
 
 A first version of the change paired the reports wrongly and stopped with
 ``FLW-0036`` (no report named ``base_ 3_0``), as a missing report must.
+
+Run 28
+------
+
+The rounds of run 28, with their worst paths before and after, are in
+``rtl_mends_build.rst``. The partition's round touched nothing. The top's
+round rewired one cell; its held route went to the full route on 7 new
+corner spacing markers from the router's checker, and the full route stopped
+on a pin without access point (DRT-1231) until that pin's net was routed
+afresh (0caeb7f), after which it ended with no violation.

@@ -426,6 +426,18 @@ Every run used 4 threads.
      - partition 52.07% (floorplan)
      - n/a
      - ``outline_build.rst``
+   * - 28
+     - both levels and revisions from the RTL frozen at fa4e23b (the three mends at the ports), ``make -j2 -k signoff`` on fa4e23b from an empty build folder; the ECO revision built again with ``make -j2 -k eco-checks`` on 0caeb7f after the top's round stopped on a pin without access point
+     - SIGNOFF PASS on all four configurations; every own check passes
+     - partition +51.1 / +37.2 ps; top +26.0 / +18.8 ps
+     - 0
+     - partition +11.2 ps; top +6.6 ps (ECO +6.9 ps)
+     - 0
+     - 0 at both levels and revisions
+     - partition 53,672 cells, 7,252 um2; top 44,493, 5,752 um2
+     - partition 56.1% with memories (49.5% without); top 87.9%
+     - partition 0.10%, top 1.85%
+     - ``rtl_mends_build.rst``
 
 From run 6 on, timing is signoff's or the flow's with propagated clocks, and
 hold is a real figure. Runs 6 to 10 used 4 threads up to placement and 8
@@ -446,6 +458,8 @@ Pictures: ``partition_first_placed.png`` (run 1),
 ``partition_routed.png`` (run 15, also runs 16 and 17) and ``top_routed.png`` (runs 16 and 17),
 ``partition_routed_run18.png`` and ``top_routed_run18.png`` (run 18),
 ``partition_routed_run21.png`` and ``top_routed_run21.png`` (runs 21 and 22),
-``partition_routed_run23.png`` and ``top_routed_run23.png`` (runs 23 and 24), metal layers only,
+``partition_routed_run23.png`` and ``top_routed_run23.png`` (runs 23 and 24),
+``partition_routed_run27.png`` and ``top_routed_run27.png`` (run 27),
+``partition_routed_run28.png`` and ``top_routed_run28.png`` (run 28), metal layers only,
 drawn by ``make images``: memories and partitions in orange, standard cells in
 blue, supply straps in green and yellow, pins in red.

@@ -10,7 +10,7 @@ It is built in ASAP7 as a top (`egs_top`) with four copies of one hardened
 partition (`egs_partition`, four targets each), for 960 MHz at SS and, by a
 later timing ECO, 1.0 GHz.
 
-<img src="runs/top_routed_run23.png" alt="Routed top with its four partitions (run 23)" width="360">
+<img src="runs/top_routed_run28.png" alt="Routed top with its four partitions (run 28)" width="360">
 
 The specification is `doc/specification.rst`, the ports and registers are
 `doc/interface.rst`, the review findings with their tests are
@@ -46,8 +46,8 @@ figure is an estimate.
 | static IR drop, partition | 1.0% per rail | 0.373% / 0.313% worst rail | 0.388% / 0.325% |
 | static IR drop, top | 1.5% per rail | VDD 0.459% / 0.426%, VSS 0.491% / 0.409% | VDD 0.469% / 0.443%, VSS 0.502% / 0.426% |
 | two-level IR sum | 2.5% | 1.0: VDD 0.821%, VSS 0.863%; 1.1: VDD 0.739%, VSS 0.704% | 1.0: VDD 0.846%, VSS 0.890%; 1.1: VDD 0.769%, VSS 0.732% |
-| partition die area (goal) | at most 18,660 um2 (the specification's goal since release 1.1's netlist; 18,926.4 before) | 1.1: 18,925.6 um2 (137.573 x 137.568 um), over the present goal; run 27: 18,635.1 um2 (137.573 x 135.456 um) | 1.1: unchanged (frozen outline) |
-| top die area (goal) | at most 93,700 um2 (94,833.4 before) | 1.1: 94,830.5 um2, over the present goal; run 27: 93,608.4 um2 (289.306 x 323.562 um) | 1.1: unchanged |
+| partition die area (goal) | at most 18,660 um2 (the specification's goal since release 1.1's netlist; 18,926.4 before) | 1.1: 18,925.6 um2 (137.573 x 137.568 um), over the present goal; runs 27 and 28: 18,635.1 um2 (137.573 x 135.456 um) | 1.1: unchanged (frozen outline) |
+| top die area (goal) | at most 93,700 um2 (94,833.4 before) | 1.1: 94,830.5 um2, over the present goal; runs 27 and 28: 93,608.4 um2 (289.306 x 323.562 um) | 1.1: unchanged |
 | channels between partitions | at most 12 um | 11.92 um | unchanged |
 | instances touched by the ECO | at most 3% per level, no move over 5 um | | 1.0: partition 1 of 54,292, top 2 of 45,304; 1.1: partition 0 of 52,590 (nothing under the round's targets), top 1 of 44,076 (a hold buffer), no move |
 | partition cells (estimate) | about 26,000 | 1.0: 53,883 at synthesis, 54,288 placed and routed, 7,294 um2; 1.1: 52,145, 52,586, 7,089 um2 | 1.1: 52,586 |
@@ -71,30 +71,39 @@ run's figures with the committed `runs/signoff.csv`):
 | `egs_partition`, ECO | SIGNOFF PASS, 30 checks passed, `frozen` and `equiv` among them |
 | `egs_top`, ECO | SIGNOFF PASS, 31 checks passed, `frozen`, `equiv` and `levels` among them |
 
-Release 1.1's open items stand in `tb/pending`, whose locked copy (`*`)
+Release 1.1's open items stood in `tb/pending`, whose locked copy (`*`)
 admits any row: `sram_power_limit` (no failing check) and
-`utilization_floorplan` (below).
+`utilization_floorplan`, which the 52% outline has closed. `tb/pending` now
+holds `sram_power_limit` alone.
 
-The figures above are release 1.1's. The present commit is not signed off.
-Its flow differs from 859d4da: the 52% partition outline with the top's
-spine straps, feed points and `rst_core_n` buffer that it needs
-(`runs/partition_outline.rst`), the scan chain end rule and the port
-registers' choice by clock arrival after the tree
-(`runs/scan_chain_ends.rst`), the views' check arcs taken with the derates
-and tabled by transition (`runs/view_arcs.rst`), the check of a held ECO
-route by the router's checker against the round's input
-(`runs/eco_rounds.rst`), and a shorter leaf limit in the partition's tree.
-Run 27 (`runs/outline_build.rst`, on 3799a35, moved to 240f820 before its
-ECO rounds) built the first three of these from an empty build folder: the partition passed sign-off (setup +62.9 ps, hold
-+5.0 ps, energy 22.49 pJ a cycle, logic 9.43, clock slew 59.96 ps of 60),
-and the top failed `routing` and `drc` on one M2 corner spacing marker that
-its router did not count, with `clocks` and `crossings` passing (top energy
-105.96 pJ a cycle, logic 11.43, setup +28.1 ps, hold +2.4 ps). Neither ECO
-round finished, so the 1.0 GHz revision was not built on the new outline.
-The clock gate benches (`tb/partition_gate_tb.sv`, `tb/top_gate_tb.sv`)
-are extra benches of all four sign-off configurations
-(`runs/function_mutants.rst`: partition 30 of 30 and top 29 of 30 with the
-extra benches, control 20 of 20 at both levels).
+The figures above are release 1.1's. Release 1.2 is not declared.
+
+### The present build: run 28
+
+Run 28 (`runs/rtl_mends_build.rst`) built both revisions from the RTL
+frozen at fa4e23b: `make -j2 -k signoff` from an empty build folder on a
+clean clone of fa4e23b, whose flow is the present one, and the ECO revision
+built again with `make -j2 -k eco-checks` on the ECO flow of 0caeb7f (a full
+route that stops on a pin without access point starts that pin's net
+afresh). The commits after 0caeb7f change records, documents and the README
+only. All four sign-off runs passed (with `--record`, not `--release`), and
+every own check of both revisions:
+
+| target | limit | base revision (960 MHz) | ECO revision (1.0 GHz) |
+| --- | --- | --- | --- |
+| clk_core, partition | 1041.6 ps base, 1000 ps ECO | setup +51.1 ps (a port budget), hold +11.2 ps | setup +37.2 ps, hold +11.2 ps |
+| clk_core, top | same | setup +26.0 ps (the `rst_core_n` bound), hold +6.6 ps | setup +18.8 ps, hold +6.9 ps |
+| clk_core, flat across both levels | same | setup +27.0 ps, hold +26.6 ps (SS), +6.9 ps (FF) | setup +20.3 ps, hold +26.9 ps (SS), +6.9 ps (FF) |
+| output samples per cycle, rx pin to tx pin, ramp start to new increment | 1.0, 20, 32 cycles | 1, 12, 31 (bench) | same RTL |
+| SLVT share | 22% base, 28% ECO | partition 0.10%, top 1.85% | partition 0.10%, top 1.85% |
+| static IR drop | partition 1.0%, top 1.5%, sum 2.5% | partition 0.303%, top 0.406%, sum VSS 0.709% | partition 0.315%, top 0.422%, sum VSS 0.738% |
+| die area (goals) | partition 18,660 um2, top 93,700 um2 | partition 18,635.1 um2, top 93,608.4 um2 | unchanged |
+| instances touched by the ECO | 3% per level, no move over 5 um | | partition 0, top 1 (a rewired cell), no move |
+| partition energy, logic energy (estimates) | 30.7, 13.1 pJ a cycle | 22.58, 9.52 | 21.90, 9.35 |
+| top energy, logic energy (estimates) | 141.9, 12.6 pJ a cycle | 106.36, 11.46 | 103.30, 11.34 |
+| clock slew at TT | 60 ps | partition 47.57 ps, top 51.83 ps | the same |
+| cells placed and routed (estimates about 26,000 and 15,000) | | partition 53,672, top 44,493 | the same |
+| mutants, coverage | signoff's bars | partition 30 of 30, lines and branches 100%; top 29 of 30 (96.7%), lines 99.76%, branches 99.55%; control 100% at both levels | the same |
 
 The project's own checks on run 24 (`flow/checks/run.sh` and
 `eco/checks/run.sh`, summaries in `build/checks/summary.txt` and
@@ -128,12 +137,19 @@ violation at either level or revision in runs 17 and 21 to 24.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 26d9732 for release 1.1: the clock gates on the
-memories and the banks that hold most cycles (01e30da, with its reasons from
-`runs/power_measurement.rst`), the profile tracker's gated registers as packed
-arrays (5f53e3c) and their explicit muxes for Icarus (26d9732). Release 1.0
-was frozen at 12b09a9. The netlist of runs 15 to 17 is release 1.0's base
-revision; the 1.0 GHz revision changes it only by the ECO rounds of `eco/`.
+The RTL is frozen at commit fa4e23b: release 1.1's RTL (26d9732) with three
+mends at the ports, DR-52 to DR-54 in `doc/design_review.rst` (the bus
+handshake's wait after a short `hresetn`, a chirp's increment taken with
+the entry it was formed from, and a late profile write dropped at the second
+ramp start), each with the bench run that fails on 26d9732 and passes on
+fa4e23b (`short_bus_reset`, `late_table_write`, `late_profile_write`).
+Release 1.1 was frozen at 26d9732: the clock gates on the memories and the
+banks that hold most cycles (01e30da, with its reasons from
+`runs/power_measurement.rst`), the profile tracker's gated registers as
+packed arrays (5f53e3c) and their explicit muxes for Icarus (26d9732).
+Release 1.0 was frozen at 12b09a9. The netlist of runs 15 to 17 is release
+1.0's base revision; the 1.0 GHz revision changes it only by the ECO rounds
+of `eco/`.
 
 What is closed and what is open
 -------------------------------
@@ -223,13 +239,33 @@ Closed:
   and clock transition (`flow/lib/view_arcs.tcl`), in the partition's views
   and the top's hand-off Liberty, with `make view-error` to measure them
   against flat timing (`runs/view_arcs.rst`);
-- the plan of release 1.2 reviewed by a fresh reviewer (DR-40 to DR-51).
+- the plan of release 1.2 reviewed by a fresh reviewer (DR-40 to DR-51);
+- three faults at the ports in release 1.1's RTL (DR-52 to DR-54: a
+  one-cycle `hresetn` that slipped the bus handshake, a late table write
+  that played half an update, a late last fit that revived a cleared
+  profile entry), mended and frozen at fa4e23b, each with a bench run that
+  fails on 26d9732 and passes on fa4e23b (`short_bus_reset`,
+  `late_table_write`, `late_profile_write`, extra runs of all four
+  configurations and gate-level runs);
+- both revisions built from fa4e23b on the 52% outline in run 28, SIGNOFF
+  PASS on all four configurations, flat timing and every own check
+  passing; the top routed clean, and the flow changes after run 27 (port
+  registers by clock arrival, 40 um leaf limit, 20% margins, 6 ps hold
+  allowance, held route check) ran from end to end;
+- an ECO full route that stops on a pin without access point routes that
+  pin's net afresh and runs again (run 28's top round);
+- CI runs signoff's coverage check beside lock, design, bench and mutants
+  at both levels.
 
 Open:
 
-- the bench's twelve-run cap: `scan_reset`, `two_segments`, the
+- release 1.2: its release run from an empty build folder, the hand-off
+  notes' figures taken again from it, and its declaration wait; run 28 is
+  a development run with `--record`;
+- the bench's twelve-run cap: `scan_reset`, `two_segments`,
+  `late_profile_write`, `short_bus_reset`, `late_table_write`, the
   partition-alone bench and both clock gate benches run as extra benches,
-  which count for mutants and coverage but not at a release;
+  which count for mutants and coverage (and so in CI) but not at a release;
 - the bench does not test the 16-cycle lead of boundary slopes with
   32-sample segments: reading them 10 cycles later still passes every run;
 - the bench's `ramp_to_increment_cycles` counts from the declared start, so
@@ -244,37 +280,6 @@ Open:
   (`doc/specification.rst`, Cell counts);
 - gate-level runs do not show the profile's valid bits to be needed (DR-09,
   `tests/gatesim/README.md`);
-- the 52% partition outline (137.573 x 135.456 um, 52.07% of the core;
-  `utilization_floorplan` has left `tb/pending`) is in the flow, and its
-  partition passed sign-off in runs 26 and 27, but no build of it has
-  passed at the top yet: in run 27 the top's detailed router left one M2
-  corner-to-corner spacing error that it did not count (`routing` and
-  `drc` failed at (271.94, 174.79) um). Routing again the 68 nets that the
-  router's checker names in corner spacing markers removed it but made a
-  neighbour, and is not in the flow (`runs/outline_build.rst`);
-- the 1.0 GHz revision on the new outline: in run 27 the partition's round
-  was sent to the full route by markers that its input already had (the
-  held route check now compares with the input), and the full route
-  stopped on a pin without an access point (`DRT-1231`), which was not
-  looked into; the top's round did not run;
-- the partition's clock slew read 59.96 ps of 60 in run 27, on one leaf
-  of the ungated registers; the partition's tree now splits a leaf whose
-  farthest register lies over 40 um from its buffer (51.65 ps in the
-  partition built again, below);
-- flat hold at FF read +1.5 ps in run 27, on a path inside `u_partition2`
-  that the partition alone holds by more, since flat timing removes the
-  common clock pessimism only up to the top's last clock buffer (6 ps on
-  run 26); the partition's clock port feeds two first-level buffers, and a
-  single root buffer at the port would share that stage, which was not
-  tried;
-- the port registers' choice by clock arrival after the tree was tried on
-  run 26's and run 27's placements, not in a full build, and the
-  partition's slew and capacitance margins of 20% followed a trial
-  partition that failed `electrical` on four scan enable pins (0.3385 ns
-  against 0.32); the partition built again with them from run 27's
-  placement passed sign-off (setup +55.4 ps, hold +9.5 ps, 22.51 pJ a
-  cycle, clock slew 51.65 ps, `runs/outline_build.rst`), but no build has
-  run the present flow from end to end;
 - a clock gate held open is invisible at the ports at seven of the eleven
   new gates (DR-36). The extra benches `tb/partition_gate_tb.sv` and
   `tb/top_gate_tb.sv` count each gate's edges, the top's profile memory and
@@ -293,7 +298,8 @@ Open:
   partition's clock port feeds two first-level buffers
   (`runs/view_arcs.rst`); the partition keeps 14 ps of hold margin inside
   it against it;
-- the views against flat timing on run 27, whose top was built on them:
+- the views against flat timing on run 27 (`make view-error` was not run
+  on run 28), whose top was built on them:
   hold at FF within -2.5 to +4.6 ps at the partitions' inputs and up to
   +4.1 ps at the top's ports, setup at SS up to +5.9 ps at the inputs that
   the top drives; setup from a partition's `scan_out` to the next one's
@@ -310,9 +316,32 @@ Open:
   in the top's round of run 26). The round now runs the router's checker
   on the tiles around its routed wires and changed cells, on the round's
   output and on its input, and falls back to the full route on a marker
-  that the input does not have. Repeated by hand, run 26's top round stops
-  on its marker and run 27's partition round closes, but no build has run
-  the present form (`runs/eco_rounds.rst`, "Held route check");
+  that the input does not have. In run 28 the top's round went to the full
+  route on 7 such corner spacing markers by its one rerouted net; whether
+  they were real errors was not judged (`runs/rtl_mends_build.rst`);
+- the M2 corner spacing error of run 27's top, which its router did not
+  count, did not come back in run 28, whose placement differs; its cause
+  was not found;
+- mutants of the mends drawn by hand, which signoff's draw did not reach:
+  the stale-job flags of `target_channel` (`chirp_fresh_1`, `chirp_fresh_2`)
+  survive every case, since a stale chirp result is followed by a fresh one
+  within two cycles and only a chirp start between the two shows it, which
+  needs a first-segment slope at the chirp start, as only ramps shorter
+  than `2^k + 64` samples give (not proved); a settle count of 3 to 6 in
+  place of 7 survives at the bench's clock ratio; the `settled` term of
+  `acknowledged` survives and is redundant with `pending` by reasoning;
+- `late_table_write` checks the free chirps by their phase step only, not
+  their RCS, and keeps Doppler unchanged; which cycles the sweep reaches
+  depends on the bench's bus timing, which the generator does not check;
+- `short_bus_reset`: whether a write cut by the reset lands depends on the
+  clock phase, and no write that launched and was then dropped is
+  exercised; a replayed write of the same value is invisible;
+- the reference model keeps a dropped profile write in its memory word
+  (the RTL keeps the older word); no case reads such an invalid entry back.
+  No case covers a stale `B[0]` (first-segment slope) dropped at the second
+  start: the one tried failed against the model, which takes the front
+  buffer's valid `B[0]` where the RTL, as the specification says, runs
+  that chirp's first segment on Doppler alone;
 - the flat timing logs at FF list 1,816 output pins under "min
   capacitance" (the kit's SIMPLE RVT Liberty at FF alone sets
   `min_capacitance`, 1.44 to 5.76 fF); no check judges a minimum
@@ -347,9 +376,8 @@ every own check passing, the four energy goals met, the ECO revision
 within the disturbance limit and equivalent to the frozen netlist, and
 `make handoff` built both revisions' views from run 24's databases (18
 files each, manifests passing and naming 859d4da, the hand-off SDCs read in
-plain OpenSTA). `tb/pending` holds two rows,
-`sram_power_limit` (no failing check) and `utilization_floorplan` (the
-open list above). An earlier release run, run 22 on 44976ab, passed
+plain OpenSTA). `tb/pending` then held two rows,
+`sram_power_limit` (no failing check) and `utilization_floorplan`. An earlier release run, run 22 on 44976ab, passed
 `signoff run --release` on all four configurations but missed flat hold
 by 1.6 ps at FF.
 
