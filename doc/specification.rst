@@ -828,11 +828,13 @@ mean arrival is no later than the partitions' latest register arrival
      - 289.31 x 323.56 um
      - two partitions and a channel wide, two partitions and the spine high
 
-The outlines as built, in each level's own coordinates (um), and the areas at
-synthesis of the frozen netlist (Yosys, Liberty areas at SS, run 26), which
-the outline follows. The partition's utilization is the synthesized area with
-its memories, 9,383.8 um2, over the core, 18,020.2 um2: 52.07%
-(``flow/check_floorplan.tcl``, which allows 0.5% either side):
+The outlines as built, in each level's own coordinates (um). The outline
+follows release 1.1's netlist (Yosys, Liberty areas at SS, run 26), whose
+synthesized area with its memories, 9,383.8 um2, filled 52.07% of the core,
+18,020.2 um2 (``flow/check_floorplan.tcl``, which allows 0.5% either side).
+The netlist of fa4e23b fills 52.73% (9,502 um2, run 28), outside that band;
+the outline is kept for the die area goal (``utilization_floorplan`` in
+``tb/pending``):
 
 .. list-table::
    :header-rows: 1

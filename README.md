@@ -73,8 +73,8 @@ run's figures with the committed `runs/signoff.csv`):
 
 Release 1.1's open items stood in `tb/pending`, whose locked copy (`*`)
 admits any row: `sram_power_limit` (no failing check) and
-`utilization_floorplan`, which the 52% outline has closed. `tb/pending` now
-holds `sram_power_limit` alone.
+`utilization_floorplan`. The 52% outline closed the second for release 1.1's
+netlist, and it is open again for fa4e23b's (below).
 
 The figures above are release 1.1's. Release 1.2 is not declared.
 
@@ -259,6 +259,13 @@ Closed:
 
 Open:
 
+- `utilization_floorplan` in `tb/pending`: fa4e23b's netlist (each
+  target's 64-bit chirp entry) synthesizes to 9,502 um2, 52.73% of the
+  partition's fixed core, against the requirements' 52% starting
+  utilization (the floorplan check allows 0.5 points; 52.07% with release
+  1.1's netlist). A core for 52% would make the die about 18,900 um2, over
+  the 18,660 um2 goal, so the outline is kept; run 28 placed, routed and
+  signed it off;
 - release 1.2: its release run from an empty build folder, the hand-off
   notes' figures taken again from it, and its declaration wait; run 28 is
   a development run with `--record`;
