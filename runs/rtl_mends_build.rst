@@ -210,5 +210,5 @@ utilization, and each target's 64-bit chirp entry took the netlist from
 9,384 to 9,502 um2. A core for 52% would make the die about 18,900 um2, over
 the 18,660 um2 goal, so the outline stays and ``utilization_floorplan`` is
 listed in ``tb/pending``. On run 28's global placement the check then
-reads it as open (``check_floorplan: no failures, 1 open``). run 28's own
+reads it as open (``check_floorplan: no failures, 1 open``). Run 28's own
 sign-off and check runs did not run this check.
