@@ -85,8 +85,8 @@ frozen at fa4e23b: `make -j2 -k signoff` from an empty build folder on a
 clean clone of fa4e23b, whose flow is the present one, and the ECO revision
 built again with `make -j2 -k eco-checks` on the ECO flow of 0caeb7f (a full
 route that stops on a pin without access point starts that pin's net
-afresh). The commits after 0caeb7f change records, documents and the README
-only. All four sign-off runs passed (with `--record`, not `--release`), and
+afresh). The commits after 0caeb7f change records, documents, `tb/pending`
+and the README only. All four sign-off runs passed (with `--record`, not `--release`), and
 every own check of both revisions:
 
 | target | limit | base revision (960 MHz) | ECO revision (1.0 GHz) |
