@@ -321,8 +321,9 @@ the partition. For a later write the order is free.
 
 A chirp start takes ``inc_next_chirp`` together with the entry it was formed
 from (``chirp_entry``), never with a fetched copy that changed after the job
-launched, so a chirp's increment, ``rcs``, ``doppler`` and ``delay`` always
-come from one entry, the old one or the new one. A job whose fetched copy
+launched, so, apart from the chirps that a short ramp makes free (see
+`Latency`_), a chirp's increment, ``rcs``, ``doppler`` and ``delay`` come from
+one entry, the old one or the new one. A job whose fetched copy
 changes before its result lands is dropped, and the job formed again from the
 new copy replaces both.
 
@@ -557,11 +558,10 @@ between boundaries. A segment of at least 32 samples and a ramp of at least
 ``MIN_DWELL`` should be set to at least that ramp length. A shorter ramp is not
 an error. If it has no complete segment, or its ``B[0]`` is written only after
 the next start, the next chirp's first segment runs on Doppler alone, as the
-sequencing rules state. After a ramp shorter than 16 samples, the entries,
+sequencing rules state. After a ramp shorter than 17 samples, the entries,
 RCS and increments played in its chirp and in the next chirp are free, and a
 target that plays them carries a free Doppler phase until it sits out a
-chirp. Each chirp still takes its increment, RCS, Doppler and delay from one
-entry.
+chirp.
 
 Clocks and resets
 -----------------
